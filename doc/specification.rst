@@ -1,0 +1,265 @@
+Sangjuro-RDC specification
+==========================
+
+Sangjuro-RDC is a PRML read/write channel for archival magneto-optical drives.
+It is one chip in IHP SG13G2 with a 137 MHz core, about 31,000 instances and nine 256x32 SRAMs inside a ring of 68 pads.
+On read it resamples 8-bit Kerr samples from an external ADC to the bit rate, equalizes them to PR(1,1) and detects the bits with a Viterbi detector.
+On write it turns channel bits into laser words from pulse-strategy tables.
+A drive controller reaches it over two 8-bit valid/ready links.
+What the controller sees is given in the interface note, and the read-path arithmetic in the read-path note.
+
+The chip is implemented flat as one level, ``rdc_chip``.
+At 31,000 instances and nine macros it places and routes in about an hour, and a partition would add abstracts, antenna repair at its edge and a split IR-drop budget.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Contents
+   * - ``core_clk``
+     - pad, first south pad from the SW corner
+     - 7.30 ns
+     - read path, write path core side, registers, MBIST, FIFO core ports
+   * - ``adc_clk``
+     - pad, north centre
+     - 10.0 ns (100 MHz at most)
+     - ADC capture, sample FIFO write side, laser FIFO read side and laser outputs
+   * - ``laser_clk``
+     - generated on its output pin from ``adc_clk``
+     - 10.0 ns
+     - forwarded clock of the laser outputs
+   * - ``host_clk``
+     - pad, south
+     - 20.0 ns
+     - host link, FIFO host ports
+
+The input clocks are mutually asynchronous.
+We call the ``adc_clk`` domain the channel domain.
+Uncertainty is 0.22 ns for setup and 0.05 ns for hold in every mode.
+
+Each domain has its own active-low reset pin, asserted asynchronously and released by a two-stage synchronizer (``reset_sync``).
+Every structure shared by two domains takes the AND of both domains' reset pins, synchronized into each of its clocks.
+So when either side is reset, both sides of the structure are cleared together, and neither side accepts a transfer until both are out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shared structure
+     - Domains
+     - Reset
+   * - receive FIFO, transmit FIFO, register bridge
+     - host, core
+     - ``rst_host_n`` and ``rst_core_n``
+   * - sample FIFO, laser FIFO, gate synchronizers, channel status
+     - channel, core
+     - ``rst_chan_n`` and ``rst_core_n``
+
+The minimum reset length is three cycles of the slowest clock, 60 ns at nominal clocks.
+That covers the two synchronizer stages of every domain that sees the reset and one cycle for the handshakes to settle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - core 7.30, adc 10.0, laser 10.0, host 20.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0, FIFO port-A clocks on ``host_clk``
+   * - ``shift``
+     - every clock 40 ns (25 MHz)
+     - ``test_mode`` 1, ``scan_en`` 1, FIFO port-A clocks on ``host_clk``
+   * - ``mbist``
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, FIFO port-A clocks on ``core_clk``
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Job
+   * - ``adc_capture``
+     - channel
+     - registers ``adc_data``, counts capture cycles, writes the sample FIFO while the read gate is on
+   * - ``async_fifo``
+     - two
+     - flop FIFO with Gray pointers, used as the sample FIFO (8 x 8 bits) and the laser FIFO (8 x 12 bits)
+   * - ``read_path``
+     - core
+     - holds the read units below, the read root clock gate and the drain sequence
+   * - ``front_end``
+     - core
+     - offset removal and gain (AGC), adaptive and freezable
+   * - ``farrow``
+     - core
+     - cubic Farrow interpolator, resamples to the bit rate
+   * - ``timing_loop``
+     - core
+     - Mueller-Muller detector, PI loop filter and phase accumulator
+   * - ``equalizer``
+     - core
+     - ``EQ_TAPS``-tap transposed FIR with LMS toward PR(1,1)
+   * - ``viterbi``
+     - core
+     - slicer, 4-state PR(1,1) Viterbi with the (1,7) constraint, level tracking
+   * - ``read_packer``
+     - core
+     - packs detected bits into 32-bit words, sends the last partial word and its bit count
+   * - ``write_path``
+     - core
+     - splits channel bits into marks and spaces, reads the pulse-strategy tables, writes the laser FIFO
+   * - ``laser_out``
+     - channel
+     - laser FIFO read side, output registers and the idle word
+   * - ``host_link``
+     - host
+     - packet framing on both links, host-domain registers, FIFO host ports
+   * - ``reg_bridge``
+     - host, core
+     - register request handshake
+   * - ``reg_file``
+     - core
+     - configuration and status registers
+   * - ``band_control``
+     - core
+     - band load and store, register access to the coefficient SRAMs
+   * - ``rx_fifo``, ``tx_fifo``
+     - host, core
+     - SRAM FIFOs with Gray pointers; ``tx_fifo`` also carries the read end marker
+   * - ``mbist``
+     - core
+     - March C- over all nine SRAMs on one shared BIST bus
+
+The read pipeline advances every core cycle and every stage carries a valid bit.
+Loop state (phase, loop filter, taps, levels, gain, offset, path metrics) changes only on valid samples.
+At 100 MS/s about 73% of core cycles carry a sample.
+
+ADC crossing
+~~~~~~~~~~~~
+
+A sample is captured from the pad at a rising edge of ``adc_clk`` and written into the sample FIFO at the next one.
+The FIFO's Gray write pointer passes two ``core_clk`` stages, and the read path pops the sample in the first core cycle in which the second stage shows it and the Farrow interpolator asks for a sample.
+Our testbench offsets ``adc_clk`` from ``core_clk`` so that no two rising edges fall within 0.5 ns of each other, so each sample's core cycle is fixed.
+
+Timing loop
+~~~~~~~~~~~
+
+The loop must close within 13 core cycles, from a phase update to the timing error that the updated phase produces.
+We count to the Mueller-Muller error of the first equalizer output in which the updated sample stands at the cursor tap, at 100 MS/s, in the worst pattern of valid cycles.
+The cursor sits at tap 1, so one pre-cursor tap, and the equalizer is transposed so that its output follows its newest sample by one multiply and one add.
+The stage table is kept in the read-path note, and an assertion in ``timing_loop`` holds the RTL to it.
+
+A bit instant can fall twice in one ADC period when the disc's bit rate is above the sample rate.
+The interpolator then holds the sample FIFO for one core cycle and issues the second bit in that cycle, so every bit is delivered at bit-to-sample rate ratios from 0.97 to 1.03.
+
+Starting and stopping
+~~~~~~~~~~~~~~~~~~~~~
+
+Read gate decides only which samples enter the sample FIFO.
+When it falls, the read path keeps its clock until every valid sample has cleared, the Viterbi path memory has been traced back from the best state, and ``read_packer`` has sent the last partial word and its bit count.
+Only then does the read root gate close.
+
+The laser output registers and the ``laser_clk`` forwarding sit on a branch of ``adc_clk`` that no gate stops.
+They send the idle word whenever the synchronized write gate is low, the laser FIFO underruns, the write has finished, or the channel or core domain is in reset.
+When a write ends, the write path and the laser FIFO are emptied before their clock gates close, and the receive FIFO is emptied and blocked until write gate is low.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+     - Ports
+   * - ``u_coef_ram[0:3]``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - equalizer coefficients, 4 words of each band per SRAM, 64 bands
+     - core
+   * - ``u_pulse_ram[0:2]``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - lead, trail and power tables
+     - core
+   * - ``u_rx_fifo_ram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - receive FIFO
+     - A host write, B core read
+   * - ``u_tx_fifo_ram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - transmit FIFO
+     - A host read, B core write
+
+Every SRAM sits behind a wrapper that ties ``*_DLY`` to 1, drives ``*_MEN`` only in a cycle with a read or a write, and asserts that.
+Each port's clock passes a clock gate in the wrapper, and each port's ``*_CLK`` and ``*_BIST_CLK`` come from the same gated clock, so BIST reads are timed like functional ones.
+Port A of each FIFO SRAM takes its clock from a glitch-free switch, ``host_clk`` in function and ``core_clk`` in MBIST, which changes only while the port is idle.
+In ``test_mode`` the switch is held on ``host_clk`` and its gates ignore ``scan_en``, so the host chain shifts on ``host_clk`` alone.
+Read data leave the macro 5.1 to 5.3 ns after the clock at the slow corner, so ``*_DOUT`` goes straight into a register beside the macro, and MBIST compares behind that register.
+
+MBIST drives one shared bus (address, data, read, write) to every SRAM and enables the ports under test.
+It tests the seven single-port SRAMs and ports B of the FIFO SRAMs together, then ports A with the switch on ``core_clk``.
+``*_BIST_EN`` changes only with both enables low for a cycle before and after, as the data sheet requires.
+
+Test
+----
+
+- Full scan, one chain per clock domain (``scan_in[2:0]``, ``scan_out[2:0]``: core, host, channel), shifted at 25 MHz on each domain's own clock pin. The flow swaps in scan flops and stitches the chains. The scan ports are ports of the RTL.
+- In ``test_mode`` the reset synchronizers pass their reset pin straight through, so every reset is controllable.
+- Every clock gate is ``sg13g2_slgcp_1`` behind ``clock_gate``, opened by ``scan_en``.
+- Root gates switch the read path by its activity, the write path by write gate, and the channel domain's capture by the synchronized read gate. Local gates follow the valid bits, register write enables and the adaptation enable, so that at least 90% of flops sit behind a gate.
+
+Pinout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+   * - North (14)
+     - ``adc_clk``, ``adc_data[7:0]``, ``rst_chan_n``, VDD, VSS, IOVDD, IOVSS
+   * - East (16)
+     - ``laser_clk``, ``laser_gate``, ``laser_lead[3:0]``, ``laser_trail[3:0]``, ``laser_level[1:0]``, VDD, VSS, IOVDD, IOVSS
+   * - South (19)
+     - ``core_clk`` (first pad from the SW corner), ``rst_core_n``, ``host_clk``, ``rst_host_n``, ``host_rx_data[7:0]``, ``host_rx_valid``, ``host_rx_ready``, ``host_tx_ready``, VDD, VSS, IOVDD, IOVSS
+   * - West (19)
+     - ``host_tx_data[7:0]``, ``host_tx_valid``, ``scan_en``, ``test_mode``, ``scan_in[2:0]``, ``scan_out[2:0]``, VDD, VSS
+
+``rdc_chip`` holds the pads and one core instance ``u_core`` of ``rdc_core``.
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
+Each supply pad stands in the netlist.
+
+Port budgets, at the pads and against the clock at its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - ``adc_data``
+     - ``adc_clk``
+     - 0.8 min, 4.5 max
+     -
+     -
+   * - ``laser_*``
+     - ``laser_clk``
+     -
+     - 4.0 max, 0.0 min
+     - 10 pF
+   * - ``host_rx_*``, ``host_tx_*``
+     - ``host_clk``
+     - 2.0 min, 9.0 max
+     - 8.0 max (12 ns clock-to-out), 0.0 min
+     - 10 pF
