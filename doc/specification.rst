@@ -263,3 +263,26 @@ Port budgets, at the pads and against the clock at its pin:
      - 2.0 min, 9.0 max
      - 8.0 max (12 ns clock-to-out), 0.0 min
      - 10 pF
+
+Clock tree
+----------
+
+``core_clk`` enters at the SW corner and must reach every sink within 3.5 ns of the pad with at most 0.6 ns of skew.
+A trunk of strong buffers on Metal4 and Metal5, at double width and spacing, runs along a macro-free corridor to a root at the core centre, where the root gates sit.
+Below the root the tree builder balances the branches in clusters of at most 8, the library's fanout limit.
+We budget 0.8 ns for the pad, 1.1 ns for the trunk and 1.4 ns below the root, which leaves 0.2 ns of the 3.5 ns cap.
+SRAM clock pins join the register tree and may be clocked early where that helps their read-data paths.
+``adc_clk`` and ``host_clk`` get their own trees from their pads.
+
+Power
+-----
+
+- A core ring and straps on TopMetal1 (vertical) and TopMetal2 (horizontal) feed Metal1 rails.
+- Horizontal SRAMs get Metal5 straps across their vertical Metal4 supply bars. Upright SRAMs have horizontal bars, which Metal5 cannot cross, so their bars join TopMetal1 straps through stacked vias. The grid chooses by orientation.
+- One VDD and one VSS pad on each side feed the ring.
+- TopMetal2 lines wider than 5 um that run side by side for over 50 um keep 5 um apart.
+- Static IR drop must stay within 2% per rail at 1.25 times full-load read power. Drop scales with current, so the limit at full-load read power is 2% / 1.25 = 1.6%.
+
+Standard-cell power is measured on four workloads of the testbench: full-load read (100 MS/s, adaptation on, host streaming), read with adaptation frozen, write, and idle.
+The budgets, as shares of full-load read, are 15% for idle, 35% for write and 75% for frozen read.
+Frozen read is the tightest, so freezing adaptation stops the LMS pipeline, the coefficient registers, level tracking and the gain and offset updates at their clock gates, and holds the LMS multipliers' inputs so that their logic does not toggle.

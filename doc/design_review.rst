@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and again later from the plan alone.
+Each finding below is a case that fails on the plan as first written, with the fix now in the specification and the test or run that covers it.
+The runs named here are testbench runs (``test=NAME`` of ``rdc_chip_tb``), sign-off runs and the project's own scripts.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write aborted inside a mark, or a core reset during a write, closes the channel-side clock gate while the output registers hold ``laser_gate`` high, so the laser stays on at write power. Words left in the laser FIFO go out at the start of the next record.
+     - high
+     - The output registers and the ``laser_clk`` forwarding sit on an ungated ``adc_clk`` branch and send the idle word whenever the synchronized write gate is low, the FIFO underruns, or either domain is in reset. The write path and the laser FIFO are emptied at every end of a write.
+     - ``test=write`` (write gate cleared inside a mark, ``rst_core_n`` asserted inside a mark, next record starts clean)
+   * - R2
+     - Lowering read gate stops the read path with 40 to 70 bits still in the pipeline, the Viterbi path memory and the packer. They are lost or come out at the start of the next read.
+     - high
+     - Read gate only selects samples. The read path drains, traces back from the best state and sends the last partial word with its bit count before its clock gate closes, and each read starts empty.
+     - ``test=drain`` (every bit of the first sector, the bit count, no stale bit in the next read)
+   * - R3
+     - Three single-port SRAMs with 40 um halos need 1,329.9 um of edge. The north and east rows cannot both own the NE corner, so one row is 39 um short before any bus gap.
+     - high
+     - SRAMs redistributed over the four edges (west: transmit FIFO and one coefficient SRAM, east: the three pulse-strategy SRAMs, south: receive FIFO and one coefficient SRAM, north: two coefficient SRAMs with the ADC gap), with each edge's length checked.
+     - floorplan check script on the placed database in CI
+   * - R4
+     - The 13-cycle loop budget counted only the path through tap 0. With the cursor at tap 5 the phase update reaches the timing error after about 19 cycles.
+     - high
+     - Cursor at tap 1, transposed equalizer, and a budget that counts the wait for the next bit-rate sample.
+     - loop-latency assertion in ``timing_loop``, ``test=acquisition``, placed timing of the loop at the slow corner
+   * - R5
+     - The SRAM Liberty views time ``*_DOUT`` only from the functional clock, so BIST reads are untimed, and port A of the FIFOs has no register on its read data in the core domain.
+     - medium
+     - Each port's clock and BIST clock come from one clock. Port A of each FIFO SRAM gets a glitch-free switch (``host_clk`` in function, ``core_clk`` in MBIST), fixed by case analysis in each mode, and a capture register on the switched clock.
+     - sign-off run in the ``mbist`` mode with no unclocked SRAM output, ``test=mbist`` on the final netlist
+   * - R6
+     - MBIST started with words in a FIFO breaks the data sheet's rule on ``*_BIST_EN`` and leaves zeros that the host then reads as detected bits. A host reset during MBIST releases the host side's quiesce.
+     - medium
+     - MBIST starts only with both gates off and both FIFOs empty, otherwise it is refused. The FIFOs stay blocked from the core domain until it ends, and their pointers are reset on exit.
+     - ``test=mbist`` (refused with data queued, host reset in the middle, FIFOs empty and usable afterwards)
+   * - R7
+     - A full receive FIFO lowers ``host_rx_ready`` in the middle of a channel-bit packet, so the register write that would start the write queues behind it and the link hangs.
+     - medium
+     - Channel-bit packets carry at most 64 bytes and are taken only when the whole payload fits, otherwise dropped with a sticky flag. ``RX_FREE`` gives the credit.
+     - ``test=registers`` (preload to full, oversize packet dropped with the flag, register write within one packet time)
+   * - R8
+     - Upright SRAMs have horizontal supply bars on Metal4, which Metal5 straps run parallel to and never join, so five macros stay unpowered.
+     - medium
+     - The macro grid is chosen by orientation, and upright SRAMs reach TopMetal1 straps through stacked vias.
+     - power-grid check and global connection in CI (an unconnected supply fails), grid and macro checks of the sign-off run
+   * - R9
+     - A core sized from the synthesized area ends near 56% utilization after the clock tree, repair and hold buffers are added.
+     - medium
+     - The core is sized from the expected routed cell area and set again from the first synthesis.
+     - utilization script on the placed and the routed database, against 52%
+
+Two items were noted without a fault.
+The output pads' Liberty load limit (2.1 pF) lies below the 10 pF board load, but their tables reach 15 pF, so the sign-off configuration lists those pins as board loads.
+ADC inputs and laser outputs need about 0.5 ns of hold delay, which their setup margin covers, and SRAM inputs need about 0.9 ns at the slow corner.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Data written at 100 Mb/s and read at 100 MS/s with the spindle 0.1% fast bring two bit instants into about one ADC period in 1,000. An interpolator that gives one output per sample drops the second bit and shifts the rest of the record.
+     - high
+     - The interpolator holds the sample FIFO for one core cycle and issues the second bit then. The specification gives a bit-to-sample ratio range from 0.97 to 1.03.
+     - ``test=acquisition`` with the ``fast`` vectors (bit rate 0.3% above the sample rate, every bit delivered)
+   * - S2
+     - A write aborted with channel bits still in the receive FIFO leaves them to be written at the start of the next record. A host pause longer than the FIFO's 82 us, or a host reset, lets the laser resume later and displace the rest of the record.
+     - high
+     - A write ends on an underrun or on a reset of the host or channel domain, with a sticky status bit, and never resumes. At every end of a write the receive FIFO is emptied and blocked until write gate is low.
+     - ``test=write`` (abort with leftover bits, underrun with late data), ``test=resets``
+   * - S3
+     - LMS can retune the taps to follow a drift of the sampling phase, so the Mueller-Muller error no longer pulls the phase back. Phase and taps then drift together until the peak leaves tap 1.
+     - medium
+     - The LMS update is constrained so that it cannot move the equalizer's delay, as the read-path note describes.
+     - ``test=acquisition`` with the ``long`` vectors (largest tap still at tap 1 after a long adaptive read)
+   * - S4
+     - In ``shift`` mode the FIFO port-A clock switch is not fixed and ``scan_en`` forces its gates open, so the capture registers see ``host_clk`` OR ``core_clk`` and shift early.
+     - medium
+     - In ``test_mode`` the switch is held on ``host_clk``, its gates ignore ``scan_en``, and the ``shift`` mode's case analysis fixes it. The capture registers belong to the host chain.
+     - ``shift`` mode of the sign-off run, scan shift simulation through the host chain
