@@ -217,7 +217,7 @@ Addresses ``0x00`` to ``0x0F`` live in the host domain, and the rest in the core
      - ``LOOP_CONFIG``
      - RW
      - see below
-     - [3:0] proportional shift, [7:4] integral shift, [11:8] LMS step shift
+     - [3:0] proportional shift, [7:4] integral shift, [11:8] LMS step shift, taken when a read starts
    * - ``0x1A``
      - ``SAMPLE_COUNT``
      - R

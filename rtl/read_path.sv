@@ -38,4 +38,232 @@ module read_path #(
   output logic [5:0]  end_bits           // valid bits in the last word, 0 to 32
 );
 
+  typedef enum logic [2:0] {
+    IDLE,
+    RUN,
+    FLUSH,
+    PACK,
+    WORD,
+    ENDING,
+    DONE
+  } state_t;
+
+  state_t state;
+  logic   clear;
+  logic [7:0] config_q;
+  logic   gclk_config;
+  logic   read_clk;
+  logic   gclk_count;
+
+  logic              running;
+  logic              busy;
+  logic              drained;
+  logic              tap_write_idle;
+
+  logic              fe_valid;
+  logic signed [7:0] fe_y;
+  logic [1:0]        fe_in_flight;
+  logic [2:0]        queue_count;
+  logic              window_full;
+  logic              take;
+  logic              emit;
+  logic [7:0]        mu;
+  logic              farrow_valid;
+  logic signed [7:0] farrow_y;
+  logic              farrow_busy;
+  logic signed [23:0] integrator;
+  logic              timing_busy;
+  logic              z_valid;
+  logic signed [8:0] z;
+  logic              equalizer_busy;
+  logic              slice_valid;
+  logic signed [1:0] slice_d;
+  logic signed [9:0] slice_error;
+  logic signed [1:0] decision;
+  logic              bit_valid;
+  logic              bit_value;
+  logic              flushed;
+  logic              viterbi_busy;
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      clear <= 1'b0;
+    end else begin
+      clear <= (state == IDLE) && read_gate;
+      case (state)
+        IDLE:    if (read_gate) state <= RUN;
+        RUN:     if (drained) state <= FLUSH;
+        FLUSH:   if (flushed) state <= PACK;
+        PACK:    state <= WORD;
+        WORD:    state <= ENDING;
+        ENDING:  state <= DONE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign running = (state == RUN) && !clear;
+  assign busy = fe_valid || (fe_in_flight != '0) || (queue_count != '0) || emit
+             || farrow_busy || timing_busy || equalizer_busy || viterbi_busy;
+  assign drained = !clear && !read_gate && !capture_on && !sample_valid && !busy;
+  assign sample_pop = running && sample_valid && (3'(fe_in_flight) + queue_count < 3'd4);
+  assign read_active = (state != IDLE);
+  assign read_done_pulse = (state == DONE);
+  assign tap_write_idle = tap_write && (state == IDLE);
+
+  // READ ROOT CLOCK GATE
+  clock_gate u_cg_root (
+    .clk        (clk),
+    .enable     (read_gate || tap_write || state != IDLE),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  // LOOP SETTINGS, taken at the start of a read
+  clock_gate u_cg_config (
+    .clk        (read_clk),
+    .enable     (clear),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_config)
+  );
+
+  always_ff @(posedge gclk_config or negedge rst_n) begin
+    if (!rst_n) begin
+      config_q <= '0;
+    end else begin
+      config_q <= loop_config[7:0];
+    end
+  end
+
+  // SAMPLE COUNT
+  clock_gate u_cg_count (
+    .clk        (read_clk),
+    .enable     (sample_pop || clear),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_count)
+  );
+
+  always_ff @(posedge gclk_count or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_count <= '0;
+    end else if (clear) begin
+      sample_count <= '0;
+    end else begin
+      sample_count <= sample_count + 32'd1;
+    end
+  end
+
+  // UNITS
+  front_end u_front_end (
+    .clk        (read_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .clear      (clear),
+    .pop        (sample_pop),
+    .sample     (sample_data),
+    .adapt      (slice_valid && adapt_enable),
+    .slice_d    (slice_d),
+    .slice_error(slice_error),
+    .y_valid    (fe_valid),
+    .y          (fe_y),
+    .in_flight  (fe_in_flight),
+    .gain       (gain),
+    .offset     (offset)
+  );
+
+  farrow u_farrow (
+    .clk        (read_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .clear      (clear),
+    .push       (fe_valid),
+    .push_data  (fe_y),
+    .queue_count(queue_count),
+    .take       (take),
+    .emit       (emit),
+    .mu         (mu),
+    .window_full(window_full),
+    .y_valid    (farrow_valid),
+    .y          (farrow_y),
+    .busy       (farrow_busy)
+  );
+
+  timing_loop u_timing_loop (
+    .clk        (read_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .clear      (clear),
+    .loop_config(config_q),
+    .queue_ready(queue_count != '0),
+    .window_full(window_full),
+    .take       (take),
+    .emit       (emit),
+    .mu         (mu),
+    .z_valid    (z_valid),
+    .z          (z),
+    .decision   (decision),
+    .integrator (integrator),
+    .busy       (timing_busy)
+  );
+
+  assign timing_integrator = 32'(integrator);
+
+  equalizer #(
+    .EQ_TAPS(EQ_TAPS)
+  ) u_equalizer (
+    .clk         (read_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .clear       (clear),
+    .adapt_enable(adapt_enable),
+    .step_shift  (loop_config[11:8]),
+    .tap_write   (tap_write_idle),
+    .tap_index   (tap_index),
+    .tap_wdata   (tap_wdata),
+    .tap_rdata   (tap_rdata),
+    .x_valid     (farrow_valid),
+    .x           (farrow_y),
+    .slice_valid (slice_valid),
+    .slice_d     (slice_d),
+    .slice_error (slice_error),
+    .z_valid     (z_valid),
+    .z           (z),
+    .busy        (equalizer_busy)
+  );
+
+  viterbi u_viterbi (
+    .clk         (read_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .clear       (clear),
+    .adapt_enable(adapt_enable),
+    .flush       (state == FLUSH),
+    .z_valid     (z_valid),
+    .z           (z),
+    .slice_valid (slice_valid),
+    .slice_d     (slice_d),
+    .slice_error (slice_error),
+    .decision    (decision),
+    .bit_valid   (bit_valid),
+    .bit_value   (bit_value),
+    .flushed     (flushed),
+    .busy        (viterbi_busy)
+  );
+
+  read_packer u_read_packer (
+    .clk       (read_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .clear     (clear),
+    .bit_valid (bit_valid),
+    .bit_value (bit_value),
+    .finish    (state == PACK),
+    .word_valid(word_valid),
+    .word_data (word_data),
+    .end_valid (end_valid),
+    .end_bits  (end_bits)
+  );
+
 endmodule

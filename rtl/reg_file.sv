@@ -75,7 +75,7 @@ module reg_file #(
 );
 
   localparam logic [31:0] CHIP_ID           = 32'h5244_4301;
-  localparam logic [11:0] LOOP_CONFIG_RESET = 12'h000;
+  localparam logic [11:0] LOOP_CONFIG_RESET = 12'h9B4;
 
   localparam logic [7:0] ADDR_ID           = 8'h10;
   localparam logic [7:0] ADDR_CONTROL      = 8'h11;
