@@ -216,7 +216,7 @@ Addresses ``0x00`` to ``0x0F`` live in the host domain, and the rest in the core
    * - ``0x19``
      - ``LOOP_CONFIG``
      - RW
-     - see below
+     - ``0x9B4``
      - [3:0] proportional shift, [7:4] integral shift, [11:8] LMS step shift, taken when a read starts
    * - ``0x1A``
      - ``SAMPLE_COUNT``
@@ -236,12 +236,12 @@ Addresses ``0x00`` to ``0x0F`` live in the host domain, and the rest in the core
    * - ``0x1D``
      - ``GAIN``
      - R
-     - see below
+     - ``0x00003333``
      - [15:0] front-end gain, [31:16] front-end offset
    * - ``0x20`` + t
      - ``TAP`` t
      - RW
-     - see below
+     - tap 1 ``0x4000``, others 0
      - [15:0] equalizer tap t, two's complement, 1.0 is ``0x4000``; t from 0 to ``EQ_TAPS`` - 1
    * - ``0x30``
      - ``MBIST_CMD``
@@ -259,7 +259,7 @@ Addresses ``0x00`` to ``0x0F`` live in the host domain, and the rest in the core
      - 0
      - [7:0] first failing address of port p, [8] valid
 
-The reset values of ``LOOP_CONFIG``, ``GAIN`` and ``TAP`` and the loop arithmetic are given in the read-path section of the specification.
+The loop arithmetic and the meaning of the gain and offset fields are given in the read-path note.
 
 ``STATUS`` bits:
 

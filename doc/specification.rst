@@ -264,6 +264,163 @@ Port budgets, at the pads and against the clock at its pin:
      - 8.0 max (12 ns clock-to-out), 0.0 min
      - 10 pF
 
+Floorplan
+---------
+
+The die is a square of 2,237.76 um with a square core of 1,512 um at its centre.
+The IO rows stand 140 um inside the die edge (a 70 um bond pad and the platform's 70 um seal-ring offset), and the pads are 80 um wide and 180 um deep.
+That leaves 42.88 um between the pads and the core, which holds the core ring (4.5 um offset, two 5 um TopMetal lines 5 um apart).
+The core origin is a multiple of 30.24 um, so the rows (0.48 x 3.78 um sites) and the routing tracks (0.48 um and 0.42 um pitch on Metal1 to Metal5) fall on one grid.
+
+Core size
+~~~~~~~~~
+
+The core is sized so that cells and macros fill 52% of it once routed.
+The tree and timing repair add 15 to 20% to the synthesized cell area, and we take 17.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - SRAMs, 7 x 416.64 x 118.78 um plus 2 x 702.83 x 136.97 um
+     - 0.539 mm2
+   * - core, 1,512 x 1,512 um
+     - 2.286 mm2
+   * - cells and macros at 52% of the core
+     - 1.189 mm2
+   * - cells once routed, 1.189 - 0.539 mm2
+     - 0.650 mm2
+   * - synthesized cells, scan flops included, 0.650 / 1.175
+     - 0.553 mm2
+
+So the core holds up to 0.553 mm2 of synthesized cells, which is about 31,000 instances at the 18 um2 average of this kit's mix.
+At placement, before the tree, cells and macros must stay under 50% of the core, and the floorplan check fails above that.
+If synthesis lands above the budget, the core grows by the square root of the area ratio, in steps of 30.24 um, and the die with it.
+
+Pad order
+~~~~~~~~~
+
+Pads run from west to east on the south and north sides and from south to north on the east and west sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Order
+   * - South
+     - ``core_clk``, ``rst_core_n``, VDD, VSS, ``host_clk``, ``rst_host_n``, ``host_rx_data[0:7]``, ``host_rx_valid``, ``host_rx_ready``, ``host_tx_ready``, IOVDD, IOVSS
+   * - East
+     - IOVSS, VSS, ``laser_level[1:0]``, ``laser_trail[3:0]``, ``laser_lead[3:0]``, ``laser_gate``, ``laser_clk``, VDD, IOVDD
+   * - North
+     - IOVSS, VSS, ``rst_chan_n``, ``adc_data[7:4]``, ``adc_clk``, ``adc_data[3:0]``, VDD, IOVDD
+   * - West
+     - ``host_tx_data[0:7]``, ``host_tx_valid``, VDD, VSS, ``scan_en``, ``test_mode``, ``scan_in[0:2]``, ``scan_out[0:2]``
+
+``core_clk`` is the first pad from the SW corner, next to the clock corridor.
+``adc_clk`` sits at the centre of the north side, above the gap between the north SRAMs, and the laser outputs end at the NE corner with ``laser_clk``, close to the ``adc_clk`` tree.
+
+Macros
+~~~~~~
+
+Every SRAM is flush with a core edge, with its pin edge turned toward the core centre (the kit's SRAMs have all their pins on the bottom edge).
+Positions are of the placed box's lower-left corner, from the core's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Edge
+     - Orientation
+     - x (um)
+     - y (um)
+     - Pins face
+   * - ``u_tx_fifo_ram``
+     - west
+     - R90
+     - 0
+     - 300
+     - east
+   * - ``u_coef_ram[3]``
+     - west
+     - R90
+     - 0
+     - 1,083
+     - east
+   * - ``u_pulse_ram[0]``
+     - east
+     - R270
+     - 1,393.22
+     - 160
+     - west
+   * - ``u_pulse_ram[1]``
+     - east
+     - R270
+     - 1,393.22
+     - 621.6
+     - west
+   * - ``u_pulse_ram[2]``
+     - east
+     - R270
+     - 1,393.22
+     - 1,083.2
+     - west
+   * - ``u_rx_fifo_ram``
+     - south
+     - MX
+     - 300
+     - 0
+     - north
+   * - ``u_coef_ram[2]``
+     - south
+     - MX
+     - 1,083
+     - 0
+     - north
+   * - ``u_coef_ram[0]``
+     - north
+     - R0
+     - 276
+     - 1,393.22
+     - south
+   * - ``u_coef_ram[1]``
+     - north
+     - R0
+     - 819.4
+     - 1,393.22
+     - south
+
+``u_tx_fifo_ram`` stands beside the ``host_tx`` pads, and ``u_rx_fifo_ram`` near the ``host_rx`` pads.
+The north gap of 126.76 um is centred on the core and carries the ADC bus from the ``adc_clk`` pads to the capture logic.
+
+Each macro has a 40 um halo, in which rows are removed, and no macro stands in another's halo.
+The edges hold their macros with room to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Use along the edge
+     - Length
+   * - west
+     - 300 + 702.83 + 80 + 416.64 = 1,499.47 um
+     - 1,512 um
+   * - east
+     - 160 + 3 x 416.64 + 2 x 44.96 = 1,499.84 um
+     - 1,512 um
+   * - south
+     - 300 + 702.83 + 80 + 416.64 = 1,499.47 um
+     - 1,512 um
+   * - north
+     - 276 + 2 x 416.64 + 126.76 = 1,236.04 um
+     - 1,512 um
+
+Where two edges meet, the macros keep at least 40 um apart: ``u_coef_ram[2]`` ends 41.22 um below ``u_pulse_ram[0]``, and the other corners have over 150 um.
+No macro enters the square of 300 um at the SW corner or the box from (150, 150) to (906, 906) um, so the ``core_clk`` trunk has a macro-free corridor from its pad to the core centre.
+
+Signals are routed on Metal1 to Metal5.
+TopMetal1 and TopMetal2 carry only the supply grid and the pad connections.
+
 Clock tree
 ----------
 
