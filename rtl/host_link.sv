@@ -102,7 +102,8 @@ module host_link (
   end
 
   assign awake    = wake_count == 2'd3;
-  assign rx_ready = awake && (rx_state != RX_REQUEST);
+  // core_in_reset rises asynchronously, so it also masks the ready directly
+  assign rx_ready = awake && !core_in_reset && (rx_state != RX_REQUEST);
   assign take     = rx_valid && rx_ready;
 
   // RECEIVE FRAMING
