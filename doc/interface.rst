@@ -392,7 +392,7 @@ A write ends early in three ways, and the idle word follows each:
 
 - ``write_gate`` falls. The idle word is on the pins within 4 ``adc_clk`` cycles after the register write takes effect, at most 24 ``host_clk`` cycles after the last byte of the register write packet.
 - The laser FIFO runs empty before the last word, because the receive FIFO ran dry. ``write_underrun`` is set.
-- The host or channel domain is reset. ``write_reset`` is set.
+- The host or channel domain is reset. ``write_reset`` is set. After a host reset, the words already on their way to the laser (at most 16) are still sent before the idle word.
 
 A core reset also forces the idle word, within 3 ``adc_clk`` cycles after ``rst_core_n`` falls.
 After every end of a write, the receive FIFO is emptied and stays blocked until ``write_gate`` is low.
