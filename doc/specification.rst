@@ -275,28 +275,33 @@ The core origin is a multiple of 30.24 um, so the rows (0.48 x 3.78 um sites) an
 Core size
 ~~~~~~~~~
 
-The core is sized so that cells and macros fill 52% of it once routed.
-The tree and timing repair add 15 to 20% to the synthesized cell area, and we take 17.5%.
+We aim for cells and macros to fill 52% of the core once routed.
+The clock tree and timing repair add 15 to 20% to the synthesized cell area, and we take 17.5%.
+Synthesis counts its cells without the buffers that ABC leaves, because the floorplan removes them, and the scan flops then add 14.5 um2 each.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
+   * - synthesized cells without ABC buffers (25,340 cells)
+     - 0.369 mm2
+   * - scan flops, 3,298 x 14.5 um2
+     - 0.048 mm2
+   * - cells once routed, 0.417 x 1.175
+     - 0.490 mm2
    * - SRAMs, 7 x 416.64 x 118.78 um plus 2 x 702.83 x 136.97 um
      - 0.539 mm2
-   * - core, 1,512 x 1,512 um
-     - 2.286 mm2
-   * - cells and macros at 52% of the core
-     - 1.189 mm2
-   * - cells once routed, 1.189 - 0.539 mm2
-     - 0.650 mm2
-   * - synthesized cells, scan flops included, 0.650 / 1.175
-     - 0.553 mm2
+   * - cells and macros once routed
+     - 1.029 mm2
+   * - core for 52%, 1.029 / 0.52
+     - 1.979 mm2 (1,407 um square)
 
-So the core holds up to 0.553 mm2 of synthesized cells, which is about 31,000 instances at the 18 um2 average of this kit's mix.
-At placement, before the tree, cells and macros must stay under 50% of the core, and the floorplan check fails above that.
-If synthesis lands above the budget, the core grows by the square root of the area ratio, in steps of 30.24 um, and the die with it.
+The macro edges need more than that.
+The east edge holds three upright SRAMs from 160 um above the SE corner with 44.96 um between them, clear of their 40 um halos, which takes 1,499.84 um, so the core is 1,512 um, the first multiple of 30.24 um above it.
+The core is therefore 2.286 mm2, and cells and macros come to about 45% of it once routed.
+They fill 43% at placement, and the floorplan check fails above 50%.
+A smaller core would need one of the pulse SRAMs off the east edge.
 
 Pad order
 ~~~~~~~~~
@@ -393,7 +398,7 @@ Positions are of the placed box's lower-left corner, from the core's lower-left 
 ``u_tx_fifo_ram`` stands beside the ``host_tx`` pads, and ``u_rx_fifo_ram`` near the ``host_rx`` pads.
 The north gap of 126.76 um is centred on the core and carries the ADC bus from the ``adc_clk`` pads to the capture logic.
 
-Each macro has a 40 um halo, in which rows are removed, and no macro stands in another's halo.
+Each macro has a 40 um halo, in which rows are removed and a placement blockage keeps cells out, and no macro stands in another's halo.
 The edges hold their macros with room to spare:
 
 .. list-table::

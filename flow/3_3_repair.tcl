@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage 3_2_scan_chains
+set_routing
+estimate_parasitics -placement
+
+# ELECTRICAL
+repair_design -slew_margin 20 -cap_margin 20
+
+# SETUP
+# Placement parasitics read the long read-path stages about 0.85 ns better
+# than global routing does, so repair works to a 0.6 ns margin.
+repair_timing -setup -setup_margin 0.6 -repair_tns 100 -max_utilization 70
+
+report_design_area
+report_worst_slack -max
+report_tns
+
+save_stage 3_3_repair

@@ -1,0 +1,7 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,cells
+r01_skeleton,5c8f3af+changes,3_3_detail_place,-0.023,-0.046,-0.501,0.0993,,167725,30.9,9020
+r02_skeleton_chains,5c8f3af+changes,3_4_detail_place,0.108,0.000,-0.444,0.0993,,156329,30.4,7426
+r03_full_rtl,5c8f3af+changes,3_4_detail_place,0.048,0.000,-0.509,0.0984,,450372,43.3,29406
+r04_halo_blockages,ee21af5+changes,3_4_detail_place,0.050,0.000,-0.472,0.0981,,452021,43.3,29193
+r05_setup_margin,ee21af5+changes,3_4_detail_place,0.351,0.000,-0.439,0.0986,,453279,43.4,29335
+r06_final,ee21af5+changes,3_4_detail_place,0.165,0.000,-0.450,0.0986,,453604,43.4,29311

@@ -1,0 +1,45 @@
+#!/bin/sh
+set -u
+cd "$(dirname "$0")/../.."
+placed=${1:-build/flow/results/3_4_detail_place.odb}
+work=build/flow/tests
+mkdir -p $work
+export PROJECT_ROOT=$PWD FLOW_RESULTS=$PWD/build/flow/results FLOW_REPORTS=$PWD/build/flow/reports
+export NUM_CORES=${NUM_CORES:-8}
+passed=0
+failed=0
+
+if [ ! -s "$placed" ]; then
+  echo "no placed database at $placed"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# the flow's own database passes
+if CHECK_DB=$placed openroad -no_init -exit scripts/check_floorplan.tcl >$work/good.log 2>&1; then
+  echo "PASS placed database is accepted"
+  passed=$((passed + 1))
+else
+  echo "FAIL placed database is refused"
+  grep '^FAIL' $work/good.log | head -10
+  failed=$((failed + 1))
+fi
+
+# a copy with one SRAM rotated and moved fails, for the reasons expected
+CHECK_SOURCE=$placed CHECK_DB=$work/moved_macro.odb \
+  openroad -no_init -exit tests/floorplan/break_macro.tcl >$work/break.log 2>&1
+if CHECK_DB=$work/moved_macro.odb openroad -no_init -exit scripts/check_floorplan.tcl >$work/moved.log 2>&1; then
+  echo "FAIL moved macro is accepted"
+  failed=$((failed + 1))
+elif grep -q 'off the west core edge' $work/moved.log && grep -q 'the plan gives R90' $work/moved.log &&
+     grep -q 'facing away from the logic' $work/moved.log; then
+  echo "PASS moved macro is refused"
+  passed=$((passed + 1))
+else
+  echo "FAIL moved macro is refused for other reasons"
+  grep '^FAIL' $work/moved.log | head -10
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
