@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
 SHELL = /bin/bash
-.PHONY: all synth floorplan place image check test ci early clean FORCE
+.PHONY: all synth floorplan place image check test ci ci-flow early clean FORCE
 all: place image
 
 # SYNTHESIS
@@ -90,7 +90,7 @@ test: $(RESULTS)/3_4_detail_place.odb $(RESULTS)/3_1_global_place.odb
 # Synthesis through global placement, with the checks that stop a landing:
 # names in the SDC that match nothing, unconstrained endpoints, an illegal
 # macro placement and an unconnected supply.
-ci: $(RESULTS)/3_1_global_place.odb
+ci-flow: $(RESULTS)/3_2_scan_chains.odb
 	CHECK_DB=$< CHECK_GLOBAL=1 $(OPENROAD) scripts/check_floorplan.tcl >$(LOGS)/ci_floorplan.log 2>&1 || \
 	  { grep -v '^\[INFO' $(LOGS)/ci_floorplan.log | tail -30; exit 1; }
 	tail -1 $(LOGS)/ci_floorplan.log
@@ -101,6 +101,12 @@ ci: $(RESULTS)/3_1_global_place.odb
 
 early: $(RESULTS)/3_4_detail_place.odb
 	signoff run signoff/rdc_chip.toml --early $< --out $(BUILD)/early
+
+# The landing checks: sign-off's function group, the flow through global
+# placement and scan stitching, sign-off's early run on that database, and
+# the tests that show the floorplan and constraint checks failing.
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+  fi
+}
+
+# FUNCTION
+step function signoff run signoff/rdc_chip.toml --only lock,design,bench --out build/signoff/ci-function
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow make --no-print-directory ci-flow
+step early signoff run signoff/rdc_chip.toml --early build/flow/results/3_2_scan_chains.odb --out build/signoff/ci-early
+
+# CHECKS SEEN TO FAIL
+step floorplan-test env CHECK_GLOBAL=1 tests/floorplan/run.sh build/flow/results/3_2_scan_chains.odb
+step constraints-test tests/constraints/run.sh build/flow/results/3_1_global_place.odb
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
