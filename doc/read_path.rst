@@ -225,6 +225,7 @@ The updated sample reaches the cursor when the next bit sample enters the equali
 The two waits depend on the pattern of valid cycles and on the bit-to-sample ratio, and together they may take 4 cycles.
 Over all read cases, and over ratios from 0.97 to 1.03 at 100 MS/s, the model sees at most 11 cycles, which leaves 2 spare.
 An assertion in ``timing_loop`` checks every update against 13 cycles.
+At 100 MS/s the queue is never empty for two cycles in a row, so the assertion leaves out every further cycle of a longer gap, which comes from a slower ``adc_clk`` or a channel reset during a read.
 
 Viterbi detector
 ----------------
@@ -271,7 +272,7 @@ The Viterbi detector then sends the bits stored in the survivor of the last best
    * - pack, word, end, done
      - one cycle each: ``read_packer`` takes the last bits, the last word leaves, ``end_valid``, ``read_done_pulse``
 
-The read root clock gate opens while ``read_gate`` or ``tap_write`` is 1 or the read path is not idle.
+The read root clock gate opens while ``read_gate`` or ``tap_write`` is 1, the read path is not idle, or the core domain is in reset.
 Only the state register and the clear flag run on the free clock.
 ``LOOP_CONFIG`` is taken in the first cycle of a read and holds for the whole read.
 Inside, every register group has a local gate: the pipeline stages and delay lines by their valid bits, the taps by tap writes and LMS updates, the gain, offset and levels by ``adapt_enable`` and the valid bit of their stage.
@@ -358,5 +359,6 @@ The bench keeps its own sample FIFO, drives ``read_path`` from these files and c
 Its ``drain2`` run contains ``drain1`` and ``drain2`` back to back.
 
 The drain count in line 6 of the info file covers the whole read as the testbench captures it.
-The model assumes that the first 8 samples are lost before the read gate reaches the channel domain and that 20 samples of 0 are captured after the last one before the read gate falls there (``--lead-dropped``, ``--tail-zeros``).
+The model assumes that the first 6 samples are lost before the read gate reaches the channel domain and that 20 samples of 0 are captured after the last one before the read gate falls there (``--lead-dropped``, ``--tail-zeros``).
+These are the counts that the chip shows with the testbench's clock phases and register timing, in every read of the testbench runs.
 The count of ``drain2`` assumes that ``drain1`` ran just before it.

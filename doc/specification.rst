@@ -216,6 +216,7 @@ Test
 - In ``test_mode`` the reset synchronizers pass their reset pin straight through, so every reset is controllable.
 - Every clock gate is ``sg13g2_slgcp_1`` behind ``clock_gate``, opened by ``scan_en``.
 - Root gates switch the read path by its activity, the write path by write gate, and the channel domain's capture by the synchronized read gate. Local gates follow the valid bits, register write enables and the adaptation enable, so that at least 90% of flops sit behind a gate.
+- The gates in front of registers with a non-zero reset value (``LOOP_CONFIG``, gain, taps, and the read root gate above them) are also open during reset. A reset held low from power-up has no falling edge, and in simulation only a clock edge then loads those values.
 
 Pinout
 ------

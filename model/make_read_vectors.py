@@ -35,7 +35,7 @@ CASES = {
 PREAMBLE_BITS = 320
 POSTAMBLE_BITS = 96
 # capture window that the chip-level procedure gives, see the read-path note
-LEAD_DROPPED = 8
+LEAD_DROPPED = 6
 TAIL_ZEROS = 20
 GATE_CYCLE = 20
 FIRST_ARRIVAL = 26

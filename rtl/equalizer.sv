@@ -295,7 +295,7 @@ module equalizer #(
   // TAPS
   clock_gate u_cg_tap (
     .clk        (clk),
-    .enable     (lms_valid || tap_write),
+    .enable     (lms_valid || tap_write || !rst_n),  // loads the reset cursor
     .test_enable(scan_en),
     .gated_clk  (gclk_tap)
   );

@@ -113,7 +113,7 @@ module front_end (
 
   clock_gate u_cg_adapt (
     .clk        (clk),
-    .enable     (adapt || clear),
+    .enable     (adapt || clear || !rst_n),        // loads the reset gain
     .test_enable(scan_en),
     .gated_clk  (gclk_adapt)
   );

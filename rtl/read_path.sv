@@ -114,9 +114,11 @@ module read_path #(
   assign tap_write_idle = tap_write && (state == IDLE);
 
   // READ ROOT CLOCK GATE
+  // The gates in front of registers with a non-zero reset value are also open during reset.
+  // A reset held from power-up has no falling edge, and only a clock edge then loads those values.
   clock_gate u_cg_root (
     .clk        (clk),
-    .enable     (read_gate || tap_write || state != IDLE),
+    .enable     (read_gate || tap_write || state != IDLE || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (read_clk)
   );

@@ -238,7 +238,7 @@ module reg_file #(
 
   clock_gate u_loop_gate (
     .clk        (clk),
-    .enable     (write_strobe && req_addr == ADDR_LOOP_CONFIG),
+    .enable     ((write_strobe && req_addr == ADDR_LOOP_CONFIG) || !rst_n),  // loads the reset value
     .test_enable(scan_en),
     .gated_clk  (loop_clk)
   );

@@ -539,7 +539,7 @@ module host_tb;
     expect_reg(8'h0F, 32'd0, "unused host address");
     expect_reg(8'h55, 32'd0, "unused core address");
     expect_reg(8'h1D, 32'hFFFE_0400, "GAIN");
-    expect_reg(8'h19, 32'd0, "LOOP_CONFIG reset");
+    expect_reg(8'h19, 32'h0000_09B4, "LOOP_CONFIG reset");
 
     // CONFIGURATION
     reg_write(8'h11, 32'h0000_0004);
