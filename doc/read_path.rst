@@ -247,7 +247,8 @@ The survivors are kept by register exchange, 24 bits per state.
 In the cycle after each step the best state, whose metric is smallest (ties go to the lower state number, 00, 01, 10, 11), is registered together with the oldest bit and the bits six to eight steps back of every survivor.
 Choosing the state and using its bits do not fit in one cycle together, so they are used one cycle later.
 Once 23 bits are stored, each step sends out the oldest bit of the best survivor.
-The level of a branch moves by 1/32 of the difference toward the output that the best survivor decided six bits earlier, ``level += ((z << 4) - level) >> 5``, once nine bits are stored and while ``adapt_enable`` is 1.
+The level of a branch moves by 1/32 of the difference toward the output that the best survivor decided six bits earlier, ``level += ((z << 4) - level) >> 5``, once nine bits have been stored since ``adapt_enable`` last rose, and while it is 1.
+The delay line that feeds it stops while adaptation is frozen.
 
 Drain and end of a read
 -----------------------

@@ -355,7 +355,7 @@ class ReadPath:
                       (path[3] << 1) & keep,
                       (((path[1] if sel3 else path[3]) << 1) | 1) & keep]
             n_zd = [self.zb] + self.zd[:-1]
-            n_steps = min(self.steps + 1, 31)
+            n_steps = min(self.steps + 1, 31) if adapt_enable else 0
         # output, level tracking and flush
         n_out_v, n_out_bit, n_held = 0, self.out_bit, self.held
         n_ov, n_send_q, n_decide_q = self.av, 0, 0

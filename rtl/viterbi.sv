@@ -52,7 +52,7 @@ module viterbi (
   logic [10:0]        path_metric [4];
   logic [DEPTH-1:0]   path [4];
   logic signed [8:0]  z_line [LEVEL_DELAY + 1];
-  logic [4:0]         steps;
+  logic [4:0]         adapt_steps;     // steps since adaptation was last enabled
   logic               step_valid;
   logic [4:0]         held;
 
@@ -74,8 +74,10 @@ module viterbi (
   logic gclk_slice;
   logic gclk_metric;
   logic gclk_acs;
+  logic gclk_track;
   logic gclk_out;
   logic gclk_decide;
+  logic gclk_pattern;
   logic gclk_level;
 
   function automatic logic less(input logic [10:0] a, input logic [10:0] b);
@@ -182,18 +184,22 @@ module viterbi (
     .gated_clk  (gclk_acs)
   );
 
+  clock_gate u_cg_track (
+    .clk        (clk),
+    .enable     (metric_valid && adapt_enable),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_track)
+  );
+
   always_ff @(posedge gclk_acs or negedge rst_n) begin
     if (!rst_n) begin
-      steps <= '0;
+      adapt_steps <= '0;
       for (int s = 0; s < 4; s++) begin
         path_metric[s] <= '0;
         path[s]        <= '0;
       end
-      for (int i = 0; i <= LEVEL_DELAY; i++) begin
-        z_line[i] <= '0;
-      end
     end else if (clear) begin
-      steps <= '0;
+      adapt_steps <= '0;
       for (int s = 0; s < 4; s++) begin
         path_metric[s] <= '0;
       end
@@ -206,12 +212,26 @@ module viterbi (
       path[1] <= {path[0][DEPTH-2:0], 1'b1};
       path[2] <= {path[3][DEPTH-2:0], 1'b0};
       path[3] <= {(select3 ? path[1][DEPTH-2:0] : path[3][DEPTH-2:0]), 1'b1};
+      if (!adapt_enable) begin
+        adapt_steps <= '0;
+      end else if (adapt_steps != 5'd31) begin
+        adapt_steps <= adapt_steps + 5'd1;
+      end
+    end
+  end
+
+  // LEVEL DELAY LINE
+  // It only feeds level tracking, so it stops while adaptation is frozen.
+  // Tracking waits for a full line after adaptation is enabled again.
+  always_ff @(posedge gclk_track or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i <= LEVEL_DELAY; i++) begin
+        z_line[i] <= '0;
+      end
+    end else begin
       z_line[0] <= z_metric;
       for (int i = 1; i <= LEVEL_DELAY; i++) begin
         z_line[i] <= z_line[i - 1];
-      end
-      if (steps != 5'd31) begin
-        steps <= steps + 5'd1;
       end
     end
   end
@@ -237,18 +257,35 @@ module viterbi (
       best_q   <= '0;
       send_q   <= 1'b0;
       decide_q <= 1'b0;
-      z_decide <= '0;
       for (int s = 0; s < 4; s++) begin
-        candidate_bit[s]     <= 1'b0;
-        candidate_pattern[s] <= '0;
+        candidate_bit[s] <= 1'b0;
       end
     end else begin
       best_q   <= best;
       send_q   <= (held == 5'(DEPTH - 1));
-      decide_q <= adapt_enable && steps >= 5'(LEVEL_DELAY + 3);
+      decide_q <= adapt_enable && adapt_steps >= 5'(LEVEL_DELAY + 3);
+      for (int s = 0; s < 4; s++) begin
+        candidate_bit[s] <= path[s][DEPTH - 1];
+      end
+    end
+  end
+
+  clock_gate u_cg_pattern (
+    .clk        (clk),
+    .enable     (step_valid && adapt_enable),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_pattern)
+  );
+
+  always_ff @(posedge gclk_pattern or negedge rst_n) begin
+    if (!rst_n) begin
+      z_decide <= '0;
+      for (int s = 0; s < 4; s++) begin
+        candidate_pattern[s] <= '0;
+      end
+    end else begin
       z_decide <= z_line[LEVEL_DELAY];
       for (int s = 0; s < 4; s++) begin
-        candidate_bit[s]     <= path[s][DEPTH - 1];
         candidate_pattern[s] <= path[s][LEVEL_DELAY + 2:LEVEL_DELAY];
       end
     end
