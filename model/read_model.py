@@ -288,17 +288,18 @@ class ReadPath:
         n_zv = self.pv
         if self.iv:
             n_prod = [((t >> 6) * self.xin) >> 2 for t in self.taps]
-            n_xp = self.xin
         else:
-            n_prod, n_xp = self.prod, self.xp
+            n_prod = self.prod
+        # the LMS copies of the sample stop while adaptation is frozen
+        n_xp = self.xin if self.iv and adapt_enable else self.xp
         if self.pv:
             n_z = sat((self.prod[0] + self.acc[1] + 32) >> 6, 9)
             n_acc = [0] + [wrap(self.acc[j + 1] + self.prod[j], 18)
                            for j in range(1, EQ_TAPS - 1)] + [self.prod[-1]]
-            n_xa = self.xp
         else:
-            n_z, n_acc, n_xa = self.z, self.acc, self.xa
-        n_xs = self.xa if self.zv else self.xs
+            n_z, n_acc = self.z, self.acc
+        n_xa = self.xp if self.pv and adapt_enable else self.xa
+        n_xs = self.xa if self.zv and adapt_enable else self.xs
         n_taps = list(self.taps)
         n_line = self.lms_line
         n_last_d, n_armed_lms, n_settle = self.last_d, self.armed_lms, self.settle

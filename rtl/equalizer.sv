@@ -59,6 +59,8 @@ module equalizer #(
   logic gclk_input;
   logic gclk_product;
   logic gclk_sum;
+  logic gclk_copy_product;
+  logic gclk_copy_sum;
   logic gclk_slice;
   logic gclk_line;
   logic gclk_arm;
@@ -94,12 +96,10 @@ module equalizer #(
 
   always_ff @(posedge gclk_product or negedge rst_n) begin
     if (!rst_n) begin
-      x_product <= '0;
       for (int j = 0; j < EQ_TAPS; j++) begin
         product[j] <= '0;
       end
     end else begin
-      x_product <= x_input;
       for (int j = 0; j < EQ_TAPS; j++) begin
         product[j] <= 16'((18'(tap[j] >>> 6) * 18'(x_input)) >>> 2);
       end
@@ -119,8 +119,7 @@ module equalizer #(
 
   always_ff @(posedge gclk_sum or negedge rst_n) begin
     if (!rst_n) begin
-      z     <= '0;
-      x_sum <= '0;
+      z <= '0;
       for (int j = 1; j < EQ_TAPS; j++) begin
         partial[j] <= '0;
       end
@@ -130,7 +129,6 @@ module equalizer #(
         partial[j] <= '0;
       end
     end else begin
-      x_sum <= x_product;
       if (output_scaled > 13'sd255) begin
         z <= 9'sd255;
       end else if (output_scaled < -13'sd256) begin
@@ -164,9 +162,41 @@ module equalizer #(
   assign busy = input_valid || product_valid || z_valid;
 
   // SAMPLE BESIDE THE SLICER
+  // These copies only feed the LMS line, so they stop while adaptation is
+  // frozen, like the line itself.
+  clock_gate u_cg_copy_product (
+    .clk        (clk),
+    .enable     (input_valid && adapt_enable),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_copy_product)
+  );
+
+  always_ff @(posedge gclk_copy_product or negedge rst_n) begin
+    if (!rst_n) begin
+      x_product <= '0;
+    end else begin
+      x_product <= x_input;
+    end
+  end
+
+  clock_gate u_cg_copy_sum (
+    .clk        (clk),
+    .enable     (product_valid && adapt_enable),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_copy_sum)
+  );
+
+  always_ff @(posedge gclk_copy_sum or negedge rst_n) begin
+    if (!rst_n) begin
+      x_sum <= '0;
+    end else begin
+      x_sum <= x_product;
+    end
+  end
+
   clock_gate u_cg_slice (
     .clk        (clk),
-    .enable     (z_valid),
+    .enable     (z_valid && adapt_enable),
     .test_enable(scan_en),
     .gated_clk  (gclk_slice)
   );
