@@ -76,7 +76,17 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=frozen",
+   "+test=write",
+   "+test=idle",
+   "+test=acquisition",
+   "+test=bands",
+   "+test=registers",
+   "+test=mbist",
+   "+test=resets",
+   "+test=fifo",
+   "+test=drain"
   ]
  },
  "spec": "doc/specification.rst",

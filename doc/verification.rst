@@ -1,3 +1,115 @@
+Sangjuro-RDC verification
+=========================
+
+The chip is verified at its pins by one self-checking testbench, ``rdc_chip_tb``.
+It acts as the drive controller on the two host links, plays ADC samples from the read vectors, and watches the laser outputs on every ``laser_clk`` cycle.
+It knows the chip only through the interface note and the read-path note, and it never looks inside the design.
+Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``, and ``+seed=N`` changes its random choices.
+
+Clocks and sampling
+-------------------
+
+``core_clk`` takes its period from ``+period_ns`` and rises first at half a period.
+``adc_clk`` (10.0 ns) rises first at 1.3 ns and ``host_clk`` (20.0 ns) at 2.9 ns.
+Host inputs change 2 ns after ``host_clk`` rises, ``adc_data`` 2 ns after ``adc_clk`` rises, and outputs are sampled 1 ns before the next rising edge of their clock.
+
+The 7.3 ns and 10 ns periods share a 0.1 ns grid, so over 100 core cycles every phase between the two clocks occurs, and no choice of phases keeps all edges 0.5 ns apart.
+We place the phases halfway between grid points, so the closest rising edges of ``core_clk`` and either other clock are 0.05 ns apart and never coincide.
+The bench checks this on every edge and prints the smallest gap seen.
+``adc_clk`` and ``host_clk`` edges stay 1.6 ns apart.
+
+Monitors
+--------
+
+These checks run in every test:
+
+- A byte moves when valid and ready are high at a ``host_clk`` edge. ``host_tx_data`` and ``host_tx_valid`` must hold while ``host_tx_ready`` is low.
+- ``host_rx_ready`` must be low while ``rst_host_n`` or ``rst_core_n`` is low and at the first three ``host_clk`` edges after both are high. ``host_tx_valid`` must be low while ``rst_host_n`` is low.
+- Every byte on ``host_tx`` is parsed. An unknown header, a read answer with no request pending or for another address, detected bits outside a read and a word after the read end packet all fail.
+- ``laser_clk`` must follow ``adc_clk``. The laser word must be idle unless a record is expected. During a record each word is compared with the expected word from the first non-idle word on, and the laser must be idle after the record.
+- Every wait has a time limit, and the run as a whole stops at 3 ms.
+
+Reads
+-----
+
+A read case sets ``LOOP_CONFIG`` and the taps, raises ``read_gate`` and plays the samples from the next ``adc_clk`` edge after the register write's last byte.
+After the last sample ``adc_data`` goes to 0 and ``read_gate`` is lowered.
+The read end packet must arrive, and the ``STATUS`` read that follows it must show ``read_done`` set and ``read_active``, ``tx_overflow`` and ``sample_overflow`` clear.
+The detected stream is searched for the sync mark, and the bits after it must equal the data file.
+The read end count must be 1 to 32 after any word, and the bits of the last word above the count must be 0.
+The largest tap must sit at the cursor given in the info file, and with adaptation frozen every loaded tap must read back unchanged.
+When a case expects the reset taps and an earlier read of the same run has adapted them, the reset taps are written back first.
+
+Writes
+------
+
+The bench computes the laser word of every channel bit from the pulse-strategy rules and checks that the write vectors agree with it.
+So it can also check its own random records, with runs of 1 to 9 bits and random tables.
+Tables are loaded through ``MEM_ADDR`` and ``MEM_DATA``, and only words that differ from those already written are sent.
+A record longer than the receive FIFO is streamed by credit read from ``RX_FREE``.
+The first laser word must appear within 2 us, plus 12 ``host_clk`` cycles for the register write, after the ``CONTROL`` write.
+After every write the bench checks the status bits, ``RX_FREE`` at 0 and ``rx_blocked`` set while ``write_gate`` is high, and both released once it is low.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=workload``
+     - ``read_workload`` with adaptation on and ``host_tx_ready`` low in 10% of cycles. Data bits, read end, taps. ``SAMPLE_COUNT`` equals ``ADC_CYCLES`` and lies within the gate latency of the samples played. Prints ``FIGURE read_msps``.
+   * - ``test=frozen``
+     - ``read_frozen`` with adaptation off and all taps loaded. Data bits, taps unchanged, ``GAIN`` kept at its reset value.
+   * - ``test=write``
+     - ``write_basic`` with all three tables, streamed by credit. A pulse-table read and write during the write are refused (read returns 0, ``band_refused`` set, word kept). ``write_abort`` with ``write_gate`` cleared inside a mark (idle within 24 ``host_clk`` cycles of the packet's last byte, no status bit), then ``rst_core_n`` asserted inside a mark (idle within 3 ``adc_clk`` cycles, ``STATUS`` 0, ``RX_FREE`` 256), then the whole record again, which must start clean. ``write_underrun`` with half the record: words up to the underrun, then idle, ``write_underrun`` set, late words dropped with ``rx_overflow``, no resumption.
+   * - ``test=idle``
+     - Both gates off and ``STATUS`` polled every 2 us for 24 us. Nothing but read answers on ``host_tx``, laser idle, ``STATUS`` and ``LINK_STATUS`` 0. This run also gives the idle power activity.
+   * - ``test=acquisition``
+     - ``read_acquisition``, ``read_fast`` (bit rate 0.3% above the sample rate, every data bit delivered) and ``read_long`` (largest tap still at tap 1 after 20,000 samples).
+   * - ``test=bands``
+     - Taps stored to a band and found at address 4b + t div 4 of SRAM t mod 4, with ``MEM_ADDR`` counting up. A band written through ``MEM_DATA`` and loaded into the taps. During a read, ``BAND_CMD`` and ``TAP`` writes are refused with ``band_refused``, a coefficient SRAM write is accepted and clears it, and the taps and the band stay unchanged. An accepted load clears ``band_refused``.
+   * - ``test=registers``
+     - Reset values, unused addresses, field widths, read-only ``ID``. Back-to-back write and read packets (a write takes effect before the next packet, answers in order). A read answer passes detected bits held in the transmit FIFO, and the read's data stay exact. Receive credit to full, an oversize packet dropped at the byte rate with ``rx_overflow``, a register write right after it, bad header, bad lengths 0, 6 and 66 (payloads that look like register writes must not act), ``LINK_CLEAR`` per bit, and a host reset that clears the flags and the FIFO.
+   * - ``test=mbist``
+     - Start refused with a word in the receive FIFO, with detected bits in the transmit FIFO, and with ``write_gate`` on. A run with a host reset in the middle, gates that cannot be set, channel bits dropped and ``RX_FREE`` 0 throughout. Done and pass within 60,000 core cycles, every fail bit and ``MBIST_FAIL`` word 0, memories at 0, then a write and a read that both check exactly.
+   * - ``test=resets``
+     - Random inputs and resets before the first reset, then reset values and an access presented from the release. Each reset alone at 60 ns with an access right after it. Channel, host and all resets during a write (idle laser, ``write_reset``, clean FIFO). Host, channel and core resets during a read (the read ends with its read end packet, or after a core reset nothing more arrives and the registers are cleared). A host reset that cuts a register packet. Core and host resets swept in 9.1 ns steps over 290 ns from the last byte of a register write and a register read: an answer is either absent or right, a core reset leaves the register at 0, a host reset leaves the old or the new value, and the next access works.
+   * - ``test=fifo``
+     - Receive FIFO filled to 256 words, one packet over it dropped, then a 288-word record streamed by credit and checked on the laser. ``read_acquisition`` with ``host_tx_ready`` low for 400 of every 460 cycles, with no bit lost. ``read_workload`` played twice with ``host_tx_ready`` held low: ``tx_overflow`` set, the words kept are the first ones and exact, the read end packet follows. A read afterwards checks exactly.
+   * - ``test=drain``
+     - ``read_drain1`` then ``read_drain2`` with no reset between. Every data bit of both, read end counts, and the total bit count of each read equal to line 6 of its info file, so the second read holds no stale bit.
+
+Review cases
+------------
+
+The runs cover these cases of the design review:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - R1
+     - ``test=write`` (write gate cleared and core reset inside a mark, next record clean), ``test=resets``
+   * - R2
+     - ``test=drain``, and the read end checks of every read
+   * - R4
+     - ``test=acquisition`` (``read_acquisition``, ``read_long``)
+   * - R6
+     - ``test=mbist``
+   * - R7
+     - ``test=registers``, ``test=fifo``
+   * - S1
+     - ``test=acquisition`` (``read_fast``)
+   * - S2
+     - ``test=write`` (abort and underrun with late data), ``test=resets`` (host and channel resets during a write)
+   * - S3
+     - ``test=acquisition`` (``read_long``)
+
+R3, R5, R8, R9 and S4 concern the layout, timing and scan, and no testbench run covers them.
+
 Own checks
 ----------
 
