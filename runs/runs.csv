@@ -5,3 +5,4 @@ r03_full_rtl,5c8f3af+changes,3_4_detail_place,0.048,0.000,-0.509,0.0984,,450372,
 r04_halo_blockages,ee21af5+changes,3_4_detail_place,0.050,0.000,-0.472,0.0981,,452021,43.3,29193
 r05_setup_margin,ee21af5+changes,3_4_detail_place,0.351,0.000,-0.439,0.0986,,453279,43.4,29335
 r06_final,ee21af5+changes,3_4_detail_place,0.165,0.000,-0.450,0.0986,,453604,43.4,29311
+r07_committed,9f9d2d4,3_4_detail_place,0.068,0.000,-0.452,0.0985,,453121,43.4,29411

@@ -1,0 +1,84 @@
+# Sangjuro-RDC
+
+Sangjuro-RDC is a PRML read/write channel chip for archival magneto-optical drives, in IHP SG13G2.
+On read it takes 8-bit Kerr samples from an external ADC at up to 100 MS/s, resamples them to the bit rate with a cubic Farrow interpolator steered by a Mueller-Muller timing loop, equalizes them to PR(1,1) with a 12-tap LMS equalizer, and detects the bits with a 4-state Viterbi detector under the (1,7) constraint.
+On write it turns channel bits into laser words from pulse-strategy tables.
+The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads.
+
+![Placed chip, run r07](runs/r07_placed.png)
+
+The chip is not signed off.
+It is placed with timing met at the slow corner; the clock trees, routing, GDS and the full sign-off run are the open work.
+
+## Targets and results
+
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| Core clock, placed WNS in func at the slow corner (5% OCV, 0.22 ns uncertainty) | 7.30 ns, WNS -0.37 ns or better | +0.068 ns, TNS 0 | r07, 9f9d2d4 |
+| Instances, placed (no fill; tree and hold buffers not yet in) | about 31,000 | 29,411 | r07, 9f9d2d4 |
+| Equalizer taps | 10 to 16 | 12 | r07, 9f9d2d4 |
+| Cells at synthesis (with ABC buffers) | | 31,580 | r07, 9f9d2d4 |
+| Die, pads | square, 68 | 2,237.76 um square, 68 | r07, 9f9d2d4 |
+| Core utilization | 52% | 43.4% placed (open) | r07, 9f9d2d4 |
+| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off bench, 9f9d2d4 |
+| Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, 9f9d2d4 |
+| Flops behind clock gates | 90% | 93.0% (synthesized netlist) | `make clock-gating`, de74148 |
+| Idle power, share of full-load read | 15% | 8.2% (estimate, below) | `make power`, 9f9d2d4 |
+| Write power, share of full-load read | 35% | 11.8% (estimate) | `make power`, 9f9d2d4 |
+| Frozen-read power, share of full-load read | 75% | 71.1% (estimate) | `make power`, 9f9d2d4 |
+| No SRAM enabled without an access | none | wrapper assertions hold in all eleven bench runs | sign-off bench, 9f9d2d4 |
+| Insertion delay, skew of `core_clk` | 3.5 ns, 0.6 ns | not measured yet | |
+| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | not measured yet | |
+| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | set in the flow, held by the floorplan check | r07, 9f9d2d4 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 on the power grid | `make tm2-spacing`, de74148 |
+| Seal ring and fill, DRC, LVS | | not run yet | |
+
+The power figures come from the testbench's four workloads on the synthesized netlist, at the typical corner, without parasitics or a clock tree, so they are estimates until the final netlist and its parasitics are used.
+Placed timing uses placement parasitics and ideal clocks.
+The core is 1,512 um square because the three upright pulse-strategy SRAMs on the east edge need 1,500 um; at the synthesized area a 52% core would be about 1,407 um, which would take one SRAM off its edge (see the specification, section Floorplan).
+
+## Status
+
+Closed:
+- Specification, interface note, read-path note and review table (`doc/`).
+- Bit-exact read-path model and the write model, with the test vectors they generate (`model/`, `tests/cases/`).
+- Full RTL of every unit (`rtl/`), with SRAMs, clock gates and synchronizers behind wrappers.
+- Self-checking testbench `rdc_chip_tb` with eleven runs, passing under the sign-off command, and unit benches under `tests/unit/`.
+- Constraints for the `func`, `shift` and `mbist` modes (`constraints/`).
+- Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan insertion and stitching, placement and repair (`flow/`, `Makefile`).
+
+Open:
+- Mutants: 21 of 30 caught in the "all" draw (26 needed); the testbench is being strengthened.
+- Clock trees, routing, antenna repair, fill, GDS with seal ring, ECO stage and a full sign-off run in every mode.
+- Core utilization (43% against 52%) and the measurements that need the final layout (insertion delay, skew, IR drop, power with parasitics).
+- RTL freeze is not declared.
+
+Open items of the sign-off stand in `signoff/pending`.
+
+## Running
+
+The tools needed are the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK (`$PDK_ROOT`).
+`build/` may be a link to a cache folder.
+
+The test command, which `.ci/run` calls:
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks, the flow through global placement and scan stitching with the floorplan and constraint checks, the sign-off command's early run on that database, and the tests that show the project's checks failing on broken inputs.
+
+Other targets: `make place` (flow through detailed placement), `make check` (floorplan and constraint checks on the placed chip), `make own-checks` (four-state simulation, clock-gating share, workload power, TopMetal2 spacing), `make power`, `make check-tests`.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rdc_chip` is the top with its pads |
+| `tb/` | chip testbench |
+| `model/` | read-path and write models, vector generators |
+| `tests/` | vectors (`cases/`), unit benches, tests of the project's checks |
+| `constraints/` | SDC by mode |
+| `flow/` | ORFS synthesis settings and the OpenROAD stages |
+| `scripts/` | the project's own checks and the CI script |
+| `signoff/` | sign-off configuration, locked limits and pending items |
+| `doc/` | specification, interface, read path, verification, review |
+| `runs/` | run table, run records and pictures |
