@@ -131,19 +131,19 @@ The hold costs one core cycle per doubled interval, at most 3% of the bits, agai
 Equalizer
 ---------
 
-The equalizer is a transposed FIR with ``EQ_TAPS`` = 12 taps and the cursor at tap 1.
+The equalizer is a transposed FIR with ``EQ_TAPS`` = 11 taps and the cursor at tap 1.
 Tap 0 is the pre-cursor tap and sees the newest sample.
-Each interpolated sample ``s`` is registered once at the equalizer input, because it fans out to all twelve multipliers.
+Each interpolated sample ``s`` is registered once at the equalizer input, because it fans out to all eleven multipliers.
 In the next cycle the products ``p[j] = ((tap[j] >> 6) * s) >> 2`` are registered, and in the one after that the output is formed and the partial sums shift:
 
 - ``z = sat9((p[0] + r[1] + 32) >> 6)``
-- ``r[j] = r[j+1] + p[j]`` for j from 1 to 10, and ``r[11] = p[11]``
+- ``r[j] = r[j+1] + p[j]`` for j from 1 to 9, and ``r[10] = p[10]``
 
 So the output for the sample at the cursor follows the arrival of the next sample by the input register, one product and one add.
 The partial sums are cleared when a read starts, and the taps are kept.
 
 The taps adapt by sign-error LMS toward the PR(1,1) target.
-The samples that each tap saw are kept in a 12-entry delay line ``q`` that shifts with the error of each output, so that ``q[j]`` is the sample that ``tap[j]`` weighted into that output.
+The samples that each tap saw are kept in an 11-entry delay line ``q`` that shifts with the error of each output, so that ``q[j]`` is the sample that ``tap[j]`` weighted into that output.
 The sign of ``err`` is registered with the shift, and the taps move in the next cycle:
 
 ``tap[j] -= sign(err) * (q[j] >> (k - 8))``, saturated to 16 bits, for every tap except 1 and 2.

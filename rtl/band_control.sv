@@ -1,6 +1,6 @@
 // Band load and store between the equalizer taps and the coefficient SRAMs, and register access to them.
 module band_control #(
-  parameter int EQ_TAPS = 12
+  parameter int EQ_TAPS = 11
 ) (
   input  logic        clk,               // core_clk
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Transposed FIR equalizer with sign-error LMS toward PR(1,1).
 module equalizer #(
-  parameter int EQ_TAPS = 12
+  parameter int EQ_TAPS = 11
 ) (
   input  logic               clk,            // read clock
   input  logic               rst_n,

@@ -1,6 +1,6 @@
 // Chip core: every unit, the clock-domain crossings, the reset synchronizers and the single-port SRAMs.
 module rdc_core #(
-  parameter int EQ_TAPS = 12
+  parameter int EQ_TAPS = 11
 ) (
   input  logic       core_clk,
   input  logic       adc_clk,

@@ -1,6 +1,6 @@
 // Read path: front end, Farrow interpolator, timing loop, equalizer, Viterbi detector and bit packer.
 module read_path #(
-  parameter int EQ_TAPS = 12
+  parameter int EQ_TAPS = 11
 ) (
   input  logic        clk,               // core_clk, free running
   input  logic        rst_n,             // core reset, synchronized

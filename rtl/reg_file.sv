@@ -1,6 +1,6 @@
 // Core-domain configuration and status registers.
 module reg_file #(
-  parameter int EQ_TAPS = 12
+  parameter int EQ_TAPS = 11
 ) (
   input  logic        clk,               // core_clk
   input  logic        rst_n,             // core reset, synchronized

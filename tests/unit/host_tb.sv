@@ -629,12 +629,12 @@ module host_tb;
     expect_reg(8'h15, 32'd2, "BAND");
     check(g_coef[3].u_coef_ram.u_ram.i_SRAM_1P_behavioral_bm_bist.memory[8] == 32'h0000_1234, "band store of tap 3");
     check(g_coef[2].u_coef_ram.u_ram.i_SRAM_1P_behavioral_bm_bist.memory[10] == 32'd30, "band store of tap 10");
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 11; i++) begin
       reg_write(8'(8'h20 + i), 32'h0000_7000);
     end
     reg_write(8'h16, 32'd1);
     expect_reg(8'h23, 32'h0000_1234, "band load of tap 3");
-    expect_reg(8'h2B, 32'd33, "band load of tap 11");
+    expect_reg(8'h2A, 32'd30, "band load of tap 10");
     expect_reg(8'h20, 32'd0, "band load of tap 0");
     check(band_busy_longest <= 16, $sformatf("band busy %0d cycles", band_busy_longest));
 
