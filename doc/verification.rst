@@ -73,13 +73,13 @@ Runs
    * - ``test=registers``
      - Reset values, unused addresses, field widths, read-only ``ID``. Back-to-back write and read packets (a write takes effect before the next packet, answers in order). A read answer passes detected bits held in the transmit FIFO, and the read's data stay exact. Receive credit to full, an oversize packet dropped at the byte rate with ``rx_overflow``, a register write right after it, bad header, bad lengths 0, 6 and 66 (payloads that look like register writes must not act), ``LINK_CLEAR`` per bit, and a host reset that clears the flags and the FIFO.
    * - ``test=mbist``
-     - Start refused with a word in the receive FIFO, with detected bits in the transmit FIFO, and with ``write_gate`` on. A run with a host reset in the middle, gates that cannot be set, channel bits dropped and ``RX_FREE`` 0 throughout. Done and pass within 60,000 core cycles, every fail bit and ``MBIST_FAIL`` word 0, memories at 0, then a write and a read that both check exactly.
+     - Start refused with a word in the receive FIFO, with detected bits in the transmit FIFO, and with ``write_gate`` on. A run with a host reset in the middle and another every 5 us until it ends, so that both passes see one, with gates that cannot be set, channel bits dropped and ``RX_FREE`` 0 throughout. Done and pass within 60,000 core cycles, every fail bit and ``MBIST_FAIL`` word 0, memories at 0, then a write and a read that both check exactly. A second run, whose start must clear ``done`` and ``pass``, passes again.
    * - ``test=resets``
      - Random inputs and resets before the first reset, then reset values and an access presented from the release. Each reset alone at 60 ns with an access right after it. Channel, host and all resets during a write (idle laser, ``write_reset``, clean FIFO). Host, channel and core resets during a read (the read ends with its read end packet, or after a core reset nothing more arrives and the registers are cleared). A host reset that cuts a register packet. Core and host resets swept in 9.1 ns steps over 290 ns from the last byte of a register write and a register read: an answer is either absent or right, a core reset leaves the register at 0, a host reset leaves the old or the new value, and the next access works.
    * - ``test=fifo``
      - Receive FIFO filled to 256 words, one packet over it dropped, then a 288-word record streamed by credit and checked on the laser. ``read_acquisition`` with ``host_tx_ready`` low for 400 of every 460 cycles, with no bit lost. ``read_workload`` played twice with ``host_tx_ready`` held low: ``tx_overflow`` set, the words kept are the first ones and exact, the read end packet follows. A read afterwards checks exactly.
    * - ``test=drain``
-     - ``read_drain1`` then ``read_drain2`` with no reset between. Every data bit of both, read end counts, and the total bit count of each read equal to line 6 of its info file, so the second read holds no stale bit.
+     - ``read_drain1`` then ``read_drain2`` with no reset between. Every data bit of both, read end counts, and the total bit count of each read equal to line 6 of its info file, so the second read holds no stale bit. Four reads of ``read_drain1`` with ``read_gate`` lowered inside the postamble while the samples go on, where every bit after the sync mark up to the last one detected must match the data and the 2T postamble, so the traceback at the end starts from the right state. ``read_frozen`` after them, when the LMS path holds record samples rather than the zeros that follow a full read, with every loaded tap unchanged. Two reads of ``read_drain1`` with ``host_tx_ready`` low until both have ended: the first read end packet must come after exactly the first read's words and before the second read's, and both reads check exactly.
 
 Review cases
 ------------
