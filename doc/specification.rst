@@ -143,6 +143,32 @@ The read pipeline advances every core cycle and every stage carries a valid bit.
 Loop state (phase, loop filter, taps, levels, gain, offset, path metrics) changes only on valid samples.
 At 100 MS/s about 73% of core cycles carry a sample.
 
+Size and equalizer taps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip is planned at about 31,000 instances, counted without fill and without the pad ring, and the equalizer's tap count moves that figure most.
+One tap costs about 980 cells (the equalizer came to 11,792 cells for 12 taps in a hierarchical synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 12 taps
+     - 11 taps
+   * - synthesis, with ABC buffers
+     - 33,370 (r03)
+     - 30,359 (r08)
+   * - placed, with scan flops and repair
+     - 29,411 (r07)
+     - 28,169 (r08)
+   * - after the first clock-tree trial with hold repair
+     - about 33,400
+     - 32,200 (r08)
+
+At 11 taps the tree trial added 972 tree buffers and 2,251 hold delay cells, from a tree whose insertion delay and skew are not yet within their limits.
+A balanced tree needs fewer hold cells, so we expect the routed chip at about 31,000 to 31,500 with 11 taps, against about 32,500 with 12.
+We set ``EQ_TAPS`` to 11.
+
 ADC crossing
 ~~~~~~~~~~~~
 

@@ -6,3 +6,4 @@ r04_halo_blockages,ee21af5+changes,3_4_detail_place,0.050,0.000,-0.472,0.0981,,4
 r05_setup_margin,ee21af5+changes,3_4_detail_place,0.351,0.000,-0.439,0.0986,,453279,43.4,29335
 r06_final,ee21af5+changes,3_4_detail_place,0.165,0.000,-0.450,0.0986,,453604,43.4,29311
 r07_committed,9f9d2d4,3_4_detail_place,0.068,0.000,-0.452,0.0985,,453121,43.4,29411
+r08_taps11,cc38caf,3_4_detail_place,0.082,0.000,-0.458,0.0997,,439000,42.8,28169

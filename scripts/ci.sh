@@ -19,7 +19,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/rdc_chip.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+step function signoff run signoff/rdc_chip.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make --no-print-directory ci-flow

@@ -5,28 +5,28 @@ On read it takes 8-bit Kerr samples from an external ADC at up to 100 MS/s, resa
 On write it turns channel bits into laser words from pulse-strategy tables.
 The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads.
 
-![Placed chip, run r07](runs/r07_placed.png)
+![Placed chip, run r08](runs/r08_placed.png)
 
 The chip is not signed off.
-It is placed with timing met at the slow corner; the clock trees, routing, GDS and the full sign-off run are the open work.
+It is placed, with timing met at the slow corner; the clock trees, routing, GDS and the full sign-off run are the open work.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock, placed WNS in func at the slow corner (5% OCV, 0.22 ns uncertainty) | 7.30 ns, WNS -0.37 ns or better | +0.068 ns, TNS 0 | r07, 9f9d2d4 |
-| Instances, placed (no fill; tree and hold buffers not yet in) | about 31,000 | 29,411 | r07, 9f9d2d4 |
-| Equalizer taps | 10 to 16 | 12 | r07, 9f9d2d4 |
-| Cells at synthesis (with ABC buffers) | | 31,580 | r07, 9f9d2d4 |
-| Die, pads | square, 68 | 2,237.76 um square, 68 | r07, 9f9d2d4 |
-| Core utilization | 52% | 43.4% placed (open) | r07, 9f9d2d4 |
-| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off bench, 9f9d2d4 |
-| Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, 9f9d2d4 |
+| Core clock, placed WNS in func at the slow corner (5% OCV, 0.22 ns uncertainty) | 7.30 ns, WNS -0.37 ns or better | +0.082 ns, TNS 0 | r08, cc38caf |
+| Instances, placed (no fill; tree and hold buffers not yet in) | about 31,000 | 28,169 | r08, cc38caf |
+| Equalizer taps | 10 to 16 | 11 | r08, cc38caf |
+| Cells at synthesis (with ABC buffers) | | 30,359 | r08, cc38caf |
+| Die, pads | square, 68 | 2,237.76 um square, 68 | r08, cc38caf |
+| Core utilization | 52% | 42.8% placed (open) | r08, cc38caf |
+| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off bench, cc38caf |
+| Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
 | Flops behind clock gates | 90% | 93.0% (synthesized netlist) | `make clock-gating`, de74148 |
-| Idle power, share of full-load read | 15% | 8.2% (estimate, below) | `make power`, 9f9d2d4 |
-| Write power, share of full-load read | 35% | 11.8% (estimate) | `make power`, 9f9d2d4 |
-| Frozen-read power, share of full-load read | 75% | 71.1% (estimate) | `make power`, 9f9d2d4 |
-| No SRAM enabled without an access | none | wrapper assertions hold in all eleven bench runs | sign-off bench, 9f9d2d4 |
+| Idle power, share of full-load read | 15% | 8.4% (estimate, below) | `make power`, cc38caf |
+| Write power, share of full-load read | 35% | 12.0% (estimate) | `make power`, cc38caf |
+| Frozen-read power, share of full-load read | 75% | 72.5% (estimate) | `make power`, cc38caf |
+| No SRAM enabled without an access | none | wrapper assertions hold in all eleven bench runs | sign-off bench, cc38caf |
 | Insertion delay, skew of `core_clk` | 3.5 ns, 0.6 ns | not measured yet | |
 | Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | not measured yet | |
 | Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | set in the flow, held by the floorplan check | r07, 9f9d2d4 |
@@ -48,12 +48,13 @@ Closed:
 - Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan insertion and stitching, placement and repair (`flow/`, `Makefile`).
 
 Open:
-- Mutants: 21 of 30 caught in the "all" draw (26 needed); the testbench is being strengthened.
+- Mutants: 25 of 30 caught in the draw over all modules (26 needed) and 19 of 20 in control logic. The five survivors change no pin in the specified use, and each is listed in `signoff/pending` with its reason.
 - Clock trees, routing, antenna repair, fill, GDS with seal ring, ECO stage and a full sign-off run in every mode.
 - Core utilization (43% against 52%) and the measurements that need the final layout (insertion delay, skew, IR drop, power with parasitics).
-- RTL freeze is not declared.
 
 Open items of the sign-off stand in `signoff/pending`.
+
+RTL freeze is declared at commit cc38caf: the RTL last changed in 49c48ef, which moved the equalizer to 11 taps. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Running
 
@@ -64,7 +65,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow through global placement and scan stitching with the floorplan and constraint checks, the sign-off command's early run on that database, and the tests that show the project's checks failing on broken inputs.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement and scan stitching with the floorplan and constraint checks, the sign-off command's early run on that database, and the tests that show the project's checks failing on broken inputs.
 
 Other targets: `make place` (flow through detailed placement), `make check` (floorplan and constraint checks on the placed chip), `make own-checks` (four-state simulation, clock-gating share, workload power, TopMetal2 spacing), `make power`, `make check-tests`.
 
