@@ -22,14 +22,14 @@ It is placed, with timing met at the slow corner; the clock trees, routing, GDS 
 | Core utilization | 52% | 42.8% placed (open) | r08, cc38caf |
 | Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off bench, cc38caf |
 | Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
-| Flops behind clock gates | 90% | 93.0% (synthesized netlist) | `make clock-gating`, de74148 |
+| Flops behind clock gates | 90% | 92.9% (synthesized netlist) | `make clock-gating`, cc38caf |
 | Idle power, share of full-load read | 15% | 8.4% (estimate, below) | `make power`, cc38caf |
 | Write power, share of full-load read | 35% | 12.0% (estimate) | `make power`, cc38caf |
 | Frozen-read power, share of full-load read | 75% | 72.5% (estimate) | `make power`, cc38caf |
 | No SRAM enabled without an access | none | wrapper assertions hold in all eleven bench runs | sign-off bench, cc38caf |
 | Insertion delay, skew of `core_clk` | 3.5 ns, 0.6 ns | not measured yet | |
 | Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | not measured yet | |
-| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | set in the flow, held by the floorplan check | r07, 9f9d2d4 |
+| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | set in the flow, held by the floorplan check | r08, cc38caf |
 | TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 on the power grid | `make tm2-spacing`, de74148 |
 | Seal ring and fill, DRC, LVS | | not run yet | |
 
