@@ -152,3 +152,85 @@ clock-tree:
 
 check-tests:
 	@status=0; for test in tests/checks/*.sh; do $$test || status=1; done; exit $$status
+
+# BACK END
+# Clock tree, routing and finishing, one database a stage as above. With
+# ECO=1 the final views come from an ECO round on the filled database, which
+# starts from the parasitics of the last final views: make final, then make
+# ECO=1 final.
+ECO ?= 0
+FINAL_INPUT = $(if $(filter 1,$(ECO)),7_1_eco,6_1_fill)
+export FINAL_INPUT
+
+$(eval $(call stage,4_1_cts,$(RESULTS)/3_4_detail_place.odb,))
+$(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb,))
+$(eval $(call stage,5_1_global_route,$(RESULTS)/4_2_cts_repair.odb,))
+$(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,))
+$(eval $(call stage,6_1_fill,$(RESULTS)/5_2_detail_route.odb,))
+$(eval $(call stage,7_1_eco,$(RESULTS)/6_1_fill.odb,$(RESULTS)/6_final.spef))
+$(eval $(call stage,6_2_final,$(RESULTS)/$(FINAL_INPUT).odb,))
+
+.PHONY: cts route final gds signoff
+cts: $(RESULTS)/4_2_cts_repair.odb
+route: $(RESULTS)/5_2_detail_route.odb
+final: $(RESULTS)/6_2_final.odb
+
+# GDS
+# KLayout streams the final DEF with the kit's cells, then the kit's scripts
+# add the seal ring along the die edge and metal fill. Activ and poly fill is
+# left out because it takes hours on this die. The technology file is made
+# at run time, since its LEF paths count from the DEF's folder.
+FINAL = $(BUILD)/final
+GDS_WORK = $(BUILD)/gds
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+  $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lef/$(cell).lef)
+GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
+  $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/gds/$(cell).gds)
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+# The SRAM views hold empty placeholder cells.
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+gds: $(FINAL)/rdc_chip.gds
+
+$(FINAL)/rdc_chip.gds: $(RESULTS)/6_2_final.odb
+	@mkdir -p $(GDS_WORK) $(FINAL) $(LOGS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(GDS_WORK)/sg13g2.lyt --lef-files $(GDS_LEFS) --reference-dir $(RESULTS) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd design_name=rdc_chip -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$(GDS_WORK)/streamed.gds -rd tech_file=$(GDS_WORK)/sg13g2.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
+	  >$(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	! grep -e '^\[ERROR' -e 'WARNING.*not found' $(LOGS)/6_gds.log
+	size=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(RESULTS)/6_final.def); \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$size -rd height=$$size \
+	  -rd input=$(GDS_WORK)/streamed.gds -rd output=$(GDS_WORK)/sealed.gds >>$(LOGS)/6_gds.log 2>&1 || \
+	  (tail -20 $(LOGS)/6_gds.log; exit 1)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_WORK)/filled.gds -rd no_activ \
+	  $(GDS_WORK)/sealed.gds >>$(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	cp $(RESULTS)/6_final.odb $(FINAL)/rdc_chip.odb
+	cp $(RESULTS)/6_final.v $(FINAL)/rdc_chip.v
+	cp $(GDS_WORK)/filled.gds $@
+
+# SIGN-OFF
+# Sign-off as a whole, then the own checks on the final views. Every verdict
+# is printed at the end, and the target fails if any of them failed.
+SIGNOFF_CHECKS = CHECK_NETLIST=$(FINAL)/rdc_chip.v CHECK_SPEF=$(RESULTS)/6_final.spef \
+  CHECK_GRID=$(FINAL)/rdc_chip.odb FINAL_DB=$(FINAL)/rdc_chip.odb FINAL_SPEF=$(RESULTS)/6_final.spef
+
+signoff: $(FINAL)/rdc_chip.gds
+	@mkdir -p $(LOGS)
+	@status=0; \
+	signoff run signoff/rdc_chip.toml -D build=$(BUILD) >$(LOGS)/signoff.log 2>&1 || status=1; \
+	for check in own-checks clock-tree; do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_CHECKS) $$check >$(LOGS)/signoff_$$check.log 2>&1 || status=1; \
+	done; \
+	echo "signoff:      $$(tail -1 $(LOGS)/signoff.log)"; \
+	for check in own-checks clock-tree; do \
+	  echo "$$check: $$(grep -h -e '^PASS' -e '^FAIL' $(LOGS)/signoff_$$check.log | tr '\n' ' ')"; \
+	done; \
+	exit $$status

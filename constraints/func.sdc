@@ -19,6 +19,11 @@ set_case_analysis 0 [get_ports scan_en]
 # in the timer, so its clock arc is disabled instead.
 set_disable_timing -from CLK -to GCLK [get_cells u_core.u_*_fifo.u_clock_switch.u_core_gate.u_cell]
 
+# The crossing search reads case analysis only, so the closed gate's output is
+# also held low. Port A registers then sit in one clock domain, not behind a
+# live clock mux.
+set_case_analysis 0 [get_pins u_core.u_*_fifo.u_clock_switch.u_core_gate.u_cell/GCLK]
+
 # SCAN PORTS
 # The tester reads scan_out only in shift mode, and in functional use the
 # last flop of each chain has no budget toward the pin.

@@ -108,9 +108,10 @@ set core_tree_net [[[$block findInst [get_full_name $buffer]] findITerm X] getNe
 puts "core_clk tree net [$core_tree_net getName] with [llength [$core_tree_net getITerms]] pins"
 
 # GATE BUFFERS
-# A gate cell is too weak to drive the wire to the centre of its registers,
+# A gate cell is too weak to drive the wire to the middle of its registers,
 # where the tree builder puts its first buffer, so each gate that feeds more
 # than one cluster gets a buffer of its own beside it.
+set gate_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
@@ -120,17 +121,21 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clk_gate_buffer -net_name clk_gate_net
+    -buffer_name clk_gate_buffer -net_name clk_gate_net]
+  lappend gate_buffers [sta::sta_to_db_inst $buffer]
 }
 detailed_placement
 
-foreach buffer $trunk_buffers {
+set held_locations {}
+foreach buffer [concat $trunk_buffers $gate_buffers] {
   $buffer setPlacementStatus FIRM
+  lappend held_locations $buffer [$buffer getLocation]
 }
 
-# The trunk runs on Metal4 and Metal5 at double width and spacing.
+# The trunk gets double width and spacing. Routing keeps every clock net on
+# Metal4 and Metal5.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -139,7 +144,7 @@ foreach net $trunk_nets {
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, balanced
 # apart from the registers. Their clock pins come off for the build and go
-# back on the gate output that fed them, ahead of that gate's registers.
+# back on the net that fed them, ahead of that gate's tree.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -155,7 +160,7 @@ foreach inst [$block getInsts] {
 puts "[expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off"
 
 # TREES
-set tree_nets [clock_nets_below $core_tree_net]
+set tree_nets [lrange [clock_nets_below $root_net] 1 end]
 foreach pad {u_pad_n_adc_clk u_pad_s_host_clk} {
   lappend tree_nets {*}[clock_nets_below [pad_output_net $block $pad]]
 }
@@ -163,7 +168,7 @@ set tree_names [lsort -unique [lmap net $tree_nets {$net getName}]]
 puts "tree nets: [llength $tree_names]"
 
 clock_tree_synthesis -clk_nets [join $tree_names] \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
@@ -171,12 +176,20 @@ foreach {iterm net} $sram_clocks {
   $iterm connect $net
 }
 
+# The tree builder moves a buffer that drives one of its roots toward that
+# tree and leaves the gate output a long wire, so the buffers go back.
+foreach {buffer location} $held_locations {
+  $buffer setLocation {*}$location
+}
+
 # SKEW
 # The builder balances each gated net on its own, so sinks behind one gate
 # arrive earlier than those behind two. A leaf driver whose sinks are early
 # gets a delay cell ahead of it, round by round, until its sinks are within
-# the window of the latest sink of their clock. Only drivers of registers
-# alone are delayed, since a delay above a gate moves the late sinks too.
+# the window of the latest sink of their clock. Early sinks that share a net
+# with a gate or a tree buffer are first split off behind a buffer of their
+# own, since a delay above a gate moves the late sinks too. Sinks behind a
+# FIFO clock switch, which both clocks reach, are left out.
 set_propagated_clock [all_clocks]
 set skew_window 0.35
 for {set round 1} {$round <= 10} {incr round} {
@@ -185,39 +198,55 @@ for {set round 1} {$round <= 10} {incr round} {
   foreach clock {core_clk adc_clk host_clk} {
     set sinks {}
     foreach pin [all_registers -clock_pins -clock $clock] {
-      if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"
+          || [llength [get_property $pin clocks]] != 1} {
         continue
       }
       set arrival [get_property $pin arrival_max_rise]
       if {[string is double -strict $arrival]} {
         dict set sinks [get_full_name $pin] $arrival
-        lappend arrivals $arrival
       }
     }
     set latest [tcl::mathfunc::max {*}[dict values $sinks]]
-    set earliest {}
+    if {$round == 1} {
+      puts "skew: latest $clock sink [lindex [lsort -stride 2 -index 1 -real $sinks] end-1]"
+    }
+    set drivers {}
     dict for {name arrival} $sinks {
       set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
       set driver_name [get_full_name $driver]
-      if {![dict exists $earliest $driver_name] || $arrival < [lindex [dict get $earliest $driver_name] 1]} {
-        dict set earliest $driver_name [list $driver $arrival]
+      if {![dict exists $drivers $driver_name] || $arrival > [lindex [dict get $drivers $driver_name] 1]} {
+        dict set drivers $driver_name [list $driver $arrival]
       }
     }
-    dict for {driver_name entry} $earliest {
+    dict for {driver_name entry} $drivers {
       lassign $entry driver arrival
       set deficit [expr {$latest - $arrival}]
       set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
-      if {$deficit < $skew_window || ![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      if {$deficit < $skew_window || ![regexp {^sg13g2_(buf|dlygate|slgcp)} $master]} {
+        if {$deficit >= $skew_window && $round == 1} {
+          puts "skew: early driver $driver_name ($master) left as it is"
+        }
         continue
       }
+      set inst [sta::sta_to_db_inst $cell]
+      lassign [$inst getLocation] x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-      if {[llength [lmap load $loads {expr {[dict exists $sinks [get_full_name $load]] ? [continue] : 1}}]] > 0} {
-        continue
+      set early_loads [lmap load $loads {expr {[dict exists $sinks [get_full_name $load]] ? $load : [continue]}}]
+      if {[llength $early_loads] == [llength $loads]} {
+        set delay_cell sg13g2_buf_1
+        if {$deficit > 1.0} {
+          set delay_cell sg13g2_dlygate4sd3_1
+        } elseif {$deficit > 0.5} {
+          set delay_cell sg13g2_dlygate4sd1_1
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input && name != GATE && name != SCE"]
+        insert_buffer -buffer_cell $delay_cell -load_pins $input -buffer_name clk_skew -location $location
+      } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $early_loads -buffer_name clk_skew -location $location
       }
-      set delay_cell [expr {$deficit > 0.75 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins -of_objects $cell -filter "direction == input"] \
-        -buffer_name clk_skew
       incr inserted
     }
     puts [format "skew round %d, %s: %d sinks, %.3f to %.3f ns" $round $clock [dict size $sinks] \

@@ -7,3 +7,6 @@ r05_setup_margin,ee21af5+changes,3_4_detail_place,0.351,0.000,-0.439,0.0986,,453
 r06_final,ee21af5+changes,3_4_detail_place,0.165,0.000,-0.450,0.0986,,453604,43.4,29311
 r07_committed,9f9d2d4,3_4_detail_place,0.068,0.000,-0.452,0.0985,,453121,43.4,29411
 r08_taps11,cc38caf,3_4_detail_place,0.082,0.000,-0.458,0.0997,,439000,42.8,28169
+r09_back_end,ee21af5+changes,4_2_cts_repair,0.254,0.000,-0.023,,,,46.4,
+r09_back_end,ee21af5+changes,5_1_global_route,-0.275,-2.105,0.050,0,,,46.6,
+r09_back_end,ee21af5+changes,6_2_final,0.376,0.000,-0.120,0,0,526519,46.6,33675

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+open_stage 4_2_cts_repair
+set_propagated_clock [all_clocks]
+set_routing
+
+# Clock nets, the trunk among them, stay on Metal4 and Metal5.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_false_path -hold -to [get_ports {laser_gate laser_lead* laser_trail* laser_level*}]
+
+# ROUTE
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# REPAIR
+# Global-route parasitics are the first that see the long nets, so the
+# design and timing are repaired once more, and the cells that moved are
+# routed again.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+set timing_report $reports/5_1_timing.rpt
+report_worst_slack -max -digits 3 > $timing_report
+report_tns -digits 3 >> $timing_report
+report_worst_slack -min -digits 3 >> $timing_report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -format end -corner slow >> $timing_report
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -format end >> $timing_report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 -corner slow >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+save_stage 5_1_global_route

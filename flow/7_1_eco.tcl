@@ -1,0 +1,94 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+open_stage 6_1_fill
+set_propagated_clock [all_clocks]
+set_routing
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_false_path -hold -to [get_ports {laser_gate laser_lead* laser_trail* laser_level*}]
+set block [ord::get_db_block]
+
+# Pins of a net with the place and master of each instance, to find the
+# nets that a repair touched.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# PARASITICS
+# The round starts from the parasitics of the last final views, because an
+# extraction here would drop the router's patches from the database.
+read_spef $results/6_final.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# REPAIR
+# Cells that were already placed are locked, so that legalization moves only
+# the new and resized ones.
+remove_fillers
+set before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 5
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net whose pins changed loses its wires and is routed again.
+set after [net_pins]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $reports/7_1_congestion.rpt
+
+detailed_route -output_drc $reports/7_1_route_drc.rpt -output_maze $results/7_1_maze.log -verbose 1
+check_antennas -report_file $reports/7_1_antennas.rpt
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+
+save_stage 7_1_eco
