@@ -4,7 +4,12 @@ set_routing
 estimate_parasitics -placement
 
 # ELECTRICAL
+# The mode holds scan_en and test_mode by case analysis, which would leave
+# their nets to every scan flop and clock gate unbuffered, so repair sees them
+# switching.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SETUP
 # Placement parasitics read the long read-path stages about 0.85 ns better
