@@ -253,6 +253,13 @@ from = ["u_core.u_tx_fifo.u_tx_fifo_ram.a_rdata"]
 to = ["u_core.u_host_link.tx_shift"]
 reason = "host_selected stays low while port A runs on core_clk, so the host issues no read and takes no word from it"
 
+[[crossing]]
+scheme = "static"
+modes = ["mbist"]
+from = ["u_core.u_tx_fifo.u_tx_fifo_ram.a_rdata"]
+to = ["scan_out"]
+reason = "the chain through port A's read register reaches scan_out, which carries data only in shift mode"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -266,15 +273,3 @@ reason = "the flow swaps in scan flops and stitches the three chains after synth
 # one taken, and the VSS pads only the one at the bond edge.
 [power]
 workload = "test=workload"
-sources.VDD = [
-  ["TopMetal2", 529.0, 289.0],
-  ["TopMetal2", 1723.0, 1948.0],
-  ["TopMetal2", 1948.0, 1750.0],
-  ["TopMetal2", 289.0, 1110.0],
-]
-sources.VSS = [
-  ["TopMetal2", 612.0, 141.5],
-  ["TopMetal2", 502.0, 2095.5],
-  ["TopMetal2", 2095.5, 476.0],
-  ["TopMetal2", 141.5, 1193.0],
-]
