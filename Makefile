@@ -124,8 +124,8 @@ FINAL_SPEF ?= $(RESULTS)/6_final.spef
 OWN_OPENROAD = openroad -no_init -exit -threads 3
 QUIET = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^OpenROAD' -e '^Features' -e 'license'
 
-.PHONY: own-checks xprop xprop-rtl clock-gating power tm2-spacing clock-tree check-tests
-own-checks: xprop clock-gating power tm2-spacing
+.PHONY: own-checks xprop xprop-rtl clock-gating power tm2-spacing clock-tree signal-layers check-tests
+own-checks: xprop clock-gating power tm2-spacing signal-layers
 
 xprop:
 	scripts/xprop_sim $(CHECK_NETLIST)
@@ -144,6 +144,13 @@ power:
 
 tm2-spacing:
 	python3 scripts/check_tm2_spacing.py $(CHECK_GRID) $(CHECKS)/tm2 2>&1 | $(QUIET); exit $${PIPESTATUS[0]}
+
+# Stands in for sign-off's top-layer item, which counts the bond pads'
+# TopMetal2 openings as signal wiring.
+signal-layers:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/check_signal_layers.tcl >$(CHECKS)/signal_layers.log 2>&1; \
+	  status=$$?; $(QUIET) $(CHECKS)/signal_layers.log | tail -3; exit $$status
 
 clock-tree:
 	@mkdir -p $(CHECKS)
