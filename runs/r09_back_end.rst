@@ -89,10 +89,26 @@ The rows got 86,873 fill cells, no decap.
 The GDS is streamed from the final DEF with the kit's cells, and the kit's scripts add the seal ring and Metal1 to Metal5 and TopMetal fill without Activ fill.
 The final chip has 33,675 standard cells (526,519 um2) and fills 46.6% of the core with the macros.
 
+Sign-off on these views
+-----------------------
+
+A whole sign-off run on these views ended in SIGNOFF FAIL, and its misses set the next work.
+A second run started by mistake wrote into the same report folder for a while, so the figures below come from the first run's log and may be mixed with it.
+Lock, design, bench, coverage, size, equivalence, structure, placement, macros, grid, antenna, power, LVS (24 of 24), corners, parasitics, sdc, constrained and exceptions passed.
+
+- slack: 7 hold endpoints at the slow corner in func (worst -0.147 ns, ``u_reg_file.write_words[9]`` to ``u_write_path.words_left[9]``), and ``rst_core_n`` to ``host_rx_ready`` in shift at -8.375 ns, where the test-mode reset bypass makes a pin-to-pin path that the general 7.3 ns reset bound could not hold against the 8 ns output budget.
+- electrical: 3,414 pins over their slew limit, all on the scan enable net, which repair had left unbuffered under the mode's case analysis; two clock buffers with 16 loads; two SRAM outputs 4 fF over their limit.
+- clocks: 44 ``adc_clk`` sinks at 197 ps of slew at the typical corner (150 ps allowed).
+- routing, top layer: the 54 signal ports on the bond pads' TopMetal2 openings.
+- crossings: port A's read register of the transmit FIFO into ``scan_out[1]`` in mbist, unlisted.
+- ir: the typed feed points lay on no wire.
+- drc: Activ and GatPoly global density (no Activ fill) and Metal1 to Metal5 coverage in 800 um windows.
+- gatesim and rtl: the netlist has 12 taps and the RTL 11.
+
+The scan enable repair, the shift bound, the crossing entry and feeding the drop analysis from the pads followed in the next commits.
+
 Not checked
 -----------
 
-Sign-off was not run on these views, so DRC, LVS, drop and mode timing are unknown.
-The shift and mbist modes, the typical corner and laser-output hold at each corner alone were not timed.
 The SRAMs' inputs got no antenna diodes, which the closing notes ask for on this kit.
 The run used r06's netlist, not the 11-tap equalizer of r08.

@@ -1,12 +1,12 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,cells
-r01_skeleton,5c8f3af+changes,3_3_detail_place,-0.023,-0.046,-0.501,0.0993,,167725,30.9,9020
-r02_skeleton_chains,5c8f3af+changes,3_4_detail_place,0.108,0.000,-0.444,0.0993,,156329,30.4,7426
-r03_full_rtl,5c8f3af+changes,3_4_detail_place,0.048,0.000,-0.509,0.0984,,450372,43.3,29406
-r04_halo_blockages,ee21af5+changes,3_4_detail_place,0.050,0.000,-0.472,0.0981,,452021,43.3,29193
-r05_setup_margin,ee21af5+changes,3_4_detail_place,0.351,0.000,-0.439,0.0986,,453279,43.4,29335
-r06_final,ee21af5+changes,3_4_detail_place,0.165,0.000,-0.450,0.0986,,453604,43.4,29311
+r01_skeleton,before 9a18c30,3_3_detail_place,-0.023,-0.046,-0.501,0.0993,,167725,30.9,9020
+r02_skeleton_chains,before 9a18c30,3_4_detail_place,0.108,0.000,-0.444,0.0993,,156329,30.4,7426
+r03_full_rtl,before 9a18c30,3_4_detail_place,0.048,0.000,-0.509,0.0984,,450372,43.3,29406
+r04_halo_blockages,before 9a18c30,3_4_detail_place,0.050,0.000,-0.472,0.0981,,452021,43.3,29193
+r05_setup_margin,before 9a18c30,3_4_detail_place,0.351,0.000,-0.439,0.0986,,453279,43.4,29335
+r06_final,9a18c30,3_4_detail_place,0.165,0.000,-0.450,0.0986,,453604,43.4,29311
 r07_committed,9f9d2d4,3_4_detail_place,0.068,0.000,-0.452,0.0985,,453121,43.4,29411
 r08_taps11,cc38caf,3_4_detail_place,0.082,0.000,-0.458,0.0997,,439000,42.8,28169
-r09_back_end,ee21af5+changes,4_2_cts_repair,0.254,0.000,-0.023,,,,46.4,
-r09_back_end,ee21af5+changes,5_1_global_route,-0.275,-2.105,0.050,0,,,46.6,
-r09_back_end,ee21af5+changes,6_2_final,0.376,0.000,-0.120,0,0,526519,46.6,33675
+r09_back_end,05bda5a,4_2_cts_repair,0.254,0.000,-0.023,,,,46.4,
+r09_back_end,05bda5a,5_1_global_route,-0.275,-2.105,0.050,0,,,46.6,
+r09_back_end,05bda5a,6_2_final,0.376,0.000,-0.120,0,0,526519,46.6,33675

@@ -8,7 +8,7 @@ The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads.
 ![Placed chip, run r08](runs/r08_placed.png)
 
 The chip is not signed off.
-It is placed, with timing met at the slow corner; the clock trees, routing, GDS and the full sign-off run are the open work.
+The full flow runs from RTL to a routed, filled GDS with seal ring, and the first routed run (r09, from an earlier 12-tap netlist) met setup with extracted parasitics and had no router or antenna violation, but missed hold on 7 endpoints and the clock-tree limits; its sign-off misses are listed in its run record.
 
 ## Targets and results
 
@@ -45,13 +45,15 @@ Closed:
 - Full RTL of every unit (`rtl/`), with SRAMs, clock gates and synchronizers behind wrappers.
 - Self-checking testbench `rdc_chip_tb` with eleven runs, passing under the sign-off command, and unit benches under `tests/unit/`.
 - Constraints for the `func`, `shift` and `mbist` modes (`constraints/`).
-- Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan insertion and stitching, placement and repair (`flow/`, `Makefile`).
+- Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan insertion and stitching, placement, clock trees, routing, fill and GDS with seal ring, with an ECO stage and `make signoff` (`flow/`, `Makefile`).
 
 Open:
 - Mutants: 25 of 30 caught in the draw over all modules (26 needed) and 19 of 20 in control logic. The five survivors change no pin in the specified use, and each is listed in `signoff/pending` with its reason.
-- Clock trees, routing, antenna repair, fill, GDS with seal ring, ECO stage and a full sign-off run in every mode.
-- Core utilization (43% against 52%) and the measurements that need the final layout (insertion delay, skew, IR drop, power with parasitics).
-
+- The clock tree misses its limits: `core_clk` insertion delay 3.01 to 4.15 ns (3.5 ns allowed) and skew 1.14 ns (0.6 ns allowed) in run r09.
+- Hold on a few endpoints after routing, for the ECO round, which has not run yet.
+- Metal and Activ density fill, the IR drop and a whole sign-off run on the 11-tap chip.
+- Core utilization (43% placed against 52%).
+- Sign-off's top-layer item counts the bond pads' TopMetal2 openings as signal wiring; `make signal-layers` stands in for it (no signal wire above Metal5 in r09).
 Open items of the sign-off stand in `signoff/pending`.
 
 RTL freeze is declared at commit cc38caf: the RTL last changed in 49c48ef, which moved the equalizer to 11 taps. Later RTL changes need a reason from a report, a review or a failing test.
@@ -67,7 +69,7 @@ The test command, which `.ci/run` calls:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement and scan stitching with the floorplan and constraint checks, the sign-off command's early run on that database, and the tests that show the project's checks failing on broken inputs.
 
-Other targets: `make place` (flow through detailed placement), `make check` (floorplan and constraint checks on the placed chip), `make own-checks` (four-state simulation, clock-gating share, workload power, TopMetal2 spacing), `make power`, `make check-tests`.
+Other targets: `make place` (flow through detailed placement), `make gds` (through the GDS), `make signoff` (the whole sign-off and the own checks on the final views), `make check` (floorplan and constraint checks on the placed chip), `make own-checks` (four-state simulation, clock-gating share, workload power, TopMetal2 spacing, signal layers), `make clock-tree`, `make power`, `make check-tests`.
 
 ## Layout
 
