@@ -27,11 +27,11 @@ The full flow runs from RTL to a routed, filled GDS with seal ring, and the firs
 | Write power, share of full-load read | 35% | 12.0% (estimate) | `make power`, cc38caf |
 | Frozen-read power, share of full-load read | 75% | 72.5% (estimate) | `make power`, cc38caf |
 | No SRAM enabled without an access | none | wrapper assertions hold in all eleven bench runs | sign-off bench, cc38caf |
-| Insertion delay, skew of `core_clk` | 3.5 ns, 0.6 ns | not measured yet | |
-| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | not measured yet | |
+| Insertion delay, skew of `core_clk` | 3.5 ns, 0.6 ns | 3.01 to 4.15 ns, 1.14 ns (open) | `make clock-tree` on r09, 05bda5a |
+| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | not measured yet (the run on r09 stopped on its feed points) | |
 | Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | set in the flow, held by the floorplan check | r08, cc38caf |
 | TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 on the power grid | `make tm2-spacing`, de74148 |
-| Seal ring and fill, DRC, LVS | | not run yet | |
+| Seal ring and fill, DRC, LVS | no marker | seal ring and metal fill in the GDS; LVS passes; DRC fails on density only | sign-off on r09, 05bda5a |
 
 The power figures come from the testbench's four workloads on the synthesized netlist, at the typical corner, without parasitics or a clock tree, so they are estimates until the final netlist and its parasitics are used.
 Placed timing uses placement parasitics and ideal clocks.
