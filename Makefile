@@ -11,7 +11,8 @@ ORFS_WORK = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/rdc_chip/base
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SDC = constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc constraints/common.sdc
+# The stages time the func mode alone, so only its SDC is an input of theirs.
+SDC = constraints/func.sdc constraints/common.sdc
 FLOW_TCL = flow/common.tcl flow/settings.tcl
 
 export FLOW_HOME PDK_ROOT NUM_CORES
@@ -124,8 +125,8 @@ FINAL_SPEF ?= $(RESULTS)/6_final.spef
 OWN_OPENROAD = openroad -no_init -exit -threads 3
 QUIET = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^OpenROAD' -e '^Features' -e 'license'
 
-.PHONY: own-checks xprop xprop-rtl clock-gating power tm2-spacing clock-tree signal-layers check-tests
-own-checks: xprop clock-gating power tm2-spacing signal-layers
+.PHONY: own-checks xprop xprop-rtl clock-gating power tm2-spacing clock-tree signal-layers check-tests scan-shift
+own-checks: xprop clock-gating power tm2-spacing signal-layers scan-shift
 
 xprop:
 	scripts/xprop_sim $(CHECK_NETLIST)
@@ -156,6 +157,13 @@ clock-tree:
 	@mkdir -p $(CHECKS)
 	CHECK_INPUT=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) $(OWN_OPENROAD) scripts/clock_tree_check.tcl \
 	  >$(CHECKS)/clock_tree.log 2>&1; status=$$?; $(QUIET) $(CHECKS)/clock_tree.log | tail -12; exit $$status
+
+# The synthesized netlist has no chains, so the shift runs on the final
+# netlist once it exists unless CHECK_NETLIST is given.
+SCAN_NETLIST = $(if $(and $(filter file,$(origin CHECK_NETLIST)),$(wildcard $(FINAL)/rdc_chip.v)),$(FINAL)/rdc_chip.v,$(CHECK_NETLIST))
+
+scan-shift:
+	scripts/scan_shift_sim $(SCAN_NETLIST)
 
 check-tests:
 	@status=0; for test in tests/checks/*.sh; do $$test || status=1; done; exit $$status

@@ -30,3 +30,9 @@ set_case_analysis 0 [get_pins u_core.u_*_fifo.u_clock_switch.u_host_gate.u_cell/
 set_false_path -to [get_ports scan_out*]
 
 source [file join [file dirname [info script]] common.sdc]
+
+# HOST SIDE OF PORT A
+# During MBIST port A of the transmit FIFO runs on core_clk from its BIST pins,
+# and the host side is masked, so the functional pins that host_tx_ready still
+# reaches carry no access. Its paths to host_clk registers stay timed.
+set_false_path -from [get_ports host_tx_ready] -to [get_pins {u_core.u_tx_fifo.u_tx_fifo_ram.u_ram/A_*}]

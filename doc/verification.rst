@@ -177,3 +177,11 @@ The insertion delay of a sink is its late rising clock arrival, counted from the
 Skew is the spread of these arrivals over the flip-flop and SRAM clock pins of each clock.
 A sink that no clock reaches, or that two clocks reach, fails the check because it cannot be judged.
 Without a SPEF the script estimates the wires from placement and prints a note, which serves only before routing.
+
+The scan shift check (``make scan-shift``, under ``build/scan/``) runs on the final netlist in Verilator with the Liberty cell models and no delays.
+It first traces each chain back from its ``scan_out`` pad through buffers to its ``scan_in`` pad, and every scan flop must lie on exactly one chain.
+A bench of its own holds ``test_mode`` and ``scan_en`` high with the resets released and runs the three clock pins together at 40 ns.
+It shifts 4096 zeros and then a marker followed by a pseudo-random pattern of 8192 bits, with a seed of its own for each chain.
+The marker must appear on ``scan_out[k]`` after exactly the traced number of flops, and every following bit must equal the pattern.
+A flop that took the new value of its scan input behind the clock tree would shorten the chain, so the length comparison also catches that race.
+The test of this check reuses the netlist of the last ``make scan-shift`` and must refuse a copy with the host chain cut and one with a scan input swapped between the core and channel chains.

@@ -253,13 +253,6 @@ from = ["u_core.u_tx_fifo.u_tx_fifo_ram.a_rdata"]
 to = ["u_core.u_host_link.tx_shift"]
 reason = "host_selected stays low while port A runs on core_clk, so the host issues no read and takes no word from it"
 
-[[crossing]]
-scheme = "static"
-modes = ["mbist"]
-from = ["u_core.u_tx_fifo.u_tx_fifo_ram.a_rdata"]
-to = ["scan_out"]
-reason = "the chain through port A's read register reaches scan_out, which carries data only in shift mode"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
