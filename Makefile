@@ -192,9 +192,11 @@ final: $(RESULTS)/6_2_final.odb
 
 # GDS
 # KLayout streams the final DEF with the kit's cells, then the kit's scripts
-# add the seal ring along the die edge and metal fill. Activ and poly fill is
-# left out because it takes hours on this die. The technology file is made
-# at run time, since its LEF paths count from the DEF's folder.
+# add the seal ring along the die edge and the TopMetal fill. flow/fill.py
+# then fills Activ, poly and Metal1 to Metal5 in tiles, because the kit's
+# Activ fill takes hours on this die and its metal fill leaves the core below
+# the density limits. The technology file is made at run time, since its LEF
+# paths count from the DEF's folder.
 FINAL = $(BUILD)/final
 GDS_WORK = $(BUILD)/gds
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -225,8 +227,10 @@ $(FINAL)/rdc_chip.gds: $(RESULTS)/6_2_final.odb
 	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$size -rd height=$$size \
 	  -rd input=$(GDS_WORK)/streamed.gds -rd output=$(GDS_WORK)/sealed.gds >>$(LOGS)/6_gds.log 2>&1 || \
 	  (tail -20 $(LOGS)/6_gds.log; exit 1)
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_WORK)/filled.gds -rd no_activ \
-	  $(GDS_WORK)/sealed.gds >>$(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_WORK)/topmetal.gds -rd no_activ \
+	  -rd no_metal $(GDS_WORK)/sealed.gds >>$(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	klayout -zz -r flow/fill.py -rd input=$(GDS_WORK)/topmetal.gds -rd output=$(GDS_WORK)/filled.gds \
+	  >>$(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 	cp $(RESULTS)/6_final.odb $(FINAL)/rdc_chip.odb
 	cp $(RESULTS)/6_final.v $(FINAL)/rdc_chip.v
 	cp $(GDS_WORK)/filled.gds $@

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-open_stage 6_1_fill
+# The filled database, or the ECO round's when the Makefile passes it
+open_stage [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "6_1_fill"}]
 set_propagated_clock [all_clocks]
 global_connect
 
