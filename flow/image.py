@@ -17,7 +17,7 @@ config.macro_resolution_mode = 1
 config.read_lef_with_def = False
 
 view = pya.LayoutView()
-view.load_layout(os.path.join(results, "3_4_detail_place.def"), options, True)
+view.load_layout(os.environ.get("IMAGE_DEF", os.path.join(results, "3_4_detail_place.def")), options, True)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.max_hier()
 view.set_config("background-color", "#ffffff")

@@ -10,3 +10,7 @@ r08_taps11,cc38caf,3_4_detail_place,0.082,0.000,-0.458,0.0997,,439000,42.8,28169
 r09_back_end,05bda5a,4_2_cts_repair,0.254,0.000,-0.023,,,,46.4,
 r09_back_end,05bda5a,5_1_global_route,-0.275,-2.105,0.050,0,,,46.6,
 r09_back_end,05bda5a,6_2_final,0.376,0.000,-0.120,0,0,526519,46.6,33675
+r10_full,4c62c1f,3_4_detail_place,-0.161,-0.240,-0.429,,,,43.0,
+r10_full,4c62c1f,4_2_cts_repair,-0.039,-0.039,0.057,,,,46.1,
+r10_full,4c62c1f,5_1_global_route,-0.348,-4.889,0.048,0,,,46.3,
+r10_full,4c62c1f,6_2_final,-0.278,-1.164,-0.300,0,0,519581,46.3,33522

@@ -5,37 +5,41 @@ On read it takes 8-bit Kerr samples from an external ADC at up to 100 MS/s, resa
 On write it turns channel bits into laser words from pulse-strategy tables.
 The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads.
 
-![Placed chip, run r08](runs/r08_placed.png)
+![Routed chip, run r10](runs/r10_routed.png)
 
 The chip is not signed off.
-The full flow runs from RTL to a routed, filled GDS with seal ring, and the first routed run (r09, from an earlier 12-tap netlist) met setup with extracted parasitics and had no router or antenna violation, but missed hold on 7 endpoints and the clock-tree limits; its sign-off misses are listed in its run record.
+The flow runs from RTL to a routed, filled GDS with seal ring, and the whole sign-off run on it (r10) passes 22 checks, LVS, equivalence, gate-level simulation and IR drop among them; setup and hold on a few endpoints, the clock tree, fill density and the mutant count remain open, as listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock, placed WNS in func at the slow corner (5% OCV, 0.22 ns uncertainty) | 7.30 ns, WNS -0.37 ns or better | +0.082 ns, TNS 0 | r08, cc38caf |
-| Instances, placed (no fill; tree and hold buffers not yet in) | about 31,000 | 28,169 | r08, cc38caf |
-| Equalizer taps | 10 to 16 | 11 | r08, cc38caf |
-| Cells at synthesis (with ABC buffers) | | 30,359 | r08, cc38caf |
-| Die, pads | square, 68 | 2,237.76 um square, 68 | r08, cc38caf |
-| Core utilization | 52% | 42.8% placed (open) | r08, cc38caf |
-| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off bench, cc38caf |
+| Core clock, setup WNS in func at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted | 7.30 ns, 0 | -0.278 ns on 14 LMS tap endpoints (open) | sign-off on r10, 4c62c1f |
+| Placed WNS, same conditions, placement parasitics | -0.37 ns or better | -0.161 ns | r10, 4c62c1f |
+| Hold, every mode and corner | 0 | -0.30 ns in func and shift, -0.63 ns in mbist (open) | sign-off on r10, 4c62c1f |
+| Instances, routed, without fill and pad ring | about 31,000 | 33,522 | sign-off on r10, 4c62c1f |
+| Equalizer taps | 10 to 16 | 11 | r10, 4c62c1f |
+| Cells at synthesis (with ABC buffers) | | 30,336 | sign-off on r10, 4c62c1f |
+| Die, pads | square, 68 | 2,237.76 um square, 68 | r10, 4c62c1f |
+| Core utilization, routed | 52% | 46.3% (open) | sign-off on r10, 4c62c1f |
+| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r10, 4c62c1f |
 | Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
 | Flops behind clock gates | 90% | 92.9% (synthesized netlist) | `make clock-gating`, cc38caf |
 | Idle power, share of full-load read | 15% | 8.4% (estimate, below) | `make power`, cc38caf |
 | Write power, share of full-load read | 35% | 12.0% (estimate) | `make power`, cc38caf |
 | Frozen-read power, share of full-load read | 75% | 72.5% (estimate) | `make power`, cc38caf |
-| No SRAM enabled without an access | none | wrapper assertions hold in all eleven bench runs | sign-off bench, cc38caf |
-| Insertion delay, skew of `core_clk` | 3.5 ns, 0.6 ns | 3.01 to 4.15 ns, 1.14 ns (open) | `make clock-tree` on r09, 05bda5a |
-| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | not measured yet (the run on r09 stopped on its feed points) | |
-| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | set in the flow, held by the floorplan check | r08, cc38caf |
+| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r10, 4c62c1f |
+| Insertion delay, skew of `core_clk` from its pad | 3.5 ns, 0.6 ns | 3.02 to 4.13 ns, 1.11 ns (open) | `make clock-tree` on r10, 4c62c1f |
+| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | 0.76% | sign-off on r10, 4c62c1f |
+| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r10, 4c62c1f |
 | TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 on the power grid | `make tm2-spacing`, de74148 |
-| Seal ring and fill, DRC, LVS | no marker | seal ring and metal fill in the GDS; LVS passes; DRC fails on density only | sign-off on r09, 05bda5a |
+| LVS | no error | 24 of 24 items pass | sign-off on r10, 4c62c1f |
+| DRC with seal ring and fill | no marker | density only; see below | sign-off on r10, 4c62c1f |
+| Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r10, 4c62c1f |
 
-The power figures come from the testbench's four workloads on the synthesized netlist, at the typical corner, without parasitics or a clock tree, so they are estimates until the final netlist and its parasitics are used.
-Placed timing uses placement parasitics and ideal clocks.
+The power figures come from the testbench's four workloads on the synthesized netlist, at the typical corner, without parasitics or a clock tree, so they are estimates.
 The core is 1,512 um square because the three upright pulse-strategy SRAMs on the east edge need 1,500 um; at the synthesized area a 52% core would be about 1,407 um, which would take one SRAM off its edge (see the specification, section Floorplan).
+On r10 the kit's fill left the core under the density limits; the tiled fill that followed (`flow/fill.py`) leaves one centre window on each of Metal1 to Metal3 just under 25%.
 
 ## Status
 
@@ -49,11 +53,13 @@ Closed:
 
 Open:
 - Mutants: 25 of 30 caught in the draw over all modules (26 needed) and 19 of 20 in control logic. The five survivors change no pin in the specified use, and each is listed in `signoff/pending` with its reason.
-- The clock tree misses its limits: `core_clk` insertion delay 3.01 to 4.15 ns (3.5 ns allowed) and skew 1.14 ns (0.6 ns allowed) in run r09.
-- Hold on a few endpoints after routing, for the ECO round, which has not run yet.
-- Metal and Activ density fill, the IR drop and a whole sign-off run on the 11-tap chip.
-- Core utilization (43% placed against 52%).
-- Sign-off's top-layer item counts the bond pads' TopMetal2 openings as signal wiring; `make signal-layers` stands in for it (no signal wire above Metal5 in r09).
+- The clock tree misses its limits (table above); the deepest sinks sit behind two gates in the read path.
+- Setup on 14 LMS tap endpoints and hold on scan inputs and in mbist after routing. An ECO round ran once and was not taken (run record r10).
+- Clock-pin slew on 33 `adc_clk` sinks and four clock buffers over the fanout limit of 8.
+- Fill density in the centre of the core on Metal1 to Metal3.
+- Core utilization (46.3% routed against 52%) and the instance count (33,522 against about 31,000, after 1,900 skew-balancing delay cells).
+- Power per workload on the final netlist with parasitics.
+- Sign-off's top-layer item counts the bond pads' TopMetal2 openings as signal wiring; `make signal-layers` stands in for it.
 Open items of the sign-off stand in `signoff/pending`.
 
 RTL freeze is declared at commit cc38caf: the RTL last changed in 49c48ef, which moved the equalizer to 11 taps. Later RTL changes need a reason from a report, a review or a failing test.
