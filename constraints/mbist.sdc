@@ -33,6 +33,7 @@ source [file join [file dirname [info script]] common.sdc]
 
 # HOST SIDE OF PORT A
 # During MBIST port A of the transmit FIFO runs on core_clk from its BIST pins,
-# and the host side is masked, so the functional pins that host_tx_ready still
-# reaches carry no access. Its paths to host_clk registers stay timed.
-set_false_path -from [get_ports host_tx_ready] -to [get_pins {u_core.u_tx_fifo.u_tx_fifo_ram.u_ram/A_*}]
+# and the host side is masked, so what host_tx_ready still reaches on core_clk
+# (the port's functional pins, its clock gate and its read register) carries
+# no access. Its paths to host_clk registers stay timed.
+set_false_path -from [get_ports host_tx_ready] -to [get_clocks core_clk]

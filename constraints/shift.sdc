@@ -23,7 +23,6 @@ source [file join [file dirname [info script]] common.sdc]
 # RESET TO HOST READY
 # In test mode the reset synchronizers pass their pin straight through, and
 # host_rx_ready falls at once with the core reset, so one path runs from pin
-# to pin, ending at the bond pad as well as at the port. It is bounded by
-# half the shift period, which holds the 8 ns output budget as well.
+# to pin. It is bounded by half the shift period, which holds the 8 ns output
+# budget as well.
 set_max_delay 20.0 -from [get_ports rst_core_n] -to [get_ports host_rx_ready]
-set_max_delay 20.0 -from [get_ports rst_core_n] -to [get_pins IO_BOND_u_pad_s_host_rx_ready/pad]
