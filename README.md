@@ -25,9 +25,9 @@ The flow runs from RTL to a routed, filled GDS with seal ring, and the whole sig
 | Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r10, 4c62c1f |
 | Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
 | Flops behind clock gates | 90% | 92.9% (synthesized netlist) | `make clock-gating`, cc38caf |
-| Idle power, share of full-load read | 15% | 8.4% (estimate, below) | `make power`, cc38caf |
-| Write power, share of full-load read | 35% | 12.0% (estimate) | `make power`, cc38caf |
-| Frozen-read power, share of full-load read | 75% | 72.5% (estimate) | `make power`, cc38caf |
+| Idle power, share of full-load read | 15% | 15.9% (open); 8.4% on the synthesized netlist | `make power` on r10, 4c62c1f |
+| Write power, share of full-load read | 35% | 21.1% | `make power` on r10, 4c62c1f |
+| Frozen-read power, share of full-load read | 75% | 75.3% (open); 72.5% on the synthesized netlist | `make power` on r10, 4c62c1f |
 | No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r10, 4c62c1f |
 | Insertion delay, skew of `core_clk` from its pad | 3.5 ns, 0.6 ns | 3.02 to 4.13 ns, 1.11 ns (open) | `make clock-tree` on r10, 4c62c1f |
 | Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | 0.76% | sign-off on r10, 4c62c1f |
@@ -37,7 +37,7 @@ The flow runs from RTL to a routed, filled GDS with seal ring, and the whole sig
 | DRC with seal ring and fill | no marker | density only; see below | sign-off on r10, 4c62c1f |
 | Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r10, 4c62c1f |
 
-The power figures come from the testbench's four workloads on the synthesized netlist, at the typical corner, without parasitics or a clock tree, so they are estimates.
+The power figures come from the testbench's four workloads on r10's final netlist with its extracted parasitics, at the typical corner (full-load read 26.97 mW of standard-cell power); the SRAMs' figures rest on their typical Liberty. The clock tree adds about the same power to every workload, which pushed frozen read and idle over their budgets.
 The core is 1,512 um square because the three upright pulse-strategy SRAMs on the east edge need 1,500 um; at the synthesized area a 52% core would be about 1,407 um, which would take one SRAM off its edge (see the specification, section Floorplan).
 On r10 the kit's fill left the core under the density limits; the tiled fill that followed (`flow/fill.py`) leaves one centre window on each of Metal1 to Metal3 just under 25%.
 
@@ -58,7 +58,7 @@ Open:
 - Clock-pin slew on 33 `adc_clk` sinks and four clock buffers over the fanout limit of 8.
 - Fill density in the centre of the core on Metal1 to Metal3.
 - Core utilization (46.3% routed against 52%) and the instance count (33,522 against about 31,000, after 1,900 skew-balancing delay cells).
-- Power per workload on the final netlist with parasitics.
+- Frozen-read and idle power over their budgets on the final netlist (75.3% and 15.9%).
 - Sign-off's top-layer item counts the bond pads' TopMetal2 openings as signal wiring; `make signal-layers` stands in for it.
 Open items of the sign-off stand in `signoff/pending`.
 
