@@ -45,6 +45,14 @@ The sign-off run ended in SIGNOFF FAIL with 22 checks passed and these left:
 Passed: lock, design, bench, coverage, size, structure, equiv, rtl, gatesim (every bench run on the synthesized and the final netlist), placement, macros, grid, antenna, power, ir (0.76% of VDD at full-load read, against 1.6%), LVS (24 of 24), corners, parasitics, sdc, constrained and exceptions.
 
 The mbist false path, the crossing entry's removal and the tiled fill followed in the next commits.
+A DRC-only sign-off run on r10's layout streamed again with the tiled fill (commit 392cd0d) leaves three markers, one each for Metal1, Metal2 and Metal3 coverage in the centre 800 um window, and no other rule fails:
+
+::
+
+  OPEN  drc          3 of 6 items passed, 1554 s
+          fail rule/M1Fil.h: 1 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio ... 25.00' at (1200.00, 1200.00)
+
+The whole run was not repeated after these changes.
 An ECO round on the filled database (``make ECO=1 final``) repaired the setup endpoints in its own reading but ended with 3 antenna violations and -0.66 ns of hold, and the final stage then still opened the filled database instead of the ECO's, so the round was not taken; the stage has been corrected.
 
 The own clock-tree check on the final views reads ``core_clk`` at 3.02 to 4.13 ns of insertion delay with 1.11 ns of skew, ``adc_clk`` at 1.53 ns of skew and ``host_clk`` at 0.58 ns, and the scan shift simulation passes on all three chains.

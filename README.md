@@ -34,7 +34,7 @@ The flow runs from RTL to a routed, filled GDS with seal ring, and the whole sig
 | Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r10, 4c62c1f |
 | TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 on the power grid | `make tm2-spacing`, de74148 |
 | LVS | no error | 24 of 24 items pass | sign-off on r10, 4c62c1f |
-| DRC with seal ring and fill | no marker | density only; see below | sign-off on r10, 4c62c1f |
+| DRC with seal ring and fill | no marker | 3 density markers (Metal1 to Metal3 in the centre window), no other rule | sign-off drc on r10 with the tiled fill, 392cd0d |
 | Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r10, 4c62c1f |
 
 The power figures come from the testbench's four workloads on r10's final netlist with its extracted parasitics, at the typical corner (full-load read 26.97 mW of standard-cell power); the SRAMs' figures rest on their typical Liberty. The clock tree adds about the same power to every workload, which pushed frozen read and idle over their budgets.
