@@ -40,6 +40,12 @@ The read end count must be 1 to 32 after any word, and the bits of the last word
 The largest tap must sit at the cursor given in the info file, and with adaptation frozen every loaded tap must read back unchanged.
 When a case expects the reset taps and an earlier read of the same run has adapted them, the reset taps are written back first.
 
+After ``read_workload`` the bench also checks ``TIMING`` and every tap to the bit against the values of ``model/read_model.py``.
+These values depend on the core cycle in which each sample arrives, because the timing loop's update latency follows that pattern.
+The bench plays this read from an ``adc_clk`` edge 5.25 ns after the last ``core_clk`` edge, so the first kept sample is written 4.95 ns after one.
+The model reproduces this with the capture window of the read-path note and ``channel.arrival_cycles`` at ``adc_offset_ps`` 6850, and gives ``TIMING`` ``0xFFFFBF60`` and the taps held in the bench, as printed by ``model/workload_values.py``.
+The run fails when the playback starts at another phase, since the values then no longer apply.
+
 Writes
 ------
 
@@ -59,7 +65,7 @@ Runs
    * - Run
      - Checks
    * - ``test=workload``
-     - ``read_workload`` with adaptation on and ``host_tx_ready`` low in 10% of cycles. Data bits, read end, taps. ``SAMPLE_COUNT`` equals ``ADC_CYCLES`` and lies within the gate latency of the samples played. Prints ``FIGURE read_msps``.
+     - ``read_workload`` with adaptation on and ``host_tx_ready`` low in 10% of cycles. Data bits, read end, taps. ``TIMING`` and every tap equal to the model's values. ``SAMPLE_COUNT`` equals ``ADC_CYCLES`` and lies within the gate latency of the samples played. Prints ``FIGURE read_msps``.
    * - ``test=frozen``
      - ``read_frozen`` with adaptation off and all taps loaded. Data bits, taps unchanged, ``GAIN`` kept at its reset value.
    * - ``test=write``
