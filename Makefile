@@ -171,22 +171,25 @@ check-tests:
 # BACK END
 # Clock tree, routing and finishing, one database a stage as above. With
 # ECO=1 the final views come from an ECO round on the filled database, which
-# starts from the parasitics of the last final views: make final, then make
-# ECO=1 final.
+# starts from the parasitics that sign-off extracted from the views before
+# it: make gds, then make eco-parasitics, then make ECO=1 gds.
 ECO ?= 0
 FINAL_INPUT = $(if $(filter 1,$(ECO)),7_1_eco,6_1_fill)
-export FINAL_INPUT
+ECO_PARASITICS = $(abspath $(BUILD))/eco/parasitics
+export FINAL_INPUT ECO_PARASITICS
 
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_4_detail_place.odb,))
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb,))
-$(eval $(call stage,5_1_global_route,$(RESULTS)/4_2_cts_repair.odb,))
+$(eval $(call stage,4_3_mbist_hold,$(RESULTS)/4_2_cts_repair.odb,constraints/mbist.sdc))
+$(eval $(call stage,4_4_laser_hold,$(RESULTS)/4_3_mbist_hold.odb,))
+$(eval $(call stage,5_1_global_route,$(RESULTS)/4_4_laser_hold.odb,))
 $(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,))
 $(eval $(call stage,6_1_fill,$(RESULTS)/5_2_detail_route.odb,))
-$(eval $(call stage,7_1_eco,$(RESULTS)/6_1_fill.odb,$(RESULTS)/6_final.spef))
+$(eval $(call stage,7_1_eco,$(RESULTS)/6_1_fill.odb,$(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,6_2_final,$(RESULTS)/$(FINAL_INPUT).odb,))
 
 .PHONY: cts route final gds signoff
-cts: $(RESULTS)/4_2_cts_repair.odb
+cts: $(RESULTS)/4_4_laser_hold.odb
 route: $(RESULTS)/5_2_detail_route.odb
 final: $(RESULTS)/6_2_final.odb
 
@@ -213,7 +216,10 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 
 gds: $(FINAL)/rdc_chip.gds
 
-$(FINAL)/rdc_chip.gds: $(RESULTS)/6_2_final.odb
+$(STAMPS)/gds.sha: $(RESULTS)/6_2_final.odb FORCE
+	@scripts/stamp.sh $@ $(RESULTS)/6_2_final.odb flow/fill.py
+
+$(FINAL)/rdc_chip.gds: $(STAMPS)/gds.sha
 	@mkdir -p $(GDS_WORK) $(FINAL) $(LOGS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(GDS_WORK)/sg13g2.lyt --lef-files $(GDS_LEFS) --reference-dir $(RESULTS) \
@@ -241,7 +247,18 @@ $(FINAL)/rdc_chip.gds: $(RESULTS)/6_2_final.odb
 SIGNOFF_CHECKS = CHECK_NETLIST=$(FINAL)/rdc_chip.v CHECK_SPEF=$(RESULTS)/6_final.spef \
   CHECK_GRID=$(FINAL)/rdc_chip.odb FINAL_DB=$(FINAL)/rdc_chip.odb FINAL_SPEF=$(RESULTS)/6_final.spef
 
-signoff: $(FINAL)/rdc_chip.gds
+# The parasitics come from sign-off's extraction of the views without the
+# ECO round.
+.PHONY: eco-parasitics
+eco-parasitics: $(FINAL)/rdc_chip.gds
+	signoff run signoff/rdc_chip.toml -D build=$(BUILD) --only parasitics --out $(BUILD)/eco \
+	  >$(LOGS)/eco_parasitics.log 2>&1 || (tail -20 $(LOGS)/eco_parasitics.log; exit 1)
+	@test -s $(ECO_PARASITICS)/slow_1p08V_125C.spef && test -s $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+
+# The whole chip with its ECO round, then sign-off and the own checks.
+signoff:
+	$(MAKE) --no-print-directory ECO=0 eco-parasitics
+	$(MAKE) --no-print-directory ECO=1 $(FINAL)/rdc_chip.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
 	signoff run signoff/rdc_chip.toml -D build=$(BUILD) >$(LOGS)/signoff.log 2>&1 || status=1; \

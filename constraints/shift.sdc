@@ -24,5 +24,6 @@ source [file join [file dirname [info script]] common.sdc]
 # In test mode the reset synchronizers pass their pin straight through, and
 # host_rx_ready falls at once with the core reset, so one path runs from pin
 # to pin. It is bounded by half the shift period, which holds the 8 ns output
-# budget as well.
-set_max_delay 20.0 -from [get_ports rst_core_n] -to [get_ports host_rx_ready]
+# budget as well. It is set through the pad's pin, since sign-off ends the
+# path at the bond pad beyond the port.
+set_max_delay 20.0 -from [get_ports rst_core_n] -through [get_pins u_pad_s_host_rx_ready/pad]

@@ -457,11 +457,18 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the SW corner and must reach every sink within 3.5 ns of the pad with at most 0.6 ns of skew.
-A trunk of strong buffers on Metal4 and Metal5, at double width and spacing, runs along a macro-free corridor to a root at the core centre, where the root gates sit.
-Below the root the tree builder balances the branches in clusters of at most 8, the library's fanout limit.
-We budget 0.8 ns for the pad, 1.1 ns for the trunk and 1.4 ns below the root, which leaves 0.2 ns of the 3.5 ns cap.
-SRAM clock pins join the register tree and may be clocked early where that helps their read-data paths.
-``adc_clk`` and ``host_clk`` get their own trees from their pads.
+A trunk of three strong buffers on Metal4 and Metal5, at double width and spacing, runs along a macro-free corridor to a root at the core centre, where the read and write root gates take its output.
+A buffer costs about 0.12 ns whatever the wire behind it, so the trunk has as few stages as its slew allows (about 0.45 ns).
+
+The tree builder balances each gated net on its own and sees a clock gate as a sink, so a register behind two gates would wait for two full trees in a row.
+We therefore move the gates of the top two levels into a field at their clock's hub (the core centre for ``core_clk``, the middle of its gates for ``adc_clk`` and ``host_clk``), where the nets between them are short, and give each moved gate a strong buffer beside it.
+A moved gate's clock comes about a nanosecond earlier than its registers', so a gate stays in place when its enable has less than 2 ns of slack with ideal clocks.
+Each clock net then gets its own tree, built from the sinks up in groups of at most eight (the library's fanout limit) by halving the longer side, so every load of a net passes the same number of buffers.
+A net of 200 sinks needs three levels, where the tree builder's binary tree took five.
+SRAM clock pins join the register tree like any other sink.
+
+Skew is balanced last with delay cells, placed as high in the tree as possible: a cell whose latest sink is early by more than 0.25 ns gets one ahead of its clock input, so a whole gated tree moves at once.
+``adc_clk`` and ``host_clk`` each get a buffer halfway from their pad to the hub and one at it.
 
 Power
 -----

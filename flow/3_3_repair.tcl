@@ -15,6 +15,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Placement parasitics read the long read-path stages about 0.85 ns better
 # than global routing does, so repair works to a 0.6 ns margin.
 repair_timing -setup -setup_margin 0.6 -repair_tns 100 -max_utilization 70
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.6 -repair_tns 100 -max_utilization 70
+remove_buffer_chains
 
 report_design_area
 report_worst_slack -max

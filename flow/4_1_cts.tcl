@@ -3,6 +3,7 @@ open_stage 3_4_detail_place
 set_routing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set gate_cell sg13g2_slgcp_1
 
 # Nets of a clock below the given net, through gates, buffers and logic, up to
 # the clock pins of registers and macros.
@@ -28,7 +29,7 @@ proc clock_nets_below {net} {
       if {[$master isBlock] || [$master getType] ne "CORE"} {
         continue
       }
-      if {[$master getName] eq "sg13g2_slgcp_1"} {
+      if {[$master getName] eq $::gate_cell} {
         if {[[$iterm getMTerm] getName] ne "CLK"} {
           continue
         }
@@ -45,94 +46,62 @@ proc clock_nets_below {net} {
   return [dict values $found]
 }
 
-proc pad_output_net {block pad} {
-  return [[[$block findInst $pad] findITerm p2c] getNet]
+proc pad_output_net {pad} {
+  return [[[$::block findInst $pad] findITerm p2c] getNet]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Inserts a buffer between a net's driver and the given loads, at a point in
+# microns, and returns the new buffer's instance.
+proc buffer_loads {loads cell x y name} {
+  if {[llength $loads] == 0} {
+    return NULL
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net]
+  return [sta::sta_to_db_inst $buffer]
 }
 
 # CORE CLOCK TRUNK
-# Strong buffers carry core_clk from its pad at the south-west corner along
-# the macro-free diagonal to the core centre. The last one is the root.
+# Three strong buffers carry core_clk from its pad at the south-west corner
+# along the macro-free diagonal to the core centre. A buffer's own delay is
+# most of a stage's, so stages are as long as the slew allows.
 set trunk_cell sg13g2_buf_16
-set trunk_stages 7
+set trunk_stages 3
 set core [$block getCoreArea]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set pad_pin [[$block findInst u_pad_s_core_clk] findITerm p2c]
-set pad_box [$pad_pin getBBox]
-set start_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
-set start_y [expr {[$core yMin] + round(10 * $dbu)}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set pad_box [[[$block findInst u_pad_s_core_clk] findITerm p2c] getBBox]
+set start_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
+set start_y [expr {[$core yMin] / $dbu + 10}]
 
 # Each buffer goes in between the driver and the loads of the root net, so
-# they are inserted from the pad inward.
-set root_net [pad_output_net $block u_pad_s_core_clk]
+# the root net keeps its name and ends at the last buffer.
+set root_net [pad_output_net u_pad_s_core_clk]
 set trunk_buffers {}
 for {set stage 0} {$stage < $trunk_stages} {incr stage} {
   set fraction [expr {double($stage) / ($trunk_stages - 1)}]
-  set x [expr {($start_x + $fraction * ($centre_x - $start_x)) / double($dbu)}]
-  set y [expr {($start_y + $fraction * ($centre_y - $start_y)) / double($dbu)}]
+  set x [expr {$start_x + $fraction * ($centre_x - $start_x)}]
+  set y [expr {$start_y + $fraction * ($centre_y - $start_y) - ($stage == $trunk_stages - 1 ? 12 : 0)}]
   set buffer [insert_buffer -buffer_cell $trunk_cell -net [$root_net getName] -location [list $x $y] \
     -buffer_name clk_trunk_$stage -net_name clk_trunk_net_$stage]
-  lappend trunk_buffers [$block findInst [get_full_name $buffer]]
+  lappend trunk_buffers [sta::sta_to_db_inst $buffer]
 }
-set trunk_nets {}
-foreach buffer $trunk_buffers {
-  lappend trunk_nets [[$buffer findITerm A] getNet]
-}
+set trunk_nets [lmap buffer $trunk_buffers {[$buffer findITerm A] getNet}]
 lappend trunk_nets $root_net
-puts "core_clk trunk: [llength $trunk_buffers] buffers, root net [$root_net getName] with [llength [$root_net getITerms]] pins"
-
-# ROOT GATES
-# The read and write path root gates sit beside the trunk's last buffer and
-# take its output directly, so that neither path waits for the tree that the
-# other core_clk sinks get from a buffer of their own.
-set root_gates {}
-foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" {u_core.u_*_path.u_*root*}] {
-  set inst [$block findInst [get_full_name $gate]]
-  if {[[$inst findITerm CLK] getNet] ne $root_net} {
-    error "root gate [$inst getName] is not on the core_clk trunk"
-  }
-  lappend root_gates $inst
-  $inst setLocation [expr {$centre_x + round(8 * $dbu) * [llength $root_gates]}] $centre_y
-  puts "root gate [$inst getName]"
-}
-set other_loads {}
-foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
-  if {[lsearch -exact [lmap inst $root_gates {$inst getName}] [get_full_name [get_cells -of_objects $pin]]] < 0} {
-    lappend other_loads $pin
-  }
-}
-set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [$root_net getName] -load_pins $other_loads \
-  -location [list [expr {$centre_x / double($dbu)}] [expr {($centre_y / double($dbu)) - 8}]] \
-  -buffer_name clk_core_root -net_name clk_core_root_net]
-set core_tree_net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
-puts "core_clk tree net [$core_tree_net getName] with [llength [$core_tree_net getITerms]] pins"
-
-# GATE BUFFERS
-# A gate cell is too weak to drive the wire to the middle of its registers,
-# where the tree builder puts its first buffer, so each gate that feeds more
-# than one cluster gets a buffer of its own beside it.
-set gate_buffers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] <= 9} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clk_gate_buffer -net_name clk_gate_net]
-  lappend gate_buffers [sta::sta_to_db_inst $buffer]
-}
-detailed_placement
-
-set held_locations {}
-foreach buffer [concat $trunk_buffers $gate_buffers] {
-  $buffer setPlacementStatus FIRM
-  lappend held_locations $buffer [$buffer getLocation]
-}
+puts "core_clk trunk: [llength $trunk_buffers] buffers, root net [$root_net getName]"
 
 # The trunk gets double width and spacing. Routing keeps every clock net on
 # Metal4 and Metal5.
@@ -141,118 +110,392 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, balanced
-# apart from the registers. Their clock pins come off for the build and go
-# back on the net that fed them, ahead of that gate's tree.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-      lappend sram_clocks $iterm [$iterm getNet]
-      $iterm disconnect
+# Clock gates on a net, FIFO clock switches aside.
+proc gate_loads {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $::gate_cell
+        && [[$iterm getMTerm] getName] eq "CLK" && ![string match *u_clock_switch.* [$inst getName]]} {
+      lappend gates $inst
     }
   }
+  return $gates
 }
-puts "[expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off"
+
+# ROOT GATES
+# The read and write path root gates sit beside the trunk's last buffer and
+# take its output directly. The root net's other loads go behind a buffer of
+# their own, whose net is gathered into the field below.
+set root_gates {}
+foreach gate [get_cells -filter "ref_name == $gate_cell" {u_core.u_*_path.u_*root*}] {
+  set inst [sta::sta_to_db_inst $gate]
+  if {[[$inst findITerm CLK] getNet] ne $root_net} {
+    error "root gate [$inst getName] is not on the core_clk trunk"
+  }
+  lappend root_gates $inst
+  $inst setLocation [um [expr {$centre_x + 24.0 * [llength $root_gates]}]] [um [expr {$centre_y - 12}]]
+  $inst setPlacementStatus PLACED
+}
+set other_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $root_gates [$iterm getInst]] < 0} {
+    lappend other_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set core_loads [buffer_loads $other_loads sg13g2_buf_16 $centre_x [expr {$centre_y - 16}] clk_core_loads]
+set hubs [list [[$core_loads findITerm X] getNet] [list $centre_x $centre_y]]
+foreach gate $root_gates {
+  lappend hubs [[$gate findITerm GCLK] getNet] [list $centre_x $centre_y]
+}
+
+# ADC AND HOST CLOCK FEEDS
+# Each pad drives a strong buffer halfway to the middle of that clock's gates,
+# which drives one there, where their field goes.
+foreach pad {u_pad_n_adc_clk u_pad_s_host_clk} {
+  set net [pad_output_net $pad]
+  set gates [gate_loads $net]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set sum_x [expr {$sum_x + $x / $dbu}]
+    set sum_y [expr {$sum_y + $y / $dbu}]
+  }
+  set hub_x [expr {$sum_x / [llength $gates]}]
+  set hub_y [expr {$sum_y / [llength $gates]}]
+  set pad_box [[[$block findInst $pad] findITerm p2c] getBBox]
+  set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2.0 / $dbu}]
+  set name [string map {u_pad_n_ {} u_pad_s_ {}} $pad]
+  foreach {stage x y} [list 0 [expr {($pad_x + $hub_x) / 2}] [expr {($pad_y + $hub_y) / 2}] 1 $hub_x $hub_y] {
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -location [list $x $y] \
+      -buffer_name clk_${name}_feed_$stage -net_name clk_${name}_feed_net_$stage
+  }
+  lappend hubs $net [list $hub_x $hub_y]
+  puts [format "%s: hub at %.0f %.0f for %d gates" $name $hub_x $hub_y [llength $gates]]
+}
+
+# GATE FIELDS
+# The builder balances each gated net on its own and sees a gate as a sink,
+# so a register behind two gates waits for two trees in a row. Gates of the
+# top two levels are therefore moved into a field at their clock's hub, where
+# the nets between them are short, and each gated net gets its one tree from
+# there. The other loads of a net that feeds gates go behind a buffer at the
+# hub, so that its tree starts there as well.
+proc gather_loads {net hub_x hub_y} {
+  set gates {}
+  foreach gate [gate_loads $net] {
+    set slack [get_property [get_pins [$gate getName]/GATE] slack_max]
+    if {![string is double -strict $slack] || $slack >= $::gate_slack} {
+      lappend gates $gate
+    }
+  }
+  set others {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [lsearch -exact $gates $inst] < 0} {
+      lappend others [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set far [buffer_loads $others sg13g2_buf_16 $hub_x [expr {$hub_y - 8}] clk_far]
+  return [list $gates $far]
+}
+
+# A moved gate's clock comes about a nanosecond earlier than its registers',
+# and its enable has further to go, so a gate whose enable has less slack
+# than this with ideal clocks stays where it is.
+set gate_slack 2.0
+estimate_parasitics -placement
+set field_gates {}
+foreach {hub_net hub} $hubs {
+  lassign $hub hub_x hub_y
+  set queue [list $hub_net]
+  set level 0
+  while {[llength $queue] > 0 && $level < 2} {
+    set next {}
+    foreach net $queue {
+      lassign [gather_loads $net $hub_x $hub_y] gates far
+      foreach gate $gates {
+        lappend field_gates $gate [list $hub_x $hub_y]
+        set output [[$gate findITerm GCLK] getNet]
+        if {[llength [gate_loads $output]] > 0} {
+          lappend next $output
+        }
+      }
+    }
+    set queue $next
+    incr level
+  }
+}
+
+# Gates go on a grid around the hub, each with room for a buffer beside it.
+set slots {}
+foreach {gate hub} $field_gates {
+  dict lappend slots $hub $gate
+}
+dict for {hub gates} $slots {
+  lassign $hub hub_x hub_y
+  set columns [expr {int(ceil(sqrt([llength $gates] / 3.0)))}]
+  set index 0
+  foreach gate $gates {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    set x [expr {$hub_x + 24.0 * ($column - $columns / 2.0)}]
+    set y [expr {$hub_y + 7.56 * ($row - [llength $gates] / $columns / 2.0)}]
+    $gate setLocation [um $x] [um $y]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "gate field at %.0f %.0f: %d gates in %d columns" $hub_x $hub_y [llength $gates] $columns]
+}
+
+# GATE BUFFERS
+# A gate cell is too weak to drive the wire from the field to its registers,
+# so each gate whose net leaves the field gets a strong buffer beside it.
+set gate_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $gate_cell} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set moved [expr {[lsearch -exact $field_gates $inst] >= 0}]
+  set root [expr {[lsearch -exact $root_gates $inst] >= 0}]
+  if {!$moved && !$root && [llength [$net getITerms]] <= 9} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+    -location [list [expr {$x / $dbu + 9}] [expr {$y / $dbu}]] \
+    -buffer_name clk_gate_buffer -net_name clk_gate_net]
+  lappend gate_buffers [sta::sta_to_db_inst $buffer]
+}
+puts "[llength $gate_buffers] gate buffers"
+detailed_placement
+
+foreach inst [concat $trunk_buffers $gate_buffers $root_gates [dict keys $field_gates]] {
+  $inst setPlacementStatus FIRM
+}
 
 # TREES
-set tree_nets [lrange [clock_nets_below $root_net] 1 end]
-foreach pad {u_pad_n_adc_clk u_pad_s_host_clk} {
-  lappend tree_nets {*}[clock_nets_below [pad_output_net $block $pad]]
+# Each clock net below a hub gets a tree of its own, built from the sinks up:
+# the loads are cut into groups of at most eight by halving along the longer
+# side, and each group gets a buffer at its middle, until the driver has at
+# most eight loads. Every load of a net so passes the same number of
+# buffers, and a tree with 200 sinks needs three levels, where the tree
+# builder's binary H-tree took five.
+proc bisect {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set groups [expr {int(ceil($count / double($size)))}]
+  set first [expr {int(round($count * ($groups / 2) / double($groups)))}]
+  return [concat [bisect [lrange $sorted 0 [expr {$first - 1}]] $size] \
+            [bisect [lrange $sorted $first end] $size]]
+}
+
+proc build_tree {net} {
+  set level 0
+  set last 0
+  while {!$last} {
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+      }
+    }
+    if {[llength $items] == 0} {
+      return $level
+    }
+    if {[llength $items] <= 8} {
+      # A driver far from its few loads gets one more buffer among them.
+      lassign [[driver_of $net] getLocation] driver_x driver_y
+      set distance [tcl::mathfunc::max {*}[lmap item $items {
+        expr {abs([lindex $item 1] - $driver_x / $::dbu) + abs([lindex $item 2] - $driver_y / $::dbu)}
+      }]]
+      if {$distance < 100} {
+        return $level
+      }
+      set items [list $items]
+      set last 1
+    } else {
+      set items [bisect $items 8]
+    }
+    set cell [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    foreach group $items {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set pins [lmap item $group {
+        set iterm [lindex $item 0]
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      buffer_loads $pins $cell $x $y clk_tree_$level
+    }
+    incr level
+  }
+  return $level
+}
+
+set tree_nets {}
+foreach {hub_net hub} $hubs {
+  lappend tree_nets {*}[clock_nets_below $hub_net]
 }
 set tree_names [lsort -unique [lmap net $tree_nets {$net getName}]]
-puts "tree nets: [llength $tree_names]"
-
-clock_tree_synthesis -clk_nets [join $tree_names] \
-  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
-
-foreach {iterm net} $sram_clocks {
-  $iterm connect $net
+set levels {}
+foreach name $tree_names {
+  dict incr levels [build_tree [$block findNet $name]]
 }
-
-# The tree builder moves a buffer that drives one of its roots toward that
-# tree and leaves the gate output a long wire, so the buffers go back.
-foreach {buffer location} $held_locations {
-  $buffer setLocation {*}$location
-}
+puts "trees: [llength $tree_names] nets, by levels [lsort -integer -stride 2 $levels]"
+detailed_placement
+set_propagated_clock [all_clocks]
 
 # SKEW
-# The builder balances each gated net on its own, so sinks behind one gate
-# arrive earlier than those behind two. A leaf driver whose sinks are early
-# gets a delay cell ahead of it, round by round, until its sinks are within
-# the window of the latest sink of their clock. Early sinks that share a net
-# with a gate or a tree buffer are first split off behind a buffer of their
-# own, since a delay above a gate moves the late sinks too. Sinks behind a
-# FIFO clock switch, which both clocks reach, are left out.
-set_propagated_clock [all_clocks]
-set skew_window 0.35
-for {set round 1} {$round <= 10} {incr round} {
+# Delay goes in as high in each tree as it can: a cell whose latest sink is
+# early by more than the window gets a delay cell at its clock input, round
+# by round, so a gate's whole tree moves together. Early sinks that
+# share a net with later loads are first split off behind a buffer of their
+# own. Sinks behind a FIFO clock switch, which both clocks reach, are left
+# out.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+
+set skew_window 0.25
+set delay_cells {
+  0.85 sg13g2_dlygate4sd3_1
+  0.55 sg13g2_dlygate4sd2_1
+  0.35 sg13g2_dlygate4sd1_1
+  0.0 sg13g2_buf_2
+}
+for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
   set inserted 0
   foreach clock {core_clk adc_clk host_clk} {
+    # Latest sink below every clock cell, found by walking up from each sink.
     set sinks {}
+    set sink_nets {}
     foreach pin [all_registers -clock_pins -clock $clock] {
-      if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $gate_cell
           || [llength [get_property $pin clocks]] != 1} {
         continue
       }
       set arrival [get_property $pin arrival_max_rise]
       if {[string is double -strict $arrival]} {
-        dict set sinks [get_full_name $pin] $arrival
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $arrival
+        dict set sink_nets [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getNet]
       }
     }
     set latest [tcl::mathfunc::max {*}[dict values $sinks]]
-    if {$round == 1} {
-      puts "skew: latest $clock sink [lindex [lsort -stride 2 -index 1 -real $sinks] end-1]"
-    }
-    set drivers {}
+    set below {}
     dict for {name arrival} $sinks {
-      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-      set driver_name [get_full_name $driver]
-      if {![dict exists $drivers $driver_name] || $arrival > [lindex [dict get $drivers $driver_name] 1]} {
-        dict set drivers $driver_name [list $driver $arrival]
+      set drivers [list [driver_of [dict get $sink_nets $name]]]
+      while {[llength $drivers] > 0} {
+        set drivers [lassign $drivers driver]
+        if {$driver eq "NULL" || [[$driver getMaster] getType] ne "CORE"} {
+          continue
+        }
+        set driver_name [$driver getName]
+        if {[dict exists $below $driver_name] && [dict get $below $driver_name] >= $arrival} {
+          continue
+        }
+        dict set below $driver_name $arrival
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"
+              && !([[$driver getMaster] getName] eq $gate_cell && [[$input getMTerm] getName] ne "CLK")} {
+            lappend drivers [driver_of [$input getNet]]
+          }
+        }
       }
     }
-    dict for {driver_name entry} $drivers {
-      lassign $entry driver arrival
-      set deficit [expr {$latest - $arrival}]
-      set cell [get_cells -of_objects $driver]
-      set master [get_property $cell ref_name]
-      if {$deficit < $skew_window || ![regexp {^sg13g2_(buf|dlygate|slgcp)} $master]} {
-        if {$deficit >= $skew_window && $round == 1} {
-          puts "skew: early driver $driver_name ($master) left as it is"
+
+    # Top-down from the pad's net.
+    set pad [dict get {core_clk u_pad_s_core_clk adc_clk u_pad_n_adc_clk host_clk u_pad_s_host_clk} $clock]
+    set queue [list [pad_output_net $pad]]
+    set targets {}
+    set splits {}
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      set early_sinks {}
+      set late_loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
         }
-        continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set pin_name $name/[[$iterm getMTerm] getName]
+        if {[dict exists $sinks $pin_name]} {
+          if {$latest - [dict get $sinks $pin_name] >= $skew_window} {
+            lappend early_sinks [get_pins $pin_name]
+          } else {
+            incr late_loads
+          }
+        } elseif {[dict exists $below $name] && $iterm eq [clock_input $inst]} {
+          set deficit [expr {$latest - [dict get $below $name]}]
+          if {$deficit >= $skew_window} {
+            lappend targets $iterm $deficit
+          } else {
+            incr late_loads
+            lappend queue [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]] getNet]
+          }
+        }
       }
-      set inst [sta::sta_to_db_inst $cell]
+      if {[llength $early_sinks] > 0 && $late_loads > 0} {
+        lappend splits $net $early_sinks
+      }
+    }
+
+    foreach {iterm deficit} $targets {
+      set inst [$iterm getInst]
       lassign [$inst getLocation] x y
-      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-      set early_loads [lmap load $loads {expr {[dict exists $sinks [get_full_name $load]] ? $load : [continue]}}]
-      if {[llength $early_loads] == [llength $loads]} {
-        set delay_cell sg13g2_buf_1
-        if {$deficit > 1.0} {
-          set delay_cell sg13g2_dlygate4sd3_1
-        } elseif {$deficit > 0.5} {
-          set delay_cell sg13g2_dlygate4sd1_1
+      foreach {threshold cell} $delay_cells {
+        if {$deficit - $skew_window / 2 > $threshold} {
+          break
         }
-        set input [get_pins -of_objects $cell -filter "direction == input && name != GATE && name != SCE"]
-        insert_buffer -buffer_cell $delay_cell -load_pins $input -buffer_name clk_skew -location $location
-      } else {
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $early_loads -buffer_name clk_skew -location $location
       }
+      # Behind a gate with a single load the delay goes after the gate, so
+      # that it stops with the gate's clock.
+      set pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[[$inst getMaster] getName] eq $gate_cell} {
+        set output [[$inst findITerm GCLK] getNet]
+        set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] == 1} {
+          set load [lindex $loads 0]
+          set pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      buffer_loads $pins $cell [expr {$x / $dbu}] [expr {$y / $dbu}] clk_skew
       incr inserted
     }
-    puts [format "skew round %d, %s: %d sinks, %.3f to %.3f ns" $round $clock [dict size $sinks] \
-      [tcl::mathfunc::min {*}[dict values $sinks]] $latest]
+    foreach {net pins} $splits {
+      set driver [driver_of $net]
+      lassign [$driver getLocation] x y
+      buffer_loads $pins sg13g2_buf_8 [expr {$x / $dbu}] [expr {$y / $dbu}] clk_skew
+      incr inserted
+    }
+    puts [format "skew round %d, %s: %d sinks, %.3f to %.3f ns, %d delay cells, %d splits" $round $clock \
+      [dict size $sinks] [tcl::mathfunc::min {*}[dict values $sinks]] $latest \
+      [expr {[llength $targets] / 2}] [expr {[llength $splits] / 2}]]
   }
-  puts "skew round $round: $inserted delay cells"
   if {$inserted == 0} {
     break
   }

@@ -23,6 +23,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # Global-route parasitics read the long read-path nets worse than placement
 # does, so setup is repaired to a margin.
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 70
+remove_buffer_chains
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 20
 
 detailed_placement

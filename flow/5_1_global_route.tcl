@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-open_stage 4_2_cts_repair
+open_stage 4_4_laser_hold
 set_propagated_clock [all_clocks]
 set_routing
 
@@ -27,6 +27,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_de
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
+remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement

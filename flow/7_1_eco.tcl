@@ -27,9 +27,11 @@ proc net_pins {} {
 }
 
 # PARASITICS
-# The round starts from the parasitics of the last final views, because an
-# extraction here would drop the router's patches from the database.
-read_spef $results/6_final.spef
+# The round starts from the parasitics that sign-off extracted from the last
+# final views at each corner, so that it sees the slack that sign-off reads.
+foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$view.spef
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -46,6 +48,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 5
 
 set locked {}
@@ -78,6 +81,14 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports/7_1_congestion.rpt
 
 detailed_route -output_drc $reports/7_1_route_drc.rpt -output_maze $results/7_1_maze.log -verbose 1
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again, so repair and routing
+# repeat until none is left.
+for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/7_1_antennas.rpt] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $reports/7_1_route_drc.rpt -output_maze $results/7_1_maze.log -verbose 1
+}
 check_antennas -report_file $reports/7_1_antennas.rpt
 
 # FILL

@@ -19,23 +19,28 @@ proc read_lefs {} {
   }
 }
 
-proc read_libs {} {
+proc read_libs {{corners {slow fast}}} {
   global platform_dir sram_dir srams
-  define_corners slow fast
-  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-  foreach sram $srams {
-    read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+  define_corners {*}$corners
+  set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+  }
+  foreach corner $corners {
+    lassign [dict get $views $corner] cells pads sram_corner
+    read_liberty -corner $corner $platform_dir/lib/$cells.lib
+    read_liberty -corner $corner $platform_dir/lib/$pads.lib
+    foreach sram $srams {
+      read_liberty -corner $corner $sram_dir/lib/${sram}_$sram_corner.lib
+    }
   }
 }
 
-# The flow times the functional mode; shift and mbist are judged at sign-off.
-proc read_constraints {} {
+# The flow times the functional mode, and one stage the mbist mode's hold;
+# shift is judged at sign-off.
+proc read_constraints {{mode func}} {
   global project_root platform_dir
-  read_sdc $project_root/constraints/func.sdc
+  read_sdc $project_root/constraints/$mode.sdc
   source $platform_dir/setRC.tcl
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
@@ -110,4 +115,48 @@ proc set_routing {} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
+# repair_timing can string dozens of rebuffer cells one after another on a
+# single-load net and then still fail on the path, which costs 3 ns on the
+# LMS tap paths. Such chains are taken out whole, and repair runs again.
+proc remove_buffer_chains {{min_length 3}} {
+  set block [ord::get_db_block]
+  set next {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
+        && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+    }
+  }
+  set followers {}
+  dict for {name load} $next {
+    dict set followers $load 1
+  }
+  set names {}
+  dict for {name load} $next {
+    if {[dict exists $followers $name]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+    }
+  }
+  puts "buffer chains: removing [llength $names] rebuffer cells"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
 }

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+read_db $results/4_2_cts_repair.odb
+read_libs
+
+# MBIST MODE
+# In MBIST port A of each FIFO SRAM runs on core_clk through the other arm of
+# its clock switch, so the paths from the MBIST engine into that port exist
+# in this mode alone. Their hold is repaired against the mode's own SDC.
+read_constraints mbist
+set_propagated_clock [all_clocks]
+set_routing
+set_false_path -hold -to [get_ports {laser_gate laser_lead* laser_trail* laser_level*}]
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_timing -hold -hold_margin 0.15 -max_utilization 70 -max_buffer_percent 5
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+
+save_stage 4_3_mbist_hold
