@@ -49,7 +49,9 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
 remove_buffer_chains
-repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 5
+# Rerouting the touched nets moves hold by up to 0.1 ns on nearby paths, so
+# hold is repaired to that margin.
+repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 
 set locked {}
 foreach inst [$block getInsts] {
