@@ -332,10 +332,21 @@ proc build_tree {net} {
     } else {
       set items [bisect $items 8]
     }
-    set cell [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
     foreach group $items {
-      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set xs [lmap item $group {lindex $item 1}]
+      set ys [lmap item $group {lindex $item 2}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+
+      # The clock tree's buffers take most of the power that every workload
+      # shares, so each gets the weakest cell that drives its group's span.
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$level == 0} {
+        set cell [expr {$span < 80 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      } else {
+        set cell [expr {$span < 150 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+      }
       set pins [lmap item $group {
         set iterm [lindex $item 0]
         get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -498,6 +509,14 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   if {$inserted == 0} {
     break
+  }
+}
+
+# Buffers inserted on the trunk's last net take its non-default rule along to
+# their own nets, and the rule belongs to the trunk alone.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [lsearch -exact $trunk_nets $net] < 0} {
+    $net setNonDefaultRule NULL
   }
 }
 

@@ -7,6 +7,15 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_false_path -hold -to [get_ports {laser_gate laser_lead* laser_trail* laser_level*}]
 set block [ord::get_db_block]
 
+# The router rips up wires of non-default-rule nets in an incremental run and
+# leaves some of them open, so the trunk's rule is taken off for the round.
+# Its wires keep their double width and spacing.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Pins of a net with the place and master of each instance, to find the
 # nets that a repair touched.
 proc net_pins {} {
@@ -46,8 +55,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+# The unbuffer move crashes the resizer on this database (a segmentation
+# fault in stitchTrees), so the round leaves buffers in place.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
 remove_buffer_chains
 # Rerouting the touched nets moves hold by up to 0.1 ns on nearby paths, so
 # hold is repaired to that margin.
@@ -85,10 +95,53 @@ global_route -end_incremental -congestion_report_file $reports/7_1_congestion.rp
 detailed_route -output_drc $reports/7_1_route_drc.rpt -output_maze $results/7_1_maze.log -verbose 1
 
 # ANTENNAS
-# Rerouted long nets can break the antenna rule again, so repair and routing
-# repeat until none is left.
+# repair_antennas works from global routes, which no longer match the wires
+# that this round routed again, and legalization put its diodes rows away
+# from a crowded gate field, where they did not help. Each violating pin gets
+# a diode beside it instead, the cells that legalization moves have their
+# nets routed again, and the check repeats.
+proc violating_pins {report} {
+  set file [open $report]
+  set pins {}
+  set pin ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set dbu [$block getDbUnitsPerMicron]
 for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/7_1_antennas.rpt] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  set before [net_pins]
+  global_route -start_incremental
+  foreach pin [violating_pins $reports/7_1_antennas.rpt] {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set net [[$inst findITerm $pin_name] getNet]
+    lassign [$inst getLocation] x y
+    set diode [odb::dbInst_create $block $diode_master eco_diode_${round}_[$net getName]]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {$x - round(1.44 * $dbu)}] $y
+    $diode setPlacementStatus PLACED
+    puts "eco: diode for $pin"
+  }
+  detailed_placement
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
   detailed_route -output_drc $reports/7_1_route_drc.rpt -output_maze $results/7_1_maze.log -verbose 1
 }
 check_antennas -report_file $reports/7_1_antennas.rpt
