@@ -31,17 +31,17 @@ First review
      - Three single-port SRAMs with 40 um halos need 1,329.9 um of edge. The north and east rows cannot both own the NE corner, so one row is 39 um short before any bus gap.
      - high
      - SRAMs redistributed over the four edges (west: transmit FIFO and one coefficient SRAM, east: the three pulse-strategy SRAMs, south: receive FIFO and one coefficient SRAM, north: two coefficient SRAMs with the ADC gap), with each edge's length checked.
-     - floorplan check script on the placed database in CI, and on run r10
+     - floorplan check script on the placed database in CI, and on run r13
    * - R4
      - The 13-cycle loop budget counted only the path through tap 0. With the cursor at tap 5 the phase update reaches the timing error after about 19 cycles.
      - high
      - Cursor at tap 1, transposed equalizer, and a budget that counts the wait for the next bit-rate sample.
-     - loop-latency assertion in ``timing_loop``, ``test=acquisition``, timing of the loop at the slow corner (run r10: the loop meets timing, the worst misses are LMS tap updates outside it)
+     - loop-latency assertion in ``timing_loop``, ``test=acquisition``, timing of the loop at the slow corner (run r13: every path meets timing in every mode and corner)
    * - R5
      - The SRAM Liberty views time ``*_DOUT`` only from the functional clock, so BIST reads are untimed, and port A of the FIFOs has no register on its read data in the core domain.
      - medium
      - Each port's clock and BIST clock come from one clock. Port A of each FIFO SRAM gets a glitch-free switch (``host_clk`` in function, ``core_clk`` in MBIST), fixed by case analysis in each mode, and a capture register on the switched clock.
-     - sign-off run r10 in the ``mbist`` mode (constrained check clean, no unclocked SRAM output), ``test=mbist`` on the final netlist (gate-level runs of r10)
+     - sign-off run r13 in the ``mbist`` mode (constrained check clean, no unclocked SRAM output, hold repaired in that mode by its own flow stage), ``test=mbist`` on the final netlist (gate-level runs of r13)
    * - R6
      - MBIST started with words in a FIFO breaks the data sheet's rule on ``*_BIST_EN`` and leaves zeros that the host then reads as detected bits. A host reset during MBIST releases the host side's quiesce.
      - medium
@@ -56,12 +56,12 @@ First review
      - Upright SRAMs have horizontal supply bars on Metal4, which Metal5 straps run parallel to and never join, so five macros stay unpowered.
      - medium
      - The macro grid is chosen by orientation, and upright SRAMs reach TopMetal1 straps through stacked vias.
-     - power-grid check and global connection in CI (an unconnected supply fails), grid and macro checks of sign-off run r10 (both pass)
+     - power-grid check and global connection in CI (an unconnected supply fails), grid and macro checks of sign-off run r13 (both pass)
    * - R9
      - A core sized from the synthesized area ends near 56% utilization after the clock tree, repair and hold buffers are added.
      - medium
      - The core is sized from the expected routed cell area and set again from the first synthesis.
-     - utilization script on the placed database in CI, and sign-off run r10 on the routed one (46.3%, open)
+     - utilization script on the placed database in CI, and sign-off run r13 on the routed one (45.1%, open, see the specification's Core size section)
 
 Two items were noted without a fault.
 The output pads' Liberty load limit (2.1 pF) lies below the 10 pF board load, but their tables reach 15 pF, so the sign-off configuration lists those pins as board loads.

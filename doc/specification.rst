@@ -298,6 +298,7 @@ The die is a square of 2,237.76 um with a square core of 1,512 um at its centre.
 The IO rows stand 140 um inside the die edge (a 70 um bond pad and the platform's 70 um seal-ring offset), and the pads are 80 um wide and 180 um deep.
 That leaves 42.88 um between the pads and the core, which holds the core ring (4.5 um offset, two 5 um TopMetal lines 5 um apart).
 The core origin is a multiple of 30.24 um, so the rows (0.48 x 3.78 um sites) and the routing tracks (0.48 um and 0.42 um pitch on Metal1 to Metal5) fall on one grid.
+The metal fill places bars between the cell rails and between Metal2 and Metal3 wires on this grid, counted from the die origin.
 
 Core size
 ~~~~~~~~~
@@ -329,6 +330,11 @@ The east edge holds three upright SRAMs from 160 um above the SE corner with 44.
 The core is therefore 2.286 mm2, and cells and macros come to about 45% of it once routed.
 They fill 43% at placement, and the floorplan check fails above 50%.
 A smaller core would need one of the pulse SRAMs off the east edge.
+
+The pad ring sets a floor as well.
+The south and west sides carry 19 pads each, 1,520 um of pads between the corner cells, and the space between the corners is the core plus twice the 42.88 um gap, so the core cannot be smaller than 1,434.24 um.
+The first grid size above that is 1,451.52 um (2.107 mm2), where the routed cells and macros of run r13 (1.032 mm2) would fill 49%.
+52% is therefore out of reach with this pinout, whatever the macro plan.
 
 Pad order
 ~~~~~~~~~

@@ -14,3 +14,16 @@ r10_full,4c62c1f,3_4_detail_place,-0.161,-0.240,-0.429,,,,43.0,
 r10_full,4c62c1f,4_2_cts_repair,-0.039,-0.039,0.057,,,,46.1,
 r10_full,4c62c1f,5_1_global_route,-0.348,-4.889,0.048,0,,,46.3,
 r10_full,4c62c1f,6_2_final,-0.278,-1.164,-0.300,0,0,519581,46.3,33522
+r11_gate_fields,working tree before e3e7b3d,4_2_cts_repair,0.054,0.000,0.093,,,,44.4,
+r11_gate_fields,working tree before e3e7b3d,5_1_global_route,-0.336,-11.744,0.060,0,,,45.1,
+r11_gate_fields,working tree before e3e7b3d,6_2_final,-0.093,,-0.340,0,0,492840,45.1,
+r12_eco,66c1a45,3_4_detail_place,0.537,0.000,-0.429,,,,42.9,
+r12_eco,66c1a45,4_2_cts_repair,0.051,0.000,0.094,,,,44.4,
+r12_eco,66c1a45,5_1_global_route,-0.388,-9.460,0.062,0,,,45.1,
+r12_eco,66c1a45,6_2_final,-0.037,,-0.048,0,0,,45.2,
+r12_eco,66c1a45,7_1_eco,0.059,0.000,0.026,0,29,494428,45.2,31497
+r13_trunk_rule,d9881cc,3_4_detail_place,0.537,0.000,-0.429,,,,42.9,
+r13_trunk_rule,d9881cc,4_2_cts_repair,0.118,0.000,0.037,,,,44.4,
+r13_trunk_rule,d9881cc,5_1_global_route,-0.340,-8.057,0.053,0,,,45.1,
+r13_trunk_rule,d9881cc,6_2_final,-0.008,,-0.144,0,0,,45.1,
+r13_trunk_rule,d9881cc,7_1_eco,0.034,0.000,0.013,0,0,492884,45.1,31557
