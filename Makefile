@@ -263,7 +263,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/rdc_chip.toml -D build=$(BUILD) >$(LOGS)/signoff.log 2>&1 || status=1; \
 	for check in own-checks clock-tree; do \
-	  $(MAKE) --no-print-directory $(SIGNOFF_CHECKS) $$check >$(LOGS)/signoff_$$check.log 2>&1 || status=1; \
+	  $(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) $$check >$(LOGS)/signoff_$$check.log 2>&1 || status=1; \
 	done; \
 	echo "signoff:      $$(tail -1 $(LOGS)/signoff.log)"; \
 	for check in own-checks clock-tree; do \

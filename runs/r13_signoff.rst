@@ -70,3 +70,12 @@ The own checks on the final views:
 Weaker cells in the tree (buf_4 leaves) lowered full-load and frozen power alike and left the frozen share where r12 had it.
 Frozen read stays open, as does utilization (45.1% against 52%, which the pad ring and the east SRAM column rule out, see the specification's Core size section).
 The own four-state and clock-gating checks were not rerun on r13, since neither reads the layout.
+
+Release run r14
+---------------
+
+``make signoff`` then ran from an empty build in a fresh clone of commit dbbdc01 (75 minutes at 8 threads).
+Synthesis, placement and the tree stages gave the same figures as r13, but global routing with its repair did not (WNS -0.215 ns in place of -0.340 ns after repair), so the later stages differ slightly.
+The sign-off command gave the same verdict, ``SIGNOFF OPEN ... 28 passed; open: routing``, with the lock check not applicable outside the workspace that holds the locked files; setup +0.077 ns, hold +0.011 ns, 31,575 cells, DRC clean.
+The own checks gave the clock tree at 2.40 to 2.81 ns with 0.41 ns of skew, four-state and gating-share passes, and frozen read at 75.2%.
+The Makefile stopped the own checks at that power failure, so the TopMetal2, signal-layer and scan-shift checks did not run in r14; ``make signoff`` now runs every own check whatever the others give.

@@ -27,3 +27,5 @@ r13_trunk_rule,d9881cc,4_2_cts_repair,0.118,0.000,0.037,,,,44.4,
 r13_trunk_rule,d9881cc,5_1_global_route,-0.340,-8.057,0.053,0,,,45.1,
 r13_trunk_rule,d9881cc,6_2_final,-0.008,,-0.144,0,0,,45.1,
 r13_trunk_rule,d9881cc,7_1_eco,0.034,0.000,0.013,0,0,492884,45.1,31557
+r14_release,dbbdc01,5_1_global_route,-0.215,-4.068,0.053,0,,,45.1,
+r14_release,dbbdc01,7_1_eco,0.077,0.000,0.011,0,0,,45.1,31575

@@ -9,6 +9,7 @@ The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads.
 
 The chip is not signed off.
 The whole sign-off run on run r13 ends in SIGNOFF OPEN: 28 checks pass, among them slack in every mode and corner, clocks, electrical, DRC with seal ring and fill, LVS, antenna and IR drop, and the one open item is a fault of the command's top-layer check (below).
+A release run of `make signoff` from an empty build (r14, commit dbbdc01) gave the same verdict with setup +0.077 ns and hold +0.011 ns.
 Two targets that the command does not measure stay open: the frozen-read power share (75.3% against 75%) and core utilization (45.1% against 52%).
 
 ## Targets and results
