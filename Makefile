@@ -125,8 +125,9 @@ FINAL_SPEF ?= $(RESULTS)/6_final.spef
 OWN_OPENROAD = openroad -no_init -exit -threads 3
 QUIET = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^OpenROAD' -e '^Features' -e 'license'
 
-.PHONY: own-checks xprop xprop-rtl clock-gating power tm2-spacing clock-tree signal-layers check-tests scan-shift
-own-checks: xprop clock-gating power tm2-spacing signal-layers scan-shift
+.PHONY: own-checks xprop xprop-rtl clock-gating power tm2-spacing clock-tree signal-layers check-tests scan-shift \
+  floorplan-final
+own-checks: xprop clock-gating power tm2-spacing signal-layers scan-shift floorplan-final mbist-final
 
 xprop:
 	scripts/xprop_sim $(CHECK_NETLIST)
@@ -152,6 +153,15 @@ signal-layers:
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/check_signal_layers.tcl >$(CHECKS)/signal_layers.log 2>&1; \
 	  status=$$?; $(QUIET) $(CHECKS)/signal_layers.log | tail -3; exit $$status
+
+# The floorplan check on the finished layout, where the utilization must
+# reach the routed target.
+floorplan-final:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(FINAL_DB) CHECK_ROUTED=1 $(OWN_OPENROAD) scripts/check_floorplan.tcl >$(CHECKS)/floorplan.log 2>&1; \
+	  status=$$?; grep -e '^utilization' -e '^pad' -e '^FAIL' $(CHECKS)/floorplan.log | tail -12; \
+	  if [ $$status -eq 0 ]; then echo "PASS floorplan and routed utilization"; \
+	  else echo "FAIL floorplan or routed utilization"; fi; exit $$status
 
 clock-tree:
 	@mkdir -p $(CHECKS)
@@ -262,11 +272,52 @@ signoff:
 	@mkdir -p $(LOGS)
 	@status=0; \
 	signoff run signoff/rdc_chip.toml -D build=$(BUILD) >$(LOGS)/signoff.log 2>&1 || status=1; \
-	for check in own-checks clock-tree; do \
+	for check in own-checks clock-tree ir; do \
 	  $(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) $$check >$(LOGS)/signoff_$$check.log 2>&1 || status=1; \
 	done; \
 	echo "signoff:      $$(tail -1 $(LOGS)/signoff.log)"; \
-	for check in own-checks clock-tree; do \
+	for check in own-checks clock-tree ir; do \
 	  echo "$$check: $$(grep -h -e '^PASS' -e '^FAIL' $(LOGS)/signoff_$$check.log | tr '\n' ' ')"; \
 	done; \
 	exit $$status
+# HAND-OFF VIEWS
+# Layout, abstract, netlists, timing models, parasitics and constraints of
+# the final chip in $(BUILD)/views, after make gds or make signoff. The
+# target builds nothing upstream, so it never starts the flow again.
+SIGNOFF_OUT ?= build/signoff/rdc_chip
+export SIGNOFF_OUT
+
+.PHONY: views pad-table
+views:
+	scripts/views $(BUILD)
+
+# The pad table of the final database. RUN_NAME names the run in the file.
+PAD_TABLE ?= doc/pad_table.rst
+
+pad-table:
+	@test -n "$(RUN_NAME)" || { echo "pad-table: give the run's name, as in RUN_NAME=r15"; exit 1; }
+	@mkdir -p $(LOGS)
+	PAD_DB=$(FINAL)/rdc_chip.odb PAD_TABLE=$(PAD_TABLE) PAD_RUN=$(RUN_NAME) $(OWN_OPENROAD) \
+	  scripts/pad_table.tcl >$(LOGS)/pad_table.log 2>&1 || (tail -20 $(LOGS)/pad_table.log; exit 1)
+	tail -1 $(LOGS)/pad_table.log
+# MBIST
+# March C- through the pins on the final netlist with the kit's SRAM models,
+# one line a port with its first failing address. mbist-faults runs the same
+# bench with faulty SRAM models on the RTL, or on MBIST_FAULT_DESIGN, and is
+# also the test of mbist-final, so check-tests runs it too.
+MBIST_NETLIST ?= $(FINAL)/rdc_chip.v
+MBIST_FAULT_DESIGN ?= rtl
+
+.PHONY: mbist-final mbist-faults
+mbist-final:
+	scripts/mbist_final_sim $(MBIST_NETLIST)
+
+mbist-faults:
+	tests/checks/mbist_final.sh $(MBIST_FAULT_DESIGN)
+
+# IR DROP BY WORKLOAD
+# Static drop on each rail for every workload and at 1.25 times full-load
+# read, fed from the eight core supply pads, with the activity of make power.
+.PHONY: ir
+ir:
+	IR_VCDS=$(CHECKS)/power scripts/ir_workloads $(FINAL_DB) $(FINAL_SPEF)

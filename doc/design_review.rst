@@ -99,3 +99,34 @@ Second review
      - medium
      - In ``test_mode`` the switch is held on ``host_clk``, its gates ignore ``scan_en``, and the ``shift`` mode's case analysis fixes it. The capture registers belong to the host chain.
      - ``shift`` mode of the sign-off run, scan shift simulation through the host chain
+
+Floorplan revision
+------------------
+
+The routed chip of run r13 filled 45.1% of its core against 52%, because the core had been sized from a high cell estimate and 19 pads on the south and west sides set a floor under it.
+The pinout and floorplan were revised, and the revision was reviewed again from the requirements and the plan alone, with the figures of run r13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The die goal of 4,556,000 um2 allows a core of at most 1,408.72 um. A core of 1,409 um gives a die of 4,557,200 um2, and on the 30.24 um grid 1,421.28 um (51.1%) breaks the goal. A core re-sized from each run's cell area would move again with every run.
+     - high
+     - The core is fixed at 1,391.04 um (die 2,116.80 um, 4,480,842 um2), the size on the grid under the goal, and is not re-sized as the cell area moves.
+     - sign-off's die area goal, and the floorplan check on the final layout (routed utilization of 52% or more), on run RUN_FINAL
+   * - F2
+     - The three upright pulse-strategy SRAMs take 1,249.92 um of the east edge and can own neither corner, so the north and south rows stop at 1,232.26 um. The fourth coefficient SRAM then joins ``u_rx_fifo_ram`` on the south and leaves at most 112.79 um of that edge open, and no signal crosses a flat SRAM row, so 14 host pads would run up to 1,100 um along the pad-to-core gap into the corner that holds the clock entry.
+     - medium
+     - Coefficient SRAMs 2 and 3 stand back to back inside the core, clear of the clock corridor and root. ``u_rx_fifo_ram`` stands upright on the south, facing the south VDD and VSS pads. Every south and west signal pad faces open core edge or an upright SRAM that it crosses on Metal5, except two listed turns of at most 30 and 110 um.
+     - floorplan check (macro places and pad entries) in CI and on the final layout, its test with a host pad swapped in front of ``u_rx_fifo_ram``, and global route of the new plan (run RUN_GR)
+   * - F3
+     - With every I/O supply pad on the north and east, the 11 west drivers (``host_tx_data``, ``scan_out``) rely on one pair beyond the NW corner. One ``host_clk`` edge switches the whole byte into 10 pF loads, and ``core_clk``'s input cell lies 1,700 to 1,900 um of ring rail from the nearest I/O supply pads, with ``host_clk`` asynchronous to it.
+     - high
+     - ``rst_core_n`` moves north, and the freed south place is an IOVSS pad beside ``core_clk``. ``host_tx_data`` stands at the north end of the west side, next to the north side's I/O supply pair at its west end.
+     - floorplan check of the pad order in CI and on the final layout. The integration notes give each I/O supply pad and the drivers it serves, and state that simultaneous switching was not simulated.

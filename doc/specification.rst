@@ -252,15 +252,16 @@ Pinout
 
    * - Side
      - Pads
-   * - North (14)
-     - ``adc_clk``, ``adc_data[7:0]``, ``rst_chan_n``, VDD, VSS, IOVDD, IOVSS
-   * - East (16)
-     - ``laser_clk``, ``laser_gate``, ``laser_lead[3:0]``, ``laser_trail[3:0]``, ``laser_level[1:0]``, VDD, VSS, IOVDD, IOVSS
-   * - South (19)
-     - ``core_clk`` (first pad from the SW corner), ``rst_core_n``, ``host_clk``, ``rst_host_n``, ``host_rx_data[7:0]``, ``host_rx_valid``, ``host_rx_ready``, ``host_tx_ready``, VDD, VSS, IOVDD, IOVSS
-   * - West (19)
-     - ``host_tx_data[7:0]``, ``host_tx_valid``, ``scan_en``, ``test_mode``, ``scan_in[2:0]``, ``scan_out[2:0]``, VDD, VSS
+   * - North (15)
+     - ``adc_clk``, ``adc_data[7:0]``, ``rst_chan_n``, ``rst_core_n``, VDD, VSS, IOVDD, IOVSS
+   * - East (17)
+     - ``laser_clk``, ``laser_gate``, ``laser_lead[3:0]``, ``laser_trail[3:0]``, ``laser_level[1:0]``, VDD, VSS, two IOVDD, IOVSS
+   * - South (18)
+     - ``core_clk`` (first pad from the SW corner), IOVSS, ``host_clk``, ``rst_host_n``, ``host_rx_data[7:0]``, ``host_rx_valid``, ``host_rx_ready``, ``host_tx_ready``, ``host_tx_valid``, VDD, VSS
+   * - West (18)
+     - ``host_tx_data[7:0]``, ``scan_en``, ``test_mode``, ``scan_in[2:0]``, ``scan_out[2:0]``, VDD, VSS
 
+No side carries more than 18 pads, because the pad ring sets a floor under the core (see Core size).
 ``rdc_chip`` holds the pads and one core instance ``u_core`` of ``rdc_core``.
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
 Each supply pad stands in the netlist.
@@ -294,7 +295,7 @@ Port budgets, at the pads and against the clock at its pin:
 Floorplan
 ---------
 
-The die is a square of 2,237.76 um with a square core of 1,512 um at its centre.
+The die is a square of 2,116.80 um with a square core of 1,391.04 um at its centre.
 The IO rows stand 140 um inside the die edge (a 70 um bond pad and the platform's 70 um seal-ring offset), and the pads are 80 um wide and 180 um deep.
 That leaves 42.88 um between the pads and the core, which holds the core ring (4.5 um offset, two 5 um TopMetal lines 5 um apart).
 The core origin is a multiple of 30.24 um, so the rows (0.48 x 3.78 um sites) and the routing tracks (0.48 um and 0.42 um pitch on Metal1 to Metal5) fall on one grid.
@@ -303,38 +304,38 @@ The metal fill places bars between the cell rails and between Metal2 and Metal3 
 Core size
 ~~~~~~~~~
 
-We aim for cells and macros to fill 52% of the core once routed.
-The clock tree and timing repair add 15 to 20% to the synthesized cell area, and we take 17.5%.
-Synthesis counts its cells without the buffers that ABC leaves, because the floorplan removes them, and the scan flops then add 14.5 um2 each.
+Cells and macros must fill at least 52% of the core once routed, and the die may be at most 4,556,000 um2.
+The core is sized from the routed chip of run r13, whose cells took 0.493 mm2 with the clock tree, the repair buffers and the hold cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area
-   * - synthesized cells without ABC buffers (25,340 cells)
-     - 0.369 mm2
-   * - scan flops, 3,298 x 14.5 um2
-     - 0.048 mm2
-   * - cells once routed, 0.417 x 1.175
-     - 0.490 mm2
+     - Figure
+   * - routed cells of run r13
+     - 0.493 mm2
    * - SRAMs, 7 x 416.64 x 118.78 um plus 2 x 702.83 x 136.97 um
      - 0.539 mm2
    * - cells and macros once routed
-     - 1.029 mm2
-   * - core for 52%, 1.029 / 0.52
-     - 1.979 mm2 (1,407 um square)
+     - 1.032 mm2
+   * - core for 52%, 1.032 / 0.52
+     - 1.985 mm2 (1,408.7 um square)
+   * - largest core under the die goal, 2,134.47 um less 2 x 362.88 um
+     - 1,408.71 um
+   * - core on the 30.24 um grid under both, 46 x 30.24 um
+     - 1,391.04 um (1.935 mm2)
+   * - die, 1,391.04 + 2 x 362.88 um
+     - 2,116.80 um (4,480,842 um2)
 
-The macro edges need more than that.
-The east edge holds three upright SRAMs from 160 um above the SE corner with 44.96 um between them, clear of their 40 um halos, which takes 1,499.84 um, so the core is 1,512 um, the first multiple of 30.24 um above it.
-The core is therefore 2.286 mm2, and cells and macros come to about 45% of it once routed.
-They fill 43% at placement, and the floorplan check fails above 50%.
-A smaller core would need one of the pulse SRAMs off the east edge.
+The next grid size, 1,421.28 um, would give a die of 4,609,781 um2, over the goal.
+At 1,391.04 um the cells of run r13 fill 53.3% of the core.
+The core is fixed at that size and is not re-sized as the cell area moves.
+The floorplan check fails above 54% at placement and below 52% on the final layout.
 
 The pad ring sets a floor as well.
-The south and west sides carry 19 pads each, 1,520 um of pads between the corner cells, and the space between the corners is the core plus twice the 42.88 um gap, so the core cannot be smaller than 1,434.24 um.
-The first grid size above that is 1,451.52 um (2.107 mm2), where the routed cells and macros of run r13 (1.032 mm2) would fill 49%.
-52% is therefore out of reach with this pinout, whatever the macro plan.
+A side of n pads needs n x 80 um between the corner cells, and that space is the core plus twice the 42.88 um gap.
+With 19 pads on a side the core could not be under 1,434.24 um (49% with run r13's cells), so no side carries more than 18 pads, which need a core of at least 1,354.24 um.
+At 1,391.04 um the 18 pads of the south and west sides leave 36.8 um of the 1,476.8 um between the corners, so the pads stand about 82 um apart and face the core edge along its whole length.
 
 Pad order
 ~~~~~~~~~
@@ -347,114 +348,145 @@ Pads run from west to east on the south and north sides and from south to north 
    * - Side
      - Order
    * - South
-     - ``core_clk``, ``rst_core_n``, VDD, VSS, ``host_clk``, ``rst_host_n``, ``host_rx_data[0:7]``, ``host_rx_valid``, ``host_rx_ready``, ``host_tx_ready``, IOVDD, IOVSS
+     - ``core_clk``, IOVSS, ``host_clk``, ``rst_host_n``, ``host_rx_data[0:5]``, VDD, VSS, ``host_rx_data[6:7]``, ``host_rx_valid``, ``host_rx_ready``, ``host_tx_ready``, ``host_tx_valid``
    * - East
-     - IOVSS, VSS, ``laser_level[1:0]``, ``laser_trail[3:0]``, ``laser_lead[3:0]``, ``laser_gate``, ``laser_clk``, VDD, IOVDD
+     - VSS, IOVDD, ``laser_level[1:0]``, ``laser_trail[3:0]``, IOVSS, ``laser_lead[3:0]``, ``laser_gate``, ``laser_clk``, IOVDD, VDD
    * - North
-     - IOVSS, VSS, ``rst_chan_n``, ``adc_data[7:4]``, ``adc_clk``, ``adc_data[3:0]``, VDD, IOVDD
+     - IOVDD, IOVSS, ``rst_core_n``, ``adc_data[7:4]``, ``adc_clk``, ``adc_data[3:0]``, ``rst_chan_n``, VDD, VSS
    * - West
-     - ``host_tx_data[0:7]``, ``host_tx_valid``, VDD, VSS, ``scan_en``, ``test_mode``, ``scan_in[0:2]``, ``scan_out[0:2]``
+     - VDD, VSS, ``scan_en``, ``test_mode``, ``scan_in[0:2]``, ``scan_out[0:2]``, ``host_tx_data[0:7]``
 
-``core_clk`` is the first pad from the SW corner, next to the clock corridor.
-``adc_clk`` sits at the centre of the north side, above the gap between the north SRAMs, and the laser outputs end at the NE corner with ``laser_clk``, close to the ``adc_clk`` tree.
+``core_clk`` is the first pad from the SW corner, next to the clock corridor, with an IOVSS pad beside it so that the clock input has a ground bond next to it.
+The west side starts with its core supply pads, so that no signal but ``core_clk`` enters at the SW corner.
+``adc_clk`` sits at the centre of the north side, above the gap between the north SRAMs.
+
+The I/O supply pads feed the ring's IOVDD and IOVSS rails, which run unbroken through every pad and corner cell.
+Each serves the output drivers nearest to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Drivers served
+   * - east IOVDD by ``laser_level``
+     - ``laser_level[1:0]``, ``laser_trail[3:0]``
+   * - east IOVSS
+     - all twelve laser drivers, from the middle of the group
+   * - east IOVDD by ``laser_clk``
+     - ``laser_lead[3:0]``, ``laser_gate``, ``laser_clk``
+   * - north IOVDD and IOVSS at the west end
+     - ``host_tx_data[7:0]`` and ``scan_out[2:0]``, the eleven west drivers, from beyond the NW corner
+   * - south IOVSS
+     - the ground of the ``core_clk`` input, and ``host_rx_ready`` and ``host_tx_valid`` on the south side
+
+The west and south drivers have no I/O supply pad on their own side.
+One ``host_clk`` edge can switch all of ``host_tx_data`` into 10 pF loads, and that current returns through the NW corner.
+Simultaneous switching was not simulated.
 
 Macros
 ~~~~~~
 
-Every SRAM is flush with a core edge, with its pin edge turned toward the core centre (the kit's SRAMs have all their pins on the bottom edge).
+Every SRAM stands on a core edge, except the interior pair of coefficient SRAMs, with its pin edge (the kit's SRAMs have all their pins on the bottom edge) toward the logic that uses it.
+Metal5 runs horizontally and Metal4 vertically, and each SRAM's supply bars are Metal4 across its short side.
+A flat SRAM therefore blocks every signal that would cross it, while a wire on Metal5 crosses an upright one.
 Positions are of the placed box's lower-left corner, from the core's lower-left corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
-     - Edge
+     - Place
      - Orientation
      - x (um)
      - y (um)
      - Pins face
-   * - ``u_tx_fifo_ram``
-     - west
-     - R90
-     - 0
-     - 300
-     - east
-   * - ``u_coef_ram[3]``
-     - west
-     - R90
-     - 0
-     - 1,083
-     - east
    * - ``u_pulse_ram[0]``
-     - east
+     - east edge
      - R270
-     - 1,393.22
-     - 160
+     - 1,272.26
+     - 61.12
      - west
    * - ``u_pulse_ram[1]``
-     - east
+     - east edge
      - R270
-     - 1,393.22
-     - 621.6
+     - 1,272.26
+     - 517.76
      - west
    * - ``u_pulse_ram[2]``
-     - east
+     - east edge
      - R270
-     - 1,393.22
-     - 1,083.2
+     - 1,272.26
+     - 974.40
      - west
+   * - ``u_tx_fifo_ram``
+     - west edge
+     - R90
+     - 0
+     - 688.21
+     - east
    * - ``u_rx_fifo_ram``
-     - south
-     - MX
-     - 300
+     - south edge, upright
+     - R90
+     - 791.0
      - 0
-     - north
-   * - ``u_coef_ram[2]``
-     - south
-     - MX
-     - 1,083
-     - 0
-     - north
+     - east
    * - ``u_coef_ram[0]``
-     - north
+     - north edge
      - R0
-     - 276
-     - 1,393.22
+     - 176.97
+     - 1,272.26
      - south
    * - ``u_coef_ram[1]``
-     - north
+     - north edge
      - R0
-     - 819.4
-     - 1,393.22
+     - 815.62
+     - 1,272.26
      - south
+   * - ``u_coef_ram[2]``
+     - inside
+     - R0
+     - 800.0
+     - 800.0
+     - south
+   * - ``u_coef_ram[3]``
+     - inside
+     - MX
+     - 800.0
+     - 928.78
+     - north
 
-``u_tx_fifo_ram`` stands beside the ``host_tx`` pads, and ``u_rx_fifo_ram`` near the ``host_rx`` pads.
-The north gap of 126.76 um is centred on the core and carries the ADC bus from the ``adc_clk`` pads to the capture logic.
+The three pulse-strategy SRAMs stand upright on the east beside the write path, and the laser bus crosses them on Metal5.
+They take 3 x 416.64 + 2 x 40 = 1,329.92 um of the east edge, flush with the NE corner, which leaves 61.12 um open at the SE corner.
+Neither corner can go to a flat SRAM, so the north row ends 40 um short of them, at 1,232.26 um.
+``u_tx_fifo_ram`` stands upright on the west, flush with the NW corner beside the ``host_tx`` pads, whose wires cross it on Metal5.
+The north row then runs from 176.97 um to 1,232.26 um, holds ``u_coef_ram[0]`` and ``u_coef_ram[1]`` at its two ends, and leaves 222.01 um open between them for the ADC bus above the capture logic.
 
-Each macro has a 40 um halo, in which rows are removed and a placement blockage keeps cells out, and no macro stands in another's halo.
-The edges hold their macros with room to spare:
+A flat SRAM on the south edge would close 703 um of it to the host pads, so ``u_rx_fifo_ram`` stands upright on the south, facing the south VDD and VSS pads, just east of the clock corridor.
+Both of its ports are on its pin edge, which faces east, so the host logic that writes it and the write path that reads it sit together in the SE quadrant.
+Only the eight south pads west of it cross it, on Metal5.
+A wire crosses an upright SRAM only between its supply bars, which cover two thirds of the 2P SRAM's length, so it carries a few hundred wires at most.
+With the pins turned west, the placer put the host logic west of it and the write path east, and global routing overflowed by about 3,300 over the SRAM in run r15.
+Coefficient SRAMs 2 and 3 stand back to back, 10 um apart with their pin edges outward, inside the core north of ``u_rx_fifo_ram`` and beside the equalizer, clear of the corridor and 104 um east of the root.
+
+Each macro has a 40 um halo, in which rows are removed and a placement blockage keeps cells out, and no macro stands in another's halo except the interior pair, whose facing edges carry no pins.
+No macro enters the square of 300 um at the SW corner or the box from (150, 150) to (750, 750) um, so the ``core_clk`` trunk has a macro-free corridor from its pad to the core centre.
+
+Every signal pad of the south and west sides faces open core edge or an upright SRAM that its wire crosses on Metal5, within 150 um of the edge, except two that turn along the edge first:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Use along the edge
-     - Length
-   * - west
-     - 300 + 702.83 + 80 + 416.64 = 1,499.47 um
-     - 1,512 um
-   * - east
-     - 160 + 3 x 416.64 + 2 x 44.96 = 1,499.84 um
-     - 1,512 um
-   * - south
-     - 300 + 702.83 + 80 + 416.64 = 1,499.47 um
-     - 1,512 um
-   * - north
-     - 276 + 2 x 416.64 + 126.76 = 1,236.04 um
-     - 1,512 um
+   * - Pad
+     - Turn
+   * - ``host_tx_ready``
+     - at most 30 um west, beneath the foot of ``u_pulse_ram[0]``
+   * - ``host_tx_valid``
+     - at most 110 um west, beneath the foot of ``u_pulse_ram[0]``
 
-Where two edges meet, the macros keep at least 40 um apart: ``u_coef_ram[2]`` ends 41.22 um below ``u_pulse_ram[0]``, and the other corners have over 150 um.
-No macro enters the square of 300 um at the SW corner or the box from (150, 150) to (906, 906) um, so the ``core_clk`` trunk has a macro-free corridor from its pad to the core centre.
+``scan_out[2]`` and all of ``host_tx_data`` cross ``u_tx_fifo_ram``.
+On the north side ``adc_clk``, ``adc_data[4]`` and ``adc_data[3]`` face the gap between the north SRAMs, and the other ADC and reset wires run along the pad-to-core gap to it, up to about 400 um.
+The laser wires cross the pulse-strategy SRAMs or pass between them.
+The floorplan check holds every macro's place, orientation, halo and pin side, the pad order and each of these entries.
 
 Signals are routed on Metal1 to Metal5.
 TopMetal1 and TopMetal2 carry only the supply grid and the pad connections.

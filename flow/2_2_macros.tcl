@@ -22,7 +22,7 @@ proc macro_of {block wrapper} {
 
 # PLACEMENT
 # A coordinate given as "-" puts the macro flush with the far core edge.
-foreach {wrapper edge orient x y} $macro_plan {
+foreach {wrapper edge orient x y facing} $macro_plan {
   set inst [macro_of $block $wrapper]
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
@@ -46,7 +46,7 @@ foreach {wrapper edge orient x y} $macro_plan {
   $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  puts [format "macro %-15s %-5s %-4s %9.3f %9.3f %9.3f %9.3f" $wrapper $edge $orient \
+  puts [format "macro %-15s %-6s %-4s %9.3f %9.3f %9.3f %9.3f" $wrapper $edge $orient \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }

@@ -58,6 +58,7 @@ module rdc_chip (
   sg13g2_IOPadIn u_pad_n_adc_data_1 (.pad(adc_data[1]), .p2c(adc_data_core[1]));
   sg13g2_IOPadIn u_pad_n_adc_data_0 (.pad(adc_data[0]), .p2c(adc_data_core[0]));
   sg13g2_IOPadIn u_pad_n_rst_chan_n (.pad(rst_chan_n), .p2c(rst_chan_n_core));
+  sg13g2_IOPadIn u_pad_n_rst_core_n (.pad(rst_core_n), .p2c(rst_core_n_core));
   (* keep *)
   sg13g2_IOPadVdd u_pad_n_vdd ();
   (* keep *)
@@ -85,13 +86,14 @@ module rdc_chip (
   (* keep *)
   sg13g2_IOPadVss u_pad_e_vss ();
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_e_iovdd ();
+  sg13g2_IOPadIOVdd u_pad_e_iovdd_0 ();
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_e_iovdd_1 ();
   (* keep *)
   sg13g2_IOPadIOVss u_pad_e_iovss ();
 
   // SOUTH SIDE
   sg13g2_IOPadIn u_pad_s_core_clk (.pad(core_clk), .p2c(core_clk_core));
-  sg13g2_IOPadIn u_pad_s_rst_core_n (.pad(rst_core_n), .p2c(rst_core_n_core));
   sg13g2_IOPadIn u_pad_s_host_clk (.pad(host_clk), .p2c(host_clk_core));
   sg13g2_IOPadIn u_pad_s_rst_host_n (.pad(rst_host_n), .p2c(rst_host_n_core));
   sg13g2_IOPadIn u_pad_s_host_rx_data_7 (.pad(host_rx_data[7]), .p2c(host_rx_data_core[7]));
@@ -105,12 +107,11 @@ module rdc_chip (
   sg13g2_IOPadIn u_pad_s_host_rx_valid (.pad(host_rx_valid), .p2c(host_rx_valid_core));
   sg13g2_IOPadOut16mA u_pad_s_host_rx_ready (.c2p(host_rx_ready_core), .pad(host_rx_ready));
   sg13g2_IOPadIn u_pad_s_host_tx_ready (.pad(host_tx_ready), .p2c(host_tx_ready_core));
+  sg13g2_IOPadOut16mA u_pad_s_host_tx_valid (.c2p(host_tx_valid_core), .pad(host_tx_valid));
   (* keep *)
   sg13g2_IOPadVdd u_pad_s_vdd ();
   (* keep *)
   sg13g2_IOPadVss u_pad_s_vss ();
-  (* keep *)
-  sg13g2_IOPadIOVdd u_pad_s_iovdd ();
   (* keep *)
   sg13g2_IOPadIOVss u_pad_s_iovss ();
 
@@ -123,7 +124,6 @@ module rdc_chip (
   sg13g2_IOPadOut16mA u_pad_w_host_tx_data_2 (.c2p(host_tx_data_core[2]), .pad(host_tx_data[2]));
   sg13g2_IOPadOut16mA u_pad_w_host_tx_data_1 (.c2p(host_tx_data_core[1]), .pad(host_tx_data[1]));
   sg13g2_IOPadOut16mA u_pad_w_host_tx_data_0 (.c2p(host_tx_data_core[0]), .pad(host_tx_data[0]));
-  sg13g2_IOPadOut16mA u_pad_w_host_tx_valid (.c2p(host_tx_valid_core), .pad(host_tx_valid));
   sg13g2_IOPadIn u_pad_w_scan_en (.pad(scan_en), .p2c(scan_en_core));
   sg13g2_IOPadIn u_pad_w_test_mode (.pad(test_mode), .p2c(test_mode_core));
   // scan inputs have no load until the chains are stitched

@@ -57,12 +57,13 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {[llength $macros] != [expr {[llength $macro_plan] / 5}]} {
-  fail "[llength $macros] macros in the design, [expr {[llength $macro_plan] / 5}] in the plan"
+if {[llength $macros] != [expr {[llength $macro_plan] / 6}]} {
+  fail "[llength $macros] macros in the design, [expr {[llength $macro_plan] / 6}] in the plan"
 }
 
 set planned {}
-foreach {wrapper edge orient x y} $macro_plan {
+set wrapper_of_inst_reverse [dict create]
+foreach {wrapper edge orient x y facing} $macro_plan {
   set found {}
   foreach inst $macros {
     if {[string first "$wrapper." [string map {\\ {}} [$inst getName]]] >= 0} {
@@ -75,6 +76,8 @@ foreach {wrapper edge orient x y} $macro_plan {
   }
   set inst [lindex $found 0]
   lappend planned $inst
+  dict set wrapper_of_inst_reverse $wrapper [$inst getName]
+  dict set wrapper_orient $wrapper $orient
   set box [box_of $inst]
   lassign $box x0 y0 x1 y1
   set name "$wrapper ([$inst getName])"
@@ -90,19 +93,26 @@ foreach {wrapper edge orient x y} $macro_plan {
     fail "$name is [$inst getOrient], the plan gives $orient"
   }
 
-  # flush with its own core edge
-  set gap [dict get [dict create \
-    west [expr {$x0 - $core_x0}] east [expr {$core_x1 - $x1}] \
-    south [expr {$y0 - $core_y0}] north [expr {$core_y1 - $y1}]] $edge]
-  if {abs($gap) > $tolerance} {
-    fail "$name stands [format %.3f $gap] um off the $edge core edge"
-  }
-
-  # position along the edge
-  set along [expr {$edge in {west east} ? $y0 - $core_y0 : $x0 - $core_x0}]
-  set planned_along [expr {$edge in {west east} ? $y : $x}]
-  if {abs($along - $planned_along) > $tolerance} {
-    fail "$name starts [format %.3f $along] um along the $edge edge, the plan gives $planned_along"
+  # flush with its own core edge, or inside at its planned corner
+  if {$edge eq "inside"} {
+    foreach got [list [expr {$x0 - $core_x0}] [expr {$y0 - $core_y0}]] want [list $x $y] {
+      if {abs($got - $want) > $tolerance} {
+        fail "$name stands at [format {%.3f %.3f} [expr {$x0 - $core_x0}] [expr {$y0 - $core_y0}]], the plan gives $x $y"
+        break
+      }
+    }
+  } else {
+    set gap [dict get [dict create \
+      west [expr {$x0 - $core_x0}] east [expr {$core_x1 - $x1}] \
+      south [expr {$y0 - $core_y0}] north [expr {$core_y1 - $y1}]] $edge]
+    if {abs($gap) > $tolerance} {
+      fail "$name stands [format %.3f $gap] um off the $edge core edge"
+    }
+    set along [expr {$edge in {west east} ? $y0 - $core_y0 : $x0 - $core_x0}]
+    set planned_along [expr {$edge in {west east} ? $y : $x}]
+    if {$planned_along ne "-" && abs($along - $planned_along) > $tolerance} {
+      fail "$name starts [format %.3f $along] um along the $edge edge, the plan gives $planned_along"
+    }
   }
 
   # signal pins face the core centre
@@ -126,7 +136,6 @@ foreach {wrapper edge orient x y} $macro_plan {
   set distances [dict create west [expr {$px0 - $x0}] east [expr {$x1 - $px1}] \
     south [expr {$py0 - $y0}] north [expr {$y1 - $py1}]]
   set pin_side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
-  set facing [dict get {west east east west south north north south} $edge]
   if {$pin_side ne $facing} {
     fail "$name has its pins on its $pin_side side, facing away from the logic ($facing)"
   }
@@ -150,9 +159,21 @@ foreach a $planned {
     if {$a eq $b || [string compare [$a getName] [$b getName]] > 0} {
       continue
     }
+    set paired 0
+    foreach pair $macro_pairs {
+      set names {}
+      foreach wrapper $pair {
+        if {[dict exists $wrapper_of_inst_reverse $wrapper]} {
+          lappend names [dict get $wrapper_of_inst_reverse $wrapper]
+        }
+      }
+      if {[$a getName] in $names && [$b getName] in $names} {
+        set paired 1
+      }
+    }
     if {[overlap [box_of $a] [box_of $b]]} {
       fail "[$a getName] overlaps [$b getName]"
-    } elseif {[overlap [grow [box_of $a] [expr {$macro_halo - $tolerance}]] [box_of $b]]} {
+    } elseif {!$paired && [overlap [grow [box_of $a] [expr {$macro_halo - $tolerance}]] [box_of $b]]} {
       fail "[$b getName] stands inside the halo of [$a getName]"
     }
   }
@@ -224,12 +245,17 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% (cells %d, %.0f um2; macros %.0f um2; core %.0f um2)" \
   [expr {100 * $utilization}] $cells $cell_area $macro_area $core_area]
-if {$utilization > $max_placed_utilization} {
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {$routed && $utilization < $min_routed_utilization} {
+  fail [format "routed utilization %.1f%% is under %.1f%%" [expr {100 * $utilization}] \
+    [expr {100 * $min_routed_utilization}]]
+} elseif {!$routed && $utilization > $max_placed_utilization} {
   fail [format "utilization %.1f%% is over %.1f%%" [expr {100 * $utilization}] \
     [expr {100 * $max_placed_utilization}]]
 }
 
 # PADS
+set entry_pads {}
 foreach {side entries} $pad_sides {
   set previous {}
   foreach entry $entries {
@@ -253,7 +279,13 @@ foreach {side entries} $pad_sides {
     lassign [box_of $inst] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
-    set found [expr {$y < $core_y0 ? "south" : $y > $core_y1 ? "north" : $x < $core_x0 ? "west" : $x > $core_x1 ? "east" : "core"}]
+    set die [$block getDieArea]
+    set edges [dict create south [expr {$y - [microns [$die yMin]]}] north [expr {[microns [$die yMax]] - $y}] \
+      west [expr {$x - [microns [$die xMin]]}] east [expr {[microns [$die xMax]] - $x}]]
+    set found [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+    if {$x > $core_x0 && $x < $core_x1 && $y > $core_y0 && $y < $core_y1} {
+      set found core
+    }
     if {$found ne $side} {
       fail "pad $entry ([$inst getName]) is on the $found side, the pinout gives $side"
     }
@@ -262,6 +294,79 @@ foreach {side entries} $pad_sides {
       fail "pad $entry is out of order on the $side side"
     }
     set previous $position
+    if {$side in {south west} && [$block findInst $entry] eq "NULL"} {
+      lappend entry_pads $side $entry $inst
+    }
+  }
+}
+
+# PAD ENTRIES
+# A south or west signal wire runs into the core from its pad's core-side
+# pin. Within the entry depth it may meet no SRAM, except that a west wire
+# crosses an upright one on Metal5. A pad listed with a jog must have clear
+# edge within its listed distance, and no other pad may need one.
+set entry_depth 150.0
+proc entry_blocked {side position} {
+  foreach macro $::planned {
+    lassign [box_of $macro] x0 y0 x1 y1
+    if {$side eq "south"} {
+      set hit [expr {$x0 - 1.0 < $position && $position < $x1 + 1.0 && $y0 < $::core_y0 + $::entry_depth}]
+    } else {
+      set hit [expr {$y0 - 1.0 < $position && $position < $y1 + 1.0 && $x0 < $::core_x0 + $::entry_depth}]
+      if {$hit && [$macro getOrient] in {R90 R270 MXR90 MYR90}} {
+        set hit 0
+      }
+    }
+    if {$hit} {
+      return [$macro getName]
+    }
+  }
+  return ""
+}
+foreach {side entry inst} $entry_pads {
+  set pin_box {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {p2c c2p}} {
+      set pin [$iterm getBBox]
+      set pin_box [list [microns [$pin xMin]] [microns [$pin yMin]] [microns [$pin xMax]] [microns [$pin yMax]]]
+    }
+  }
+  if {$pin_box eq ""} {
+    fail "pad $entry ([$inst getName]) has no core-side pin"
+    continue
+  }
+  lassign $pin_box px0 py0 px1 py1
+  set position [expr {$side eq "south" ? ($px0 + $px1) / 2 : ($py0 + $py1) / 2}]
+  set blocker [entry_blocked $side $position]
+  if {$blocker eq ""} {
+    if {[dict exists $pad_jogs $entry]} {
+      fail "pad $entry is listed with a jog but faces open core edge"
+    }
+    continue
+  }
+  if {![dict exists $pad_jogs $entry]} {
+    fail "pad $entry faces $blocker at [format %.1f $position] um, with no listed jog"
+    continue
+  }
+  set limit [dict get $pad_jogs $entry]
+  set jog {}
+  for {set step 1.0} {$step <= $limit} {set step [expr {$step + 1.0}]} {
+    foreach candidate [list [expr {$position - $step}] [expr {$position + $step}]] {
+      set low [expr {$side eq "south" ? $core_x0 : $core_y0}]
+      set high [expr {$side eq "south" ? $core_x1 : $core_y1}]
+      if {$candidate > $low && $candidate < $high && [entry_blocked $side $candidate] eq ""} {
+        set jog $step
+        break
+      }
+    }
+    if {$jog ne ""} {
+      break
+    }
+  }
+  if {$jog eq ""} {
+    fail "pad $entry faces $blocker and has no clear edge within its listed [format %.0f $limit] um"
+  } else {
+    puts [format "pad %s jogs %.0f um past %s" $entry $jog $blocker]
   }
 }
 

@@ -84,7 +84,7 @@ name = [
   "u_pad_w_host_tx_data_5/pad",
   "u_pad_w_host_tx_data_6/pad",
   "u_pad_w_host_tx_data_7/pad",
-  "u_pad_w_host_tx_valid/pad",
+  "u_pad_s_host_tx_valid/pad",
   "u_pad_w_scan_out_0/pad",
   "u_pad_w_scan_out_1/pad",
   "u_pad_w_scan_out_2/pad",

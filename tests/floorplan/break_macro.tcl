@@ -1,11 +1,11 @@
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
-# Turn one SRAM of the west column flat and slide it 30 um into the core, so
+# Turn the west SRAM flat and slide it 30 um into the core, so
 # that it leaves its edge, its orientation and its pin side at once.
 read_db $::env(CHECK_SOURCE)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string first "u_coef_ram\[3\]." [string map {\\ {}} [$inst getName]]] >= 0} {
+  if {[[$inst getMaster] isBlock] && [string first "u_tx_fifo_ram." [string map {\\ {}} [$inst getName]]] >= 0} {
     set box [$inst getBBox]
     $inst setPlacementStatus PLACED
     $inst setOrient R0
