@@ -150,6 +150,18 @@ Each has a make target, writes under ``build/checks/``, prints a ``PASS`` or ``F
      - ``scripts/clock_tree_check.tcl``
      - final database and SPEF
      - ``core_clk`` insertion delay 3.5 ns, skew 0.6 ns
+   * - ``floorplan-final``
+     - ``scripts/check_floorplan.tcl``
+     - final database
+     - the floorplan targets, and at least 52% routed utilization
+   * - ``mbist-final``
+     - ``scripts/mbist_final_sim``
+     - final netlist
+     - every SRAM port passes MBIST
+   * - ``ir``
+     - ``scripts/ir_workloads``
+     - final database and SPEF, with the dumps of ``power``
+     - 2% on each rail at 1.25 times full-load read
 
 The X-propagation run simulates the chip in Icarus with four-state logic.
 A bench of its own drives only the pins. It holds the resets low for 400 ns with every clock running and releases them, and from 400 ns later it watches ``host_rx_ready``, ``host_tx_valid``, the laser outputs, ``scan_out`` and ``host_tx_data`` for 6 us.
@@ -191,3 +203,74 @@ It shifts 4096 zeros and then a marker followed by a pseudo-random pattern of 81
 The marker must appear on ``scan_out[k]`` after exactly the traced number of flops, and every following bit must equal the pattern.
 A flop that took the new value of its scan input behind the clock tree would shorten the chain, so the length comparison also catches that race.
 The test of this check reuses the netlist of the last ``make scan-shift`` and must refuse a copy with the host chain cut and one with a scan input swapped between the core and channel chains.
+
+Mutants
+-------
+
+Sign-off's mutant item on r13 caught 26 of 30 mutants over all modules and 19 of 20 in control logic.
+Five survived.
+Three of them show only when an SRAM fails or at a macro pin, so they get tests outside the twelve runs, and two change nothing that the pins show within the interface note's clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 27
+     - In ``mbist``, the fail register of port 0 (``u_coef_ram[0]``) never loads after the start, so a failure there leaves its fail bit, ``MBIST_FAIL`` 0 and ``pass`` as for a good SRAM.
+     - The faulty SRAM test below, in which port 0 passes with the mutant.
+   * - 95
+     - In ``mbist``, the fail register of port 9 (``u_tx_fifo_ram`` port A) loads on every mismatch, so ``MBIST_FAIL`` 9 ends with the last failing address instead of the first.
+     - The faulty SRAM test below, in which port 9 reports 0x35 instead of 0xA7 with the mutant.
+   * - 19
+     - In ``sram_2p`` of the receive FIFO, port A raises ``A_BIST_MEN`` in every cycle in which its BIST enable is high, idle cycles included.
+     - The unit bench ``sram_bist_tb`` (``tests/unit/run_unit.sh sram_bist_tb rtl/sram_1p.sv rtl/sram_2p.sv tests/unit/sram_bist_tb.sv``) checks every macro enable against the read and write pins of its port. It fails at the idle cycles around the BIST accesses of port A.
+   * - 0
+     - In ``write_path``, a write may start in the cycle in which a pulse-table access through ``MEM_DATA`` is taken, instead of after that access.
+     - None. The access is accepted in either case, because ``write_active`` is still low when it is taken, and it is done before the write's first table read. Only the start of the write moves by the three core cycles of the access, and only when the access arrives in the very cycle in which the channel side's end-of-write flags clear. The interface note allows 2 us for the start.
+   * - 28
+     - In ``write_path``, the credit limit of the output queue falls from five words to four.
+     - None at the pins. The write path then advances on at most four of every five core cycles, which is 110 M words/s at 137 MHz. That is still above the 100 MHz of ``laser_clk``, so the laser FIFO never runs dry and every laser word stays the same.
+
+The chip bench runs on the kit's SRAM models, which never fail, so no run can show 27 and 95.
+19 changes an enable pin while the macro has neither a read nor a write, and the kit's model ignores such a cycle, so it costs only power.
+Sign-off runs its benches on the kit's models, so it will keep listing these three as survivors.
+
+Faulty SRAMs
+~~~~~~~~~~~~
+
+A bench of its own (``tests/mbist/mbist_chip_tb.sv``) drives only the pins.
+It starts MBIST, polls ``MBIST_STATUS`` every microsecond until ``done``, reads ``MBIST_FAIL`` 0 to 10 and prints each port's result with its first failing address.
+It also requires ``busy`` and ``refused`` low at the end, ``pass`` equal to no fail bit, every fail bit equal to the valid bit of its ``MBIST_FAIL`` word, and the end within 60,000 core cycles.
+``scripts/mbist_final_sim`` runs it on a netlist with cell and pad models from the typical Liberty, or on the RTL, and fails when a port fails, a result line is missing, or the build or the run fails or times out.
+``make mbist-final`` runs it on the final netlist with the kit's SRAM models.
+
+``make mbist-faults`` (``tests/checks/mbist_final.sh``) runs the same bench on the RTL, or on a netlist given to it, with SRAM models of our own.
+They wrap the kit's behavioral cores and take their faults from plusargs, one of each kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Fault
+     - Ports that fail
+     - First failing address
+   * - ``u_coef_ram[0]``
+     - bit 17 of word 0x5C stuck at 0
+     - 0
+     - 0x5C
+   * - ``u_rx_fifo_ram``
+     - address bit 3 of port A stuck at 1
+     - 7
+     - 0x08
+   * - ``u_tx_fifo_ram``
+     - address 0xA7 selects word 0x35, on both ports
+     - 9 and 10
+     - 0xA7
+
+The stuck cell keeps its 0 through the first ascending write of 1s, so the ascending (r1, w0) element finds it.
+The decoder fault fails first at 0xA7 in the ascending elements and last at 0x35 in the descending ones, which is what exposes mutant 95.
+Port A's address fault folds every address with bit 3 low onto one with bit 3 high, so the first ascending read at 0x08 finds the 1 written through address 0x00.
+The other seven ports must pass, and the same build must first pass every port with no fault placed.
+The test expects exactly this table, so it also serves as the run of ``mbist_final_sim`` on a bad input.
