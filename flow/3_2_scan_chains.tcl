@@ -94,9 +94,17 @@ foreach clock $chain_clocks index {0 1 2} {
   puts "chain $index on $clock: [llength $chain] flops"
 }
 
-# Tie cells and their nets that now drive nothing are removed.
+# Tie cells and their nets that now drive nothing are removed, in the order
+# of their names. Sorting the handles would order them by memory address,
+# which differs from run to run and changes the ids that later stages give
+# new cells.
 set removed 0
-foreach net [lsort -unique $ties] {
+set tie_nets [dict create]
+foreach net $ties {
+  dict set tie_nets [$net getName] $net
+}
+foreach name [lsort [dict keys $tie_nets]] {
+  set net [dict get $tie_nets $name]
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set driver [lindex [$net getITerms] 0]
     if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {

@@ -46,6 +46,21 @@ proc clock_nets_below {net} {
   return [dict values $found]
 }
 
+# Nets that the tree builds are typed CLOCK, since the parasitics estimate
+# gives the clock wire RC (Metal4 and Metal5, where the router puts them)
+# only to nets of that type and the signal RC, four times as resistive, to
+# every other.
+proc mark_clock_nets {} {
+  set count 0
+  foreach pad {u_pad_s_core_clk u_pad_n_adc_clk u_pad_s_host_clk} {
+    foreach net [clock_nets_below [pad_output_net $pad]] {
+      $net setSigType CLOCK
+      incr count
+    }
+  }
+  return $count
+}
+
 proc pad_output_net {pad} {
   return [[[$::block findInst $pad] findITerm p2c] getNet]
 }
@@ -368,8 +383,30 @@ foreach name $tree_names {
   dict incr levels [build_tree [$block findNet $name]]
 }
 puts "trees: [llength $tree_names] nets, by levels [lsort -integer -stride 2 $levels]"
+
+# A gate buffer whose loads all lie within 250 um after the trees are built
+# drives them as a buf_8, which takes half the power of a buf_16 on every
+# clock edge the gate passes.
+set weaker [[ord::get_db] findMaster sg13g2_buf_8]
+set resized 0
+foreach buffer $gate_buffers {
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set farthest 0.0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set farthest [expr {max($farthest, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
+    }
+  }
+  if {$farthest < 250.0} {
+    $buffer swapMaster $weaker
+    incr resized
+  }
+}
+puts "$resized of [llength $gate_buffers] gate buffers resized to buf_8"
 detailed_placement
 set_propagated_clock [all_clocks]
+puts "[mark_clock_nets] clock nets"
 
 # SKEW
 # Delay goes in as high in each tree as it can: a cell whose latest sink is
@@ -389,14 +426,18 @@ proc clock_input {inst} {
 }
 
 
+# Each delay cell is given with its delay at the slow corner under a light
+# load, so that one cell of the right size goes in where a chain of buf_2
+# cells used to, one a round.
 set skew_window 0.25
 set delay_cells {
-  0.85 sg13g2_dlygate4sd3_1
-  0.55 sg13g2_dlygate4sd2_1
-  0.35 sg13g2_dlygate4sd1_1
+  0.60 sg13g2_dlygate4sd3_1
+  0.30 sg13g2_dlygate4sd2_1
+  0.20 sg13g2_dlygate4sd1_1
   0.0 sg13g2_buf_2
 }
 for {set round 1} {$round <= 8} {incr round} {
+  mark_clock_nets
   estimate_parasitics -placement
   set inserted 0
   foreach clock {core_clk adc_clk host_clk} {
@@ -511,6 +552,59 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+
+# USEFUL SKEW
+# A core_clk register whose data path is short of slack, while the paths from
+# its output have slack to spare, takes its clock later: up to the latest sink
+# and 0.1 ns past it, so the spread stays within the skew window plus 0.1 ns.
+# Hold into it must cover the added delay. Placement parasitics read about
+# 0.5 ns better than global routing, so registers within 0.2 ns are taken.
+set late_limit 0.1
+estimate_parasitics -placement
+set latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock_pins -clock core_clk] {
+  set arrival [get_property $pin arrival_max_rise]
+  expr {[string is double -strict $arrival] ? $arrival : 0.0}
+}]]
+set late_groups [dict create]
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq $gate_cell || [llength [get_property $pin clocks]] != 1} {
+    continue
+  }
+  set data [get_pins -quiet [get_full_name $cell]/D]
+  set output [get_pins -quiet [get_full_name $cell]/Q]
+  if {[llength $data] != 1 || [llength $output] != 1} {
+    continue
+  }
+  set setup [get_property $data slack_max]
+  set hold [get_property $data slack_min]
+  set spare [get_property $output slack_max]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $setup] || $setup >= 0.2 || ![string is double -strict $spare]
+      || ![string is double -strict $hold] || ![string is double -strict $arrival]} {
+    continue
+  }
+  set room [expr {min($latest + $late_limit - $arrival, $spare - 0.3, $hold - 0.2)}]
+  set chosen ""
+  foreach {delay cell_name} $delay_cells {
+    if {$room >= max($delay, 0.1)} {
+      set chosen $cell_name
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend late_groups [list [[$iterm getNet] getName] $chosen] $pin
+}
+dict for {key pins} $late_groups {
+  lassign $key net_name chosen
+  lassign [[driver_of [$block findNet $net_name]] getLocation] x y
+  buffer_loads $pins $chosen [expr {$x / $dbu}] [expr {$y / $dbu}] clk_late
+}
+puts "useful skew: [dict size $late_groups] delay cells for [llength [concat {*}[dict values $late_groups]]] registers"
+mark_clock_nets
 
 # Buffers inserted on the trunk's last net take its non-default rule along to
 # their own nets, and the rule belongs to the trunk alone.
