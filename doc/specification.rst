@@ -504,9 +504,13 @@ A moved gate's clock comes about a nanosecond earlier than its registers', so a 
 Each clock net then gets its own tree, built from the sinks up in groups of at most eight (the library's fanout limit) by halving the longer side, so every load of a net passes the same number of buffers.
 A net of 200 sinks needs three levels, where the tree builder's binary tree took five.
 Each buffer is the weakest that drives its group's span (``buf_4`` for leaves under 80 um, ``buf_8`` above them under 150 um), since the tree takes most of the power that every workload shares.
+A gate buffer whose loads all lie within 250 um is a ``buf_8`` as well.
 SRAM clock pins join the register tree like any other sink.
+The tree's nets are typed as clock nets, so that the placement estimate gives them the resistance of Metal4 and Metal5, where they are routed, and not the signal wire estimate, which is four times higher.
 
 Skew is balanced last with delay cells, placed as high in the tree as possible: a cell whose latest sink is early by more than 0.25 ns gets one ahead of its clock input, so a whole gated tree moves at once.
+Each delay is a single cell, the largest whose delay at the slow corner (0.1 ns for ``buf_2``, 0.2, 0.3 and 0.6 ns for ``dlygate4sd1`` to ``sd3``) fits the shortfall less half the window.
+A ``core_clk`` register whose data path is within 0.2 ns of failing at placement, while the paths from its output have slack to spare, then takes its clock later, up to 0.1 ns past the latest sink, so the spread stays within 0.35 ns at placement.
 ``adc_clk`` and ``host_clk`` each get a buffer halfway from their pad to the hub and one at it.
 In run r13 the final layout reads ``core_clk`` at 2.41 to 2.79 ns from the pad with 0.39 ns of skew at the slow corner.
 

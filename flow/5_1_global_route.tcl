@@ -25,9 +25,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
+# Rebuffer chains stay: removing cells from globally routed nets left their
+# segments disconnected (GRT-0267), and taking out 98 of them here cost
+# 0.34 ns on the interpolator paths, where at placement they had cost slack.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
-remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
