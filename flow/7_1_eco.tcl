@@ -55,10 +55,67 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# USEFUL SKEW
+# A core_clk register that misses setup, while the paths from its output and
+# hold into it have room, gets a delay cell on its clock pin. Its clock stays
+# within 0.5 ns of the earliest sink, inside the 0.6 ns skew limit.
+set delay_cells {0.60 sg13g2_dlygate4sd3_1 0.30 sg13g2_dlygate4sd2_1 0.20 sg13g2_dlygate4sd1_1 0.10 sg13g2_buf_2}
+set arrivals {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && [get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"} {
+    lappend arrivals $arrival
+  }
+}
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set late_groups [dict create]
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  set cell [get_cells -of_objects $pin]
+  set data [get_pins -quiet [get_full_name $cell]/D]
+  set output [get_pins -quiet [get_full_name $cell]/Q]
+  if {[llength $data] != 1 || [llength $output] != 1 || [llength [get_property $pin clocks]] != 1} {
+    continue
+  }
+  set setup [get_property $data slack_max]
+  set hold [get_property $data slack_min]
+  set spare [get_property $output slack_max]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $setup] || $setup >= 0.0 || ![string is double -strict $spare]
+      || ![string is double -strict $hold] || ![string is double -strict $arrival]} {
+    continue
+  }
+  set room [expr {min($earliest + 0.5 - $arrival, $spare - 0.3, $hold - 0.2, 0.1 - $setup)}]
+  foreach {delay cell_name} $delay_cells {
+    if {$room >= $delay} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend late_groups [list [[$iterm getNet] getName] $cell_name] $pin
+      break
+    }
+  }
+}
+dict for {key pins} $late_groups {
+  lassign $key net_name cell_name
+  set driver {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] x y
+  set buffer [insert_buffer -buffer_cell $cell_name -load_pins $pins \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name clk_eco_late -net_name clk_eco_late_net]
+  [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+}
+puts "eco: [dict size $late_groups] clock delay cells for [llength [concat {*}[dict values $late_groups]]] registers"
+
 # The unbuffer move crashes the resizer on this database (a segmentation
-# fault in stitchTrees), so the round leaves buffers in place.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
-remove_buffer_chains
+# fault in stitchTrees), so the round leaves buffers in place. Rebuffering
+# builds its trees from global routes, which a detailed-routed database does
+# not hold for every net (RSZ-0074), so the round sizes and clones instead.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -skip_buffer_removal \
+  -skip_buffering
 # Rerouting the touched nets moves hold by up to 0.1 ns on nearby paths, so
 # hold is repaired to that margin.
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
