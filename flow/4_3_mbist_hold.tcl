@@ -6,7 +6,10 @@ read_libs
 # MBIST MODE
 # In MBIST port A of each FIFO SRAM runs on core_clk through the other arm of
 # its clock switch, so the paths from the MBIST engine into that port exist
-# in this mode alone. Their hold is repaired against the mode's own SDC.
+# in this mode alone. They are repaired against the mode's own SDC. Setup
+# keeps a 0.4 ns margin, since the port of u_tx_fifo_ram in the NW corner is
+# far from the host logic in the SE quadrant, and its long wires read 0.76 ns
+# worse once routed and extracted (run r17).
 read_constraints mbist
 set_propagated_clock [all_clocks]
 set_routing
@@ -15,6 +18,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+repair_timing -setup -setup_margin 0.4 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.15 -max_utilization 70 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose

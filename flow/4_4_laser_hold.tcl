@@ -7,7 +7,7 @@ read_db $results/4_3_mbist_hold.odb
 # takes about 0.5 ns longer there than a falling data bit, which eats the
 # hold margin at the driver. The forwarded clock's latency mixes corners in
 # a session that holds two, so these outputs are repaired with the fast
-# corner alone, where hold is tightest. Their setup keeps over 1 ns at the
+# corner alone, where hold is tightest. Their setup keeps over 0.5 ns at the
 # slow corner.
 read_libs fast
 read_constraints func
@@ -17,10 +17,11 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 3
 
 # Repair would pad every endpoint with little hold to spare before these,
-# so each output gets delay cells ahead of its pad until it has 0.2 ns.
+# so each output gets delay cells ahead of its pad until it has 0.35 ns.
+# Routing and the ECO round took 0.24 ns of it in run r17.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set margin 0.2
+set margin 0.35
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   set inserted 0

@@ -20,7 +20,13 @@ report_tns -digits 3
 # Global-route parasitics are the first that see the long nets, so the
 # design and timing are repaired once more, and the cells that moved are
 # routed again.
+# As at placement, scan_en and test_mode are freed for the electrical
+# repair, so that it sees the nets that only test modes switch, such as the
+# reset bypass from the rst_core_n pad on the north side (2.7 ns of slew on
+# one of its nets in shift mode in run r17).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt

@@ -114,7 +114,9 @@ puts "eco: [dict size $late_groups] clock delay cells for [llength [concat {*}[d
 # fault in stitchTrees), so the round leaves buffers in place. Rebuffering
 # builds its trees from global routes, which a detailed-routed database does
 # not hold for every net (RSZ-0074), so the round sizes and clones instead.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -skip_buffer_removal \
+# Its 0.15 ns margin covers the gap between its estimate of the changed nets
+# and sign-off's extraction (0.15 ns in run r17).
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70 -skip_buffer_removal \
   -skip_buffering
 # Rerouting the touched nets moves hold by up to 0.1 ns on nearby paths, so
 # hold is repaired to that margin.
