@@ -302,20 +302,25 @@ foreach inst [concat $trunk_buffers $gate_buffers $root_gates [dict keys $field_
 # most eight loads. Every load of a net so passes the same number of
 # buffers, and a tree with 200 sinks needs three levels, where the tree
 # builder's binary H-tree took five.
-proc bisect {items size} {
+proc bisect {items size {max_span 1e9}} {
   set count [llength $items]
-  if {$count <= $size} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $size && $width + $height <= $max_span)} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $items]
   set groups [expr {int(ceil($count / double($size)))}]
-  set first [expr {int(round($count * ($groups / 2) / double($groups)))}]
-  return [concat [bisect [lrange $sorted 0 [expr {$first - 1}]] $size] \
-            [bisect [lrange $sorted $first end] $size]]
+  if {$groups == 1} {
+    set first [expr {$count / 2}]
+  } else {
+    set first [expr {int(round($count * ($groups / 2) / double($groups)))}]
+  }
+  return [concat [bisect [lrange $sorted 0 [expr {$first - 1}]] $size $max_span] \
+            [bisect [lrange $sorted $first end] $size $max_span]]
 }
 
 proc build_tree {net} {
@@ -333,7 +338,13 @@ proc build_tree {net} {
     if {[llength $items] == 0} {
       return $level
     }
-    if {[llength $items] <= 8} {
+    # Sinks are grouped within 200 um as well, since a leaf buffer that drives
+    # a few registers spread over the core breaks the clock slew limit.
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= 8 && ($level > 0 || $span <= 200)} {
       # A driver far from its few loads gets one more buffer among them.
       lassign [[driver_of $net] getLocation] driver_x driver_y
       set distance [tcl::mathfunc::max {*}[lmap item $items {
@@ -345,7 +356,7 @@ proc build_tree {net} {
       set items [list $items]
       set last 1
     } else {
-      set items [bisect $items 8]
+      set items [bisect $items 8 [expr {$level == 0 ? 200 : 1e9}]]
     }
     foreach group $items {
       set xs [lmap item $group {lindex $item 1}]

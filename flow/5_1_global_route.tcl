@@ -24,8 +24,11 @@ report_tns -digits 3
 # repair, so that it sees the nets that only test modes switch, such as the
 # reset bypass from the rst_core_n pad on the north side (2.7 ns of slew on
 # one of its nets in shift mode in run r17).
+# Detailed routing lengthened nets beyond their global routes, and sign-off
+# on run r17 read SRAM input slews up to 0.997 ns against 0.595 ns and a
+# 448 fF load against 300 fF, so the margins are 40%.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
