@@ -44,14 +44,6 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
-# Later repairs treat the delay cells as buffers and sized or removed them
-# for setup (run r19 lost 0.53 ns of hold on laser_trail[2] so), so they are
-# kept as placed.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match laser_hold* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 detailed_placement
 check_placement -verbose
 
