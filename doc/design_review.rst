@@ -31,7 +31,7 @@ First review
      - Three single-port SRAMs with 40 um halos need 1,329.9 um of edge. The north and east rows cannot both own the NE corner, so one row is 39 um short before any bus gap.
      - high
      - SRAMs redistributed over the four edges (west: transmit FIFO and one coefficient SRAM, east: the three pulse-strategy SRAMs, south: receive FIFO and one coefficient SRAM, north: two coefficient SRAMs with the ADC gap), with each edge's length checked.
-     - floorplan check script on the placed database in CI, and on run r13
+     - floorplan check script on the placed database in CI, and on the final layouts of run r13 (first plan) and run r19 (revised plan, see F2)
    * - R4
      - The 13-cycle loop budget counted only the path through tap 0. With the cursor at tap 5 the phase update reaches the timing error after about 19 cycles.
      - high
@@ -61,7 +61,7 @@ First review
      - A core sized from the synthesized area ends near 56% utilization after the clock tree, repair and hold buffers are added.
      - medium
      - The core is sized from the expected routed cell area and set again from the first synthesis.
-     - utilization script on the placed database in CI, and sign-off run r13 on the routed one (45.1%, open, see the specification's Core size section)
+     - utilization script on the placed database in CI, and the floorplan check on the final layout of run r19 (54.1% routed; r13 read 45.1% before the revision, see F1)
 
 Two items were noted without a fault.
 The output pads' Liberty load limit (2.1 pF) lies below the 10 pF board load, but their tables reach 15 pF, so the sign-off configuration lists those pins as board loads.
@@ -119,12 +119,12 @@ The pinout and floorplan were revised, and the revision was reviewed again from 
      - The die goal of 4,556,000 um2 allows a core of at most 1,408.72 um. A core of 1,409 um gives a die of 4,557,200 um2, and on the 30.24 um grid 1,421.28 um (51.1%) breaks the goal. A core re-sized from each run's cell area would move again with every run.
      - high
      - The core is fixed at 1,391.04 um (die 2,116.80 um, 4,480,842 um2), the size on the grid under the goal, and is not re-sized as the cell area moves.
-     - sign-off's die area goal, and the floorplan check on the final layout (routed utilization of 52% or more), on run RUN_FINAL
+     - sign-off's die area goal, and the floorplan check on the final layout (routed utilization of 52% or more), on run r19 (54.1% routed, die 4,480,842 um2)
    * - F2
      - The three upright pulse-strategy SRAMs take 1,249.92 um of the east edge and can own neither corner, so the north and south rows stop at 1,232.26 um. The fourth coefficient SRAM then joins ``u_rx_fifo_ram`` on the south and leaves at most 112.79 um of that edge open, and no signal crosses a flat SRAM row, so 14 host pads would run up to 1,100 um along the pad-to-core gap into the corner that holds the clock entry.
      - medium
      - Coefficient SRAMs 2 and 3 stand back to back inside the core, clear of the clock corridor and root. ``u_rx_fifo_ram`` stands upright on the south, facing the south VDD and VSS pads. Every south and west signal pad faces open core edge or an upright SRAM that it crosses on Metal5, except two listed turns of at most 30 and 110 um.
-     - floorplan check (macro places and pad entries) in CI and on the final layout, its test with a host pad swapped in front of ``u_rx_fifo_ram``, and global route of the new plan (run RUN_GR)
+     - floorplan check (macro places and pad entries) in CI and on the final layout, its test with a host pad swapped in front of ``u_rx_fifo_ram``, and global route of the new plan (run r16: no overflow after 37 extra iterations, where r15 with the SRAM's pins west did not converge)
    * - F3
      - With every I/O supply pad on the north and east, the 11 west drivers (``host_tx_data``, ``scan_out``) rely on one pair beyond the NW corner. One ``host_clk`` edge switches the whole byte into 10 pF loads, and ``core_clk``'s input cell lies 1,700 to 1,900 um of ring rail from the nearest I/O supply pads, with ``host_clk`` asynchronous to it.
      - high

@@ -5,8 +5,8 @@ Sangjuro-RDC is a PRML read/write channel chip in IHP SG13G2, on a 2,116.80 um s
 Inputs use the kit's ``sg13g2_IOPadIn`` and outputs its ``sg13g2_IOPadOut16mA``, each with a 70 um square bond pad on TopMetal2.
 The core is 1,391.04 um square at the centre of the die.
 
-Figures marked r13 come from the last routed chip (commit d9881cc), which had the previous floorplan with a 2,237.76 um die, a 1,512 um core and 19 pads on the south and west sides.
-The final run of the new floorplan, named rNN here, replaces each of them.
+Figures come from run r19, the release run of this floorplan (commit a592693), unless a table names another run.
+Run r13 (commit d9881cc) had the previous floorplan, with a 2,237.76 um die, a 1,512 um core and 19 pads on the south and west sides.
 
 Pads
 ----
@@ -123,20 +123,20 @@ Power and IR drop
 
 Standard-cell power is measured on four workloads of the chip's testbench at the typical corner, on the final netlist with its extracted parasitics.
 The IR drop is static, with the supply at the core pads, and its limit is 1.6% per rail at full-load read power (2% at 1.25 times).
-The final run's per-workload power and IR reports give the figures, and until rNN is recorded the table holds those of r13.
+The figures come from the per-workload power and IR reports of run r19 (``make power`` and ``make ir``), fed from the eight core supply pads.
 
-==============  ===================  =======================  ============  ============  ===
-Workload        Standard-cell power  Share of full-load read  IR drop, VDD  IR drop, VSS  Run
-==============  ===================  =======================  ============  ============  ===
-full-load read  21.56 mW             100%                     0.45%         0.39%         r13
-frozen read     16.23 mW             75.3% (budget 75%)       not run       not run       r13
-write           3.74 mW              17.4% (budget 35%)       not run       not run       r13
-idle            2.87 mW              13.3% (budget 15%)       not run       not run       r13
-==============  ===================  =======================  ============  ============  ===
+==============  ===================  =======================  ============  ============
+Workload        Standard-cell power  Share of full-load read  IR drop, VDD  IR drop, VSS
+==============  ===================  =======================  ============  ============
+full-load read  22.84 mW             100%                     0.78%         0.66%
+frozen read     17.34 mW             75.9% (budget 75%)       see below     see below
+write           4.38 mW              19.2% (budget 35%)       see below     see below
+idle            3.43 mW              15.0% (budget 15%)       see below     see below
+==============  ===================  =======================  ============  ============
 
-The IR figures are those of sign-off's IR item on r13 at full-load read.
-Sign-off's power item gave 39.9 mW for the whole chip at full-load read on r13 (typical corner), of which 18.5 mW in the pad cells.
-In the same item the kit's SRAM Liberty gives the nine SRAMs under 0.01 mW, so their real draw is not in these figures.
+At 1.25 times full-load read the project's IR script reads 0.98% on VDD and 0.83% on VSS, against 2%, and every other workload lies below full-load read.
+It counts the pads' Liberty power on the core rails, which is conservative; sign-off's own IR item, which leaves the pads' current out, reads 0.49% and 0.41% at full-load read.
+The kit's SRAM Liberty gives the nine SRAMs a few microwatts, so their real draw is not in these figures, and they are estimates.
 
 Test
 ----
@@ -147,14 +147,14 @@ To shift, both are held at 1 with the three resets high, and each chain is clock
 The three chains can shift together.
 
 =======  ===============================  ============  ===========
-Chain    Pins                             Clock         Flops (r13)
+Chain    Pins                             Clock         Flops (r19)
 =======  ===============================  ============  ===========
 core     ``scan_in[0]``, ``scan_out[0]``  ``core_clk``  2,696
 host     ``scan_in[1]``, ``scan_out[1]``  ``host_clk``  388
 channel  ``scan_in[2]``, ``scan_out[2]``  ``adc_clk``   156
 =======  ===============================  ============  ===========
 
-The lengths come from the scan shift simulation of r13's final netlist, which traced each chain and shifted a pattern through all three bit for bit.
+The lengths come from the scan shift simulation of r19's final netlist, which traced each chain and shifted a pattern through all three bit for bit.
 A load of the core chain takes 2,696 cycles, about 108 us at 25 MHz.
 Only the shift mode is timed, and no capture mode (``test_mode`` 1, ``scan_en`` 0) has been timed or simulated.
 
@@ -202,8 +202,11 @@ Not checked
 Open items
 ----------
 
-These are the open items of sign-off as they stand after r13.
+These are the open items as they stand after run r19. The chip is not signed off.
 
-- Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has. The project's own signal-layer check stands in and found no signal or clock wire above Metal5 on r13.
-- Core utilization was 45.1% routed on r13, against 52%, with the previous floorplan. The new floorplan's figure comes from rNN.
-- Frozen-read power takes 75.3% of full-load read on r13, against 75%.
+- Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has. The project's own signal-layer check stands in and found no signal or clock wire above Metal5.
+- Setup misses by 0.069 ns in func, 0.241 ns in mbist and 0.745 ns in shift (the reset bypass from the north ``rst_core_n`` pad), and laser output hold by 0.181 ns at the fast corner.
+- Slew and capacitance limits on 12 and 4 pins, and clock slew of 173 ps against 150 ps at the typical corner.
+- Clock skew of 0.701 ns on ``core_clk`` and 0.614 ns on ``host_clk`` against 0.6 ns.
+- Frozen-read power at 75.9% and idle at 15.0% of full-load read.
+- 32,826 instances against about 31,000.

@@ -512,7 +512,7 @@ Skew is balanced last with delay cells, placed as high in the tree as possible: 
 Each delay is a single cell, the largest whose delay at the slow corner (0.1 ns for ``buf_2``, 0.2, 0.3 and 0.6 ns for ``dlygate4sd1`` to ``sd3``) fits the shortfall less half the window.
 A ``core_clk`` register whose data path is within 0.2 ns of failing at placement, while the paths from its output have slack to spare, then takes its clock later, up to 0.1 ns past the latest sink, so the spread stays within 0.35 ns at placement.
 ``adc_clk`` and ``host_clk`` each get a buffer halfway from their pad to the hub and one at it.
-In run r13 the final layout reads ``core_clk`` at 2.41 to 2.79 ns from the pad with 0.39 ns of skew at the slow corner.
+In run r19 the final layout reads ``core_clk`` up to 3.264 ns from the pad with 0.701 ns of skew at the slow corner, over the 0.6 ns limit, after the ECO round delayed the clocks of late registers; run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
 
 Power
 -----

@@ -29,3 +29,10 @@ r13_trunk_rule,d9881cc,6_2_final,-0.008,,-0.144,0,0,,45.1,
 r13_trunk_rule,d9881cc,7_1_eco,0.034,0.000,0.013,0,0,492884,45.1,31557
 r14_release,dbbdc01,5_1_global_route,-0.215,-4.068,0.053,0,,,45.1,
 r14_release,dbbdc01,7_1_eco,0.077,0.000,0.011,0,0,,45.1,31575
+r15_fifo_pins_west,before c648bfc,5_1_global_route,,,,3601,,,51.2,
+r16_fifo_pins_east,before c648bfc,5_1_global_route,-0.750,-12.957,0.029,0,,,,
+r17_first_closure,0a8967b and 6bff689,5_1_global_route,-0.518,-4.467,-0.068,0,,,53.6,
+r17_first_closure,0a8967b and 6bff689,signoff,-2.191,,-0.038,0,0,500096,53.7,32402
+r19_release,b5f830f and a592693,5_1_global_route,-0.656,-23.260,0.042,0,,,,
+r19_release,b5f830f and a592693,signoff,-0.745,,-0.181,0,0,507600,54.1,32826
+r20_laser_cells,6644ea9,signoff,-0.905,,0.065,0,,,,

@@ -3,68 +3,78 @@
 Sangjuro-RDC is a PRML read/write channel chip for archival magneto-optical drives, in IHP SG13G2.
 On read it takes 8-bit Kerr samples from an external ADC at up to 100 MS/s, resamples them to the bit rate with a cubic Farrow interpolator steered by a Mueller-Muller timing loop, equalizes them to PR(1,1) with an 11-tap LMS equalizer, and detects the bits with a 4-state Viterbi detector under the (1,7) constraint.
 On write it turns channel bits into laser words from pulse-strategy tables.
-The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads.
+The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2,116.80 um die with a 1,391.04 um core.
 
-![Routed chip, run r13](runs/r13_routed.png)
+![Routed chip, run r19](runs/r19_routed.png)
 
 The chip is not signed off.
-The whole sign-off run on run r13 ends in SIGNOFF OPEN: 28 checks pass, among them slack in every mode and corner, clocks, electrical, DRC with seal ring and fill, LVS, antenna and IR drop, and the one open item is a fault of the command's top-layer check (below).
-A release run of `make signoff` from an empty build (r14, commit dbbdc01) gave the same verdict with setup +0.077 ns and hold +0.011 ns.
-Two targets that the command does not measure stay open: the frozen-read power share (75.3% against 75%) and core utilization (45.1% against 52%).
+The floorplan was revised for 52% utilization: the core is fixed at the largest size on its grid under the die goal, no side carries more than 18 pads, and the SRAMs stand on the edges and in one interior pair (see the specification, sections Pinout and Floorplan).
+The release run r19 (`make signoff` from an empty build at commit a592693, whose flow files are those of faa897c) reaches 54% routed utilization, DRC with seal ring and fill, LVS, antennas and IR, but sign-off reads SIGNOFF FAIL.
+Every mode is within 0.75 ns of closing: setup misses by 0.069 ns in func, 0.241 ns in mbist and 0.745 ns in shift, and laser output hold by 0.181 ns at the fast corner.
+Slew, capacitance and clock slew limits, the skew of two clocks, and the frozen-read and idle power shares are open as well.
+The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed timing in every mode and corner.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup WNS in every mode at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted | 7.30 ns, 0 | +0.034 ns | sign-off on r13, d9881cc |
-| Hold, every mode and corner | 0 | +0.013 ns | sign-off on r13, d9881cc |
-| Placed WNS, same conditions, placement parasitics | -0.37 ns or better | +0.537 ns | r13, d9881cc |
-| Instances, routed, without fill and pad ring | about 31,000 | 31,557 | sign-off on r13, d9881cc |
-| Equalizer taps | 10 to 16 | 11 | r13, d9881cc |
-| Cells at synthesis (with ABC buffers) | | 30,336 | sign-off on r13, d9881cc |
-| Die, pads | square, 68 | 2,237.76 um square, 68 | r13, d9881cc |
-| Core utilization, routed | 52% | 45.1% (open) | sign-off on r13, d9881cc |
-| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r13, d9881cc |
+| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | -0.069, -0.241, -0.745 ns (open) | sign-off on r19, a592693 |
+| Hold, every mode and corner | 0 | -0.181 ns at the fast corner, laser outputs (open); +0.139 ns elsewhere | sign-off on r19, a592693 |
+| Electrical limits (slew, capacitance) | library and SRAM pin limits | 12 slew and 4 capacitance pins over (open) | sign-off on r19, a592693 |
+| Clock slew at the typical corner | 150 ps | 173 ps on 6 pins (open) | sign-off on r19, a592693 |
+| Placed WNS, placement parasitics, ideal clocks | | +0.09 ns | r19, a592693 |
+| Instances, routed, without fill and pad ring | about 31,000 | 32,826 (open) | r19, a592693 |
+| Equalizer taps | 10 to 16 | 11 | r19, a592693 |
+| Cells at synthesis (with ABC buffers) | | 30,336 | sign-off on r19, a592693 |
+| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | sign-off on r19, a592693 |
+| Core utilization, routed | 52% | 54.1% | `make floorplan-final` on r19, a592693 |
+| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r19, a592693 |
 | Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
-| Flops behind clock gates | 90% | 92.9% (synthesized netlist) | `make clock-gating`, cc38caf |
-| Idle power, share of full-load read | 15% | 13.3% | `make power` on r13, d9881cc |
-| Write power, share of full-load read | 35% | 17.4% | `make power` on r13, d9881cc |
-| Frozen-read power, share of full-load read | 75% | 75.3% (open) | `make power` on r13, d9881cc |
-| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r13, d9881cc |
-| Insertion delay, skew of `core_clk` from its pad, slow corner | 3.5 ns, 0.6 ns | 2.41 to 2.79 ns, 0.39 ns | `make clock-tree` on r13, d9881cc |
-| Skew of `adc_clk`, `host_clk` | 0.6 ns | 0.24 ns, 0.22 ns | `make clock-tree` on r13, d9881cc |
-| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | 0.45% | sign-off on r13, d9881cc |
-| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r13, d9881cc |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | `make tm2-spacing` on r13, d9881cc |
-| LVS | no error | 24 of 24 items pass | sign-off on r13, d9881cc |
-| DRC with seal ring and fill | no marker | none | sign-off on r13, d9881cc |
-| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | sign-off on r13, d9881cc |
-| Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r13, d9881cc |
+| Flops behind clock gates | 90% | 92.9% | `make clock-gating` on r19, a592693 |
+| Idle power, share of full-load read | 15% | 15.0% (open, over by a hair) | `make power` on r19, a592693 |
+| Write power, share of full-load read | 35% | 19.2% | `make power` on r19, a592693 |
+| Frozen-read power, share of full-load read | 75% | 75.9% (open) | `make power` on r19, a592693 |
+| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r19, a592693 |
+| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.264 ns | `make clock-tree` on r19, a592693 |
+| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.701 ns (open), 0.442 ns, 0.614 ns (open) | `make clock-tree` on r19, a592693 |
+| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.49%, VSS 0.41% | sign-off on r19, a592693 |
+| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.98% (VDD), 0.83% (VSS) | `make ir` on r19, a592693 |
+| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r19, a592693 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | `make tm2-spacing` on r19, a592693 |
+| LVS | no error | 24 of 24 items pass | sign-off on r19, a592693 |
+| DRC with seal ring and fill | no marker | none | sign-off on r19, a592693 |
+| Antennas | ratio 200 | pass | sign-off on r19, a592693 |
+| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | sign-off on r19, a592693 |
+| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` on r19, a592693 |
+| Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r19, a592693 |
 
-The power figures come from the testbench's four workloads on r13's final netlist with its extracted parasitics, at the typical corner (full-load read 21.56 mW of standard-cell power); the SRAMs' figures rest on their typical Liberty.
-Rebuilding the clock tree took full-load read from 26.97 mW (r10) to 21.56 mW and idle under its budget, but frozen read fell in proportion, so its share stayed at 75.3%.
-The core is 1,512 um square because the three upright pulse-strategy SRAMs on the east edge need 1,500 um, and the 19 pads on the south and west sides would not allow a core under 1,434 um in any case, where the routed cells and macros would fill 49% (see the specification, section Floorplan).
+The power figures come from the testbench's four workloads on the final netlist with its extracted parasitics, at the typical corner; the SRAMs' figures rest on their typical Liberty and are estimates.
+The per-unit split is in run r19's hand-off record: the shared clock cells (1.87 mW) and the FIFOs, the sample FIFO and the ADC capture (about 1.8 mW) switch alike in every workload, and the read path falls to 70% in frozen read.
+A share of 75% needs about 0.9 mW less of the power that every workload shares.
 
 ## Status
 
 Closed:
-- Specification, interface note, read-path note and review table (`doc/`).
+- Specification with the revised pinout, core size and macro plan, interface note, read-path note, integration notes, pad table and review table with the floorplan revision (`doc/`).
 - Bit-exact read-path model and the write model, with the test vectors they generate (`model/`, `tests/cases/`).
 - Full RTL of every unit (`rtl/`), with SRAMs, clock gates and synchronizers behind wrappers.
-- Self-checking testbench `rdc_chip_tb` with eleven runs, passing under the sign-off command, and unit benches under `tests/unit/`.
+- Self-checking testbench `rdc_chip_tb` with eleven runs, passing under the sign-off command, unit benches under `tests/unit/`, MBIST through the pins on the final netlist and a faulty-SRAM test (`tests/mbist/`).
 - Constraints for the `func`, `shift` and `mbist` modes (`constraints/`).
-- Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan insertion and stitching, placement, clock trees (own gate fields and trees), hold repair in the mbist mode and at the laser pins, routing, fill and GDS with seal ring, an ECO round against sign-off's parasitics, and `make signoff` (`flow/`, `Makefile`).
-- Timing in every mode and corner, clock trees, electrical limits, DRC, LVS and antennas on run r13.
+- Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan, placement, clock trees, mode-specific repair, routing, fill and GDS with seal ring, an ECO round against sign-off's parasitics, `make signoff`, and the hand-off views (`flow/`, `Makefile`).
+- Core utilization at 52% or more routed, and the die goal.
+- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same.
 
-Open:
-- Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d. `make signal-layers` stands in for it (`signoff/pending`, row marked 'tool:').
-- Frozen-read power at 75.3% of full-load read, against 75%.
-- Core utilization at 45.1% routed, against 52%, which the macro edges and the pad ring rule out with this pinout.
-- The workload run checks the timing loop and taps against the model at one playback phase; a change to the bench's timing ahead of that read moves the phase, and the run then fails until the values are generated again with `model/workload_values.py`.
-- Mutants 0, 19, 27, 28 and 95 survive; they need an SRAM fault or a core clock outside the specification to show at the pins.
-Open items of the sign-off and of the own checks stand in `signoff/pending`.
+Open (each stands in `signoff/pending` with its figure):
+- Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d. `make signal-layers` stands in for it (row marked 'tool:').
+- Setup in func (-0.069 ns, timing loop to the interpolator queue), mbist (-0.241 ns, into port A of `u_rx_fifo_ram`) and shift (-0.745 ns, the reset bypass from the north `rst_core_n` pad to the read registers of `u_pulse_ram[2]`); laser output hold at the fast corner (-0.181 ns: later repairs resize the laser stage's delay cells, and do-not-touch cells lose their supply connections, run r20).
+- Electrical limits (SRAM input slews up to 1.15 ns, a 462 fF load) and clock slew (173 ps against 150 ps) at sign-off; detailed routing lengthens nets past their global routes on the denser floorplan.
+- Clock skew of `core_clk` (0.701 ns) and `host_clk` (0.614 ns) against 0.6 ns; the ECO round's clock delays widen the spread.
+- Power: frozen read 75.9% and idle 15.0% of full-load read (22.84 mW); the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload.
+- Sign-off's record item compares with the figures recorded from r13 on the previous floorplan; the release run records r19's.
+- Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
+- Instances: 32,826 against about 31,000.
 
-RTL freeze is declared at commit cc38caf: the RTL last changed in 49c48ef, which moved the equalizer to 11 taps. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at commit cc38caf. The only later RTL change is the pad ring of the revised pinout (`rtl/rdc_chip.sv`).
 
 ## Running
 
@@ -77,7 +87,25 @@ The test command, which `.ci/run` calls:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement and scan stitching with the floorplan and constraint checks, the sign-off command's early run on that database, and the tests that show the project's checks failing on broken inputs.
 
-Other targets: `make place` (flow through detailed placement), `make gds` (through the GDS without the ECO round), `make eco-parasitics` (sign-off's extraction of those views), `make ECO=1 gds` (the ECO round and the final GDS), `make signoff` (all of these, then the whole sign-off and the own checks on the final views), `make check` (floorplan and constraint checks on the placed chip), `make own-checks` (four-state simulation, clock-gating share, workload power, TopMetal2 spacing, signal layers), `make clock-tree`, `make power`, `make check-tests`.
+Other targets: `make place` (flow through detailed placement), `make gds` (through the GDS without the ECO round), `make eco-parasitics` (sign-off's extraction of those views), `make ECO=1 gds` (the ECO round and the final GDS), `make signoff` (all of these, then the whole sign-off and the own checks on the final views), `make check` (floorplan and constraint checks on the placed chip), `make own-checks` (four-state simulation, clock-gating share, workload power, TopMetal2 spacing, signal layers, scan shift, the floorplan on the final layout and MBIST on the final netlist), `make clock-tree`, `make power`, `make ir` (IR drop by workload, after `make power`), `make mbist-faults`, `make check-tests`.
+The flow runs at 8 threads (`NUM_CORES=8`), at which every figure here was taken.
+The release is also judged with `signoff run signoff/rdc_chip.toml --release`, which fails while any item is open.
+
+## Hand-off views
+
+`make views` writes the views of the final chip to `build/flow/views` after `make signoff` (or `make gds`); they are built, never committed.
+
+| View | File |
+|---|---|
+| Layout with seal ring and fill | `rdc_chip.gds` |
+| Abstract | `rdc_chip.lef` |
+| Netlist, without and with supply pins | `rdc_chip.v`, `rdc_chip_pg.v` |
+| Timing model, one for each corner (`func` mode, one corner a session, from an SDC without `set_driving_cell`) | `rdc_chip_<corner>.lib` |
+| Parasitics, one for each corner | `rdc_chip_<corner>.spef` |
+| Constraints, one for each mode | `rdc_chip_func.sdc`, `rdc_chip_shift.sdc`, `rdc_chip_mbist.sdc` |
+
+The parasitics are sign-off's extraction when its report names the final database; otherwise each corner gets the flow's typical extraction, and `views/README.txt` says which.
+`make pad-table RUN_NAME=<run>` writes the pad table of the integration notes from the final database.
 
 ## Layout
 
@@ -91,5 +119,5 @@ Other targets: `make place` (flow through detailed placement), `make gds` (throu
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |
 | `scripts/` | the project's own checks and the CI script |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, read path, verification, review |
+| `doc/` | specification, interface, read path, integration notes, pad table, verification, review |
 | `runs/` | run table, run records and pictures |
