@@ -70,3 +70,5 @@ Reading the final database showed two causes, which run r20 tried to remove (see
 - The ECO round's clock delays were bounded at 0.4 ns past the earliest sink, which raised the spread. They now stop at the latest sink.
 
 The clock trees and repairs with 40% margins added buffers that every workload switches, so full-load read rose from 22.12 mW (r17) to 22.84 mW and the shares of frozen read and idle rose with it.
+
+Sign-off was then run twice more on the same database: with ``--record``, which wrote r19's figures to ``runs/signoff.csv`` and, once the record row left the pending list, ends in ``SIGNOFF OPEN`` (25 checks pass; open: routing, slack, clocks, electrical), and with ``--release``, which ends in ``SIGNOFF FAIL`` (failed: routing, slack, clocks, electrical, and record against the figures recorded before).

@@ -9,7 +9,7 @@ The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2
 
 The chip is not signed off.
 The floorplan was revised for 52% utilization: the core is fixed at the largest size on its grid under the die goal, no side carries more than 18 pads, and the SRAMs stand on the edges and in one interior pair (see the specification, sections Pinout and Floorplan).
-The release run r19 (`make signoff` from an empty build at commit a592693, whose flow files are those of faa897c) reaches 54% routed utilization, DRC with seal ring and fill, LVS, antennas and IR, but sign-off reads SIGNOFF FAIL.
+The release run r19 (`make signoff` from an empty build at commit a592693, whose flow files are those of faa897c) reaches 54% routed utilization, DRC with seal ring and fill, LVS, antennas and IR. Sign-off, with the misses below on its pending list, reads SIGNOFF OPEN (25 checks pass; slack, clocks, electrical and the top-layer tool row are open), and `signoff run --release` reads SIGNOFF FAIL, since the release bars allow no open item.
 Every mode is within 0.75 ns of closing: setup misses by 0.069 ns in func, 0.241 ns in mbist and 0.745 ns in shift, and laser output hold by 0.181 ns at the fast corner.
 Slew, capacitance and clock slew limits, the skew of two clocks, and the frozen-read and idle power shares are open as well.
 The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed timing in every mode and corner.
@@ -70,7 +70,6 @@ Open (each stands in `signoff/pending` with its figure):
 - Electrical limits (SRAM input slews up to 1.15 ns, a 462 fF load) and clock slew (173 ps against 150 ps) at sign-off; detailed routing lengthens nets past their global routes on the denser floorplan.
 - Clock skew of `core_clk` (0.701 ns) and `host_clk` (0.614 ns) against 0.6 ns; the ECO round's clock delays widen the spread.
 - Power: frozen read 75.9% and idle 15.0% of full-load read (22.84 mW); the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload.
-- Sign-off's record item compares with the figures recorded from r13 on the previous floorplan; the release run records r19's.
 - Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
 - Instances: 32,826 against about 31,000.
 
