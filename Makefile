@@ -184,7 +184,7 @@ check-tests:
 # starts from the parasitics that sign-off extracted from the views before
 # it: make gds, then make eco-parasitics, then make ECO=1 gds.
 ECO ?= 0
-FINAL_INPUT = $(if $(filter 1,$(ECO)),7_1_eco,6_1_fill)
+FINAL_INPUT = $(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill)
 ECO_PARASITICS = $(abspath $(BUILD))/eco/parasitics
 export FINAL_INPUT ECO_PARASITICS
 
@@ -195,7 +195,9 @@ $(eval $(call stage,4_4_laser_hold,$(RESULTS)/4_3_mbist_hold.odb,))
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_4_laser_hold.odb,))
 $(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,))
 $(eval $(call stage,6_1_fill,$(RESULTS)/5_2_detail_route.odb,))
-$(eval $(call stage,7_1_eco,$(RESULTS)/6_1_fill.odb,$(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef))
+$(eval $(call stage,7_1_eco,$(RESULTS)/6_1_fill.odb,flow/eco.tcl constraints/shift.sdc constraints/mbist.sdc \
+  $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef))
+$(eval $(call stage,7_2_laser_hold,$(RESULTS)/7_1_eco.odb,flow/eco.tcl $(ECO_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,6_2_final,$(RESULTS)/$(FINAL_INPUT).odb,))
 
 .PHONY: cts route final gds signoff

@@ -6,7 +6,11 @@ set_routing
 
 # Clock nets, the trunk among them, stay on Metal4 and Metal5.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_false_path -hold -to [get_ports {laser_gate laser_lead* laser_trail* laser_level*}]
+# The laser outputs are timed at sign-off one corner at a time. In this
+# two-corner session the forwarded laser_clk mixes the corners and shows
+# setup misses that are not there, and repair swapped the hold delay cells
+# for buffers (run r19), so neither check is repaired here.
+set_false_path -setup -hold -to [get_ports {laser_gate laser_lead* laser_trail* laser_level*}]
 
 # ROUTE
 pin_access

@@ -1,60 +1,64 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco.tcl]
 set ::clock_tree_built 1
-open_stage 6_1_fill
-set_propagated_clock [all_clocks]
+read_db $results/6_1_fill.odb
+
+# MODES AND CORNERS
+# The round times all three modes at the slow and fast corners at once, one
+# scene each, so that its repairs also serve the test modes, which no stage
+# before it times for setup: run r19 missed 0.745 ns in shift on the reset
+# bypass from the rst_core_n pad and 0.241 ns in mbist on port A of
+# u_rx_fifo_ram. Each scene starts from the parasitics that sign-off
+# extracted from the last final views at its corner, so that it sees the
+# slack that sign-off reads.
+set views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C fast_1p32V_m40C}
+}
+set modes {func shift mbist}
+set corner_libs {}
+foreach corner {slow fast} {
+  lassign [dict get $views $corner] cells pads sram_corner view
+  set files [list $platform_dir/lib/$cells.lib $platform_dir/lib/$pads.lib]
+  foreach sram $srams {
+    lappend files $sram_dir/lib/${sram}_$sram_corner.lib
+  }
+  foreach file $files {
+    read_liberty $file
+  }
+  dict set corner_libs $corner $files
+  read_spef -name ${corner}_spef $::env(ECO_PARASITICS)/$view.spef
+}
+# Every mode's constraints, its propagated clocks and the exceptions below
+# are set before the scenes are made: with the scenes made first, the
+# clocks stayed ideal in every scene in a trial, and with the two
+# interleaved the func mode had no clocks.
+# The laser outputs are left to the laser stage that follows, which times
+# them at one corner: with two corners in a session the forwarded laser_clk
+# mixes them (a hold miss of 2.7 ns that sign-off does not see).
+foreach mode $modes {
+  read_sdc -mode $mode $project_root/constraints/$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+  set_false_path -setup -hold -to [get_ports {laser_gate laser_lead* laser_trail* laser_level*}]
+}
+foreach mode $modes {
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner] -spef ${corner}_spef
+  }
+}
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_false_path -hold -to [get_ports {laser_gate laser_lead* laser_trail* laser_level*}]
+set_mode func
 set block [ord::get_db_block]
-
-# The router rips up wires of non-default-rule nets in an incremental run and
-# leaves some of them open, so the trunk's rule is taken off for the round.
-# Its wires keep their double width and spacing.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
-# Pins of a net with the place and master of each instance, to find the
-# nets that a repair touched.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set entries {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $entries]
-  }
-  return $pins
-}
-
-# PARASITICS
-# The round starts from the parasitics that sign-off extracted from the last
-# final views at each corner, so that it sees the slack that sign-off reads.
-foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-  read_spef -corner $corner $::env(ECO_PARASITICS)/$view.spef
-}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # REPAIR
-# Cells that were already placed are locked, so that legalization moves only
-# the new and resized ones.
-remove_fillers
-set before [net_pins]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
+eco_begin
 
 # USEFUL SKEW
 # A core_clk register that misses setup, while the paths from its output and
@@ -111,6 +115,296 @@ dict for {key pins} $late_groups {
 }
 puts "eco: [dict size $late_groups] clock delay cells for [llength [concat {*}[dict values $late_groups]]] registers"
 
+# CLOCK TRIM
+# The clock check allows 0.6 ns between a clock's earliest and latest sink.
+# Run r19 read 0.701 ns on core_clk and 0.614 ns on host_clk, and a trial
+# without the clock delays above read the same: the register bridge's gated
+# groups in both domains sit far from their gates, and their branches
+# arrived 0.2 ns after every other sink once routed. Delaying the early
+# sinks instead took 331 delay cells in a trial on run r19. So, latest sinks
+# first, each tree buffer above a sink that arrives more than 0.55 ns after
+# its clock's earliest sink is swapped for sg13g2_buf_16, where all the
+# sinks below it arrive late enough to stay after the earliest one, setup
+# into them keeps 0.15 ns and hold out of them 0.1 ns.
+
+# The clock pins that a clock cell's output reaches through buffers, delay
+# cells, inverters and clock gates.
+proc clock_sinks {inst} {
+  set sinks {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate|inv|slgcp)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sink_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $arrival] ? $arrival : {}}]
+}
+
+set trimmed 0
+foreach clock_name {core_clk host_clk adc_clk} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"
+        && [llength [get_property $pin clocks]] == 1 && [sink_arrival $pin] ne {}} {
+      lappend sinks $pin
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap pin $sinks {sink_arrival $pin}]]
+  set late [lsort -real -decreasing -index 1 [lmap pin $sinks {
+    expr {[sink_arrival $pin] > $earliest + 0.55 ? [list $pin [sink_arrival $pin]] : [continue]}}]]
+  set tried {}
+  foreach entry $late {
+    set pin [lindex $entry 0]
+    if {[sink_arrival $pin] <= $earliest + 0.55} {
+      continue
+    }
+    # Up the clock path from the sink, nearest buffer first, as far as the
+    # core cells go.
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {} || [[$driver getMaster] getType] ne "CORE"} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master] && [lsearch -exact $tried [$driver getName]] < 0} {
+        lappend tried [$driver getName]
+        set cone [clock_sinks $driver]
+        set room [expr {[tcl::mathfunc::min {*}[lmap sink $cone {sink_arrival $sink}]] - $earliest - 0.3}]
+        foreach sink $cone {
+          set cell [get_full_name [get_cells -of_objects $sink]]
+          foreach {pin_name property margin} {D slack_max 0.15 Q slack_min 0.1} {
+            set data [get_pins -quiet $cell/$pin_name]
+            if {[llength $data] == 1} {
+              set slack [get_property $data $property]
+              if {[string is double -strict $slack]} {
+                set room [expr {min($room, $slack - $margin)}]
+              }
+            }
+          }
+        }
+        if {$room > 0} {
+          puts "eco: [$driver getName] $master to sg13g2_buf_16 for [llength $cone] $clock_name sinks"
+          replace_cell [$driver getName] sg13g2_buf_16
+          incr trimmed
+        }
+      }
+      set input {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set input [$iterm getNet]
+        }
+      }
+      set net [expr {$input eq {} ? "NULL" : $input}]
+    }
+  }
+}
+puts "eco: $trimmed clock buffers sized up"
+
+# CLOCK SLEW
+# A clock gate (sg13g2_slgcp_1, the only size) or a delay cell that drives
+# several registers apart gave them up to 173 ps of clock slew at the
+# typical corner in run r19, against 150 ps. Each such leaf net whose slew
+# exceeds 0.19 ns at the slow corner (about 0.12 ns typical) gets a buffer
+# amid its registers.
+set slow_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > 0.19} {
+    set net [get_nets -of_objects $pin]
+    dict set slow_leaves [get_full_name $net] $net
+  }
+}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+dict for {net_name net} $slow_leaves {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]] \
+    -buffer_name clk_eco_slew -net_name clk_eco_slew_net]
+  [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  puts "eco: clock buffer on $net_name for [llength $loads] loads"
+}
+
+# SRAM INPUT SLEW
+# Nets that cross the interior coefficient SRAM pair or the east column are
+# routed around them, longer than global routing had them, and reached SRAM
+# inputs with up to 1.15 ns of slew against 0.595 ns in run r19. Each SRAM
+# input over 0.45 ns gets a buffer beside its pin, whose own input allows
+# 2.5 ns.
+set sram_buffers 0
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 0.45} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+        -buffer_name sram_slew -net_name sram_slew_net
+      incr sram_buffers
+      puts "eco: buffer for [get_full_name $pin] at [format %.3f $slew] ns"
+    }
+  }
+}
+puts "eco: $sram_buffers SRAM input buffers"
+
+# LONG NETS
+# A net that crosses the interior SRAM pair or the east column is routed
+# around it: in run r19 a buf_1 drove 462 fF over such a detour, against a
+# 300 fF limit, and gave its loads 2.97 ns of slew. Each net whose driver is
+# over its capacitance limit, or whose cell loads are over their slew limit,
+# gets a buffer halfway along its routed wire, off the macros, that takes
+# over all its loads.
+proc wire_points {wire} {
+  # The routed path as a list of points in decoding order, with a break
+  # (an empty element) wherever a new path starts.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      lappend points {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lappend points [lrange [$decoder getPoint] 0 1]
+    }
+  }
+  return $points
+}
+
+proc off_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc halfway_point {wire} {
+  set segments {}
+  set total 0.0
+  set last {}
+  foreach point [wire_points $wire] {
+    if {$point ne {} && $last ne {}} {
+      lassign $last x0 y0
+      lassign $point x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      lappend segments [list $x0 $y0 $x1 $y1 $length]
+      set total [expr {$total + $length}]
+    }
+    set last $point
+  }
+  # Points every 5 um along the wire, the one nearest its middle that lies
+  # off the macros.
+  set step [expr {5.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set best {}
+  set best_distance inf
+  set walked 0.0
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1 length
+    for {set along 0.0} {$along <= $length} {set along [expr {$along + $step}]} {
+      set fraction [expr {$length > 0 ? $along / $length : 0.0}]
+      set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+      set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+      set distance [expr {abs($walked + $along - $total / 2.0)}]
+      if {$distance < $best_distance && [off_macros $x $y]} {
+        set best [list $x $y]
+        set best_distance $distance
+      }
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return $best
+}
+
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {5 * [$block getDbUnitsPerMicron]}]
+    lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set check_file $reports/7_1_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $check_file
+set long_nets [dict create]
+set file [open $check_file]
+foreach line [split [read $file] \n] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    dict set long_nets [$net getName] [list $net [get_nets -of_objects $pin]]
+  }
+}
+close $file
+dict for {net_name nets} $long_nets {
+  lassign $nets net sta_net
+  set point [halfway_point [$net getWire]]
+  if {$point eq {}} {
+    continue
+  }
+  set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+  lassign $point x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name long_net -net_name long_net_net
+  puts "eco: buffer halfway along $net_name for [llength $loads] loads"
+}
+
 # The unbuffer move crashes the resizer on this database (a segmentation
 # fault in stitchTrees), so the round leaves buffers in place. Rebuffering
 # builds its trees from global routes, which a detailed-routed database does
@@ -120,95 +414,12 @@ puts "eco: [dict size $late_groups] clock delay cells for [llength [concat {*}[d
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70 -skip_buffer_removal \
   -skip_buffering
 # Rerouting the touched nets moves hold by up to 0.1 ns on nearby paths, so
-# hold is repaired to that margin.
+# hold is repaired to that margin. On run r19's routed database 273
+# endpoints of the three modes had less than 0.1 ns, and 4,612 less than
+# 0.2 ns, mostly scan shift paths.
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Every net whose pins changed loses its wires and is routed again.
-set after [net_pins]
-set touched 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $reports/7_1_congestion.rpt
-
-detailed_route -output_drc $reports/7_1_route_drc.rpt -output_maze $results/7_1_maze.log -verbose 1
-
-# ANTENNAS
-# repair_antennas works from global routes, which no longer match the wires
-# that this round routed again, and legalization put its diodes rows away
-# from a crowded gate field, where they did not help. Each violating pin gets
-# a diode beside it instead, the cells that legalization moves have their
-# nets routed again, and the check repeats.
-proc violating_pins {report} {
-  set file [open $report]
-  set pins {}
-  set pin ""
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-      continue
-    }
-    if {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $pins $pin] < 0} {
-      lappend pins $pin
-    }
-  }
-  close $file
-  return $pins
-}
-
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set dbu [$block getDbUnitsPerMicron]
-for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/7_1_antennas.rpt] > 0} {incr round} {
-  set before [net_pins]
-  global_route -start_incremental
-  foreach pin [violating_pins $reports/7_1_antennas.rpt] {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set inst [$block findInst $inst_name]
-    set net [[$inst findITerm $pin_name] getNet]
-    lassign [$inst getLocation] x y
-    set diode [odb::dbInst_create $block $diode_master eco_diode_${round}_[$net getName]]
-    [$diode findITerm A] connect $net
-    $diode setLocation [expr {$x - round(1.44 * $dbu)}] $y
-    $diode setPlacementStatus PLACED
-    puts "eco: diode for $pin"
-  }
-  detailed_placement
-  dict for {name pins} [net_pins] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/7_1_route_drc.rpt -output_maze $results/7_1_maze.log -verbose 1
-}
-check_antennas -report_file $reports/7_1_antennas.rpt
-
-# FILL
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
+eco_end 7_1
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -1,0 +1,135 @@
+# ECO ROUNDS ON THE ROUTED DATABASE
+# Shared by the ECO round and the laser stage: a round opens with
+# eco_begin, edits the netlist, and closes with eco_end, which legalizes the
+# new and resized cells, routes the nets whose pins changed, mends antenna
+# violations and fills the rows again.
+
+# Pins of each net with the place and master of each instance, to find the
+# nets that an edit touched.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# Every net whose pins changed since $before loses its wires.
+proc destroy_touched_wires {before} {
+  set block [ord::get_db_block]
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  return $touched
+}
+
+# The router rips up wires of non-default-rule nets in an incremental run and
+# leaves some of them open, so the trunk's rule is taken off for the round.
+# Its wires keep their double width and spacing.
+proc eco_begin {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  remove_fillers
+  set ::eco_before [net_pins]
+  set ::eco_masters {}
+  foreach inst [$block getInsts] {
+    dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+}
+
+# repair_antennas works from global routes, which no longer match the wires
+# that a round routed again, and legalization put its diodes rows away from a
+# crowded gate field, where they did not help. Each violating pin gets a
+# diode beside it instead, the cells that legalization moves have their nets
+# routed again, and the check repeats.
+proc violating_pins {report} {
+  set file [open $report]
+  set pins {}
+  set pin ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+
+# Cells that were already placed stay locked, so that legalization moves only
+# the new and resized ones; then the touched nets are routed again.
+proc eco_end {stage} {
+  global results reports
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_masters $name]
+        && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [destroy_touched_wires $::eco_before] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+  detailed_route -output_drc $reports/${stage}_route_drc.rpt -output_maze $results/${stage}_maze.log -verbose 1
+
+  # ANTENNAS
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${stage}_antennas.rpt] > 0} {incr round} {
+    set before [net_pins]
+    global_route -start_incremental
+    foreach pin [violating_pins $reports/${stage}_antennas.rpt] {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        puts "eco: no pin $pin in the database for a diode; check_antennas below reports it if it stays"
+        continue
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      lassign [$inst getLocation] x y
+      set diode [odb::dbInst_create $block $diode_master eco_diode_${stage}_${round}_[$net getName]]
+      [$diode findITerm A] connect $net
+      $diode setLocation [expr {$x - round(1.44 * $dbu)}] $y
+      $diode setPlacementStatus PLACED
+      puts "eco: diode for $pin"
+    }
+    detailed_placement
+    destroy_touched_wires $before
+    global_route -end_incremental
+    detailed_route -output_drc $reports/${stage}_route_drc.rpt -output_maze $results/${stage}_maze.log -verbose 1
+  }
+  check_antennas -report_file $reports/${stage}_antennas.rpt
+
+  # FILL
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+}
