@@ -63,8 +63,9 @@ eco_begin
 # USEFUL SKEW
 # A core_clk register that misses setup, while the paths from its output and
 # hold into it have room, gets a delay cell on its clock pin. Its clock stays
-# within 0.4 ns of the earliest sink, since with 0.5 ns the final layout of
-# run r17 read 0.578 ns of skew against the 0.6 ns limit.
+# within 0.45 ns of the earliest sink: with 0.5 ns the final layout of run
+# r17 read 0.578 ns of skew against the 0.6 ns limit, and with 0.4 ns run
+# r22 read 0.523 ns and missed setup on the interpolator by 0.061 ns.
 set delay_cells {0.60 sg13g2_dlygate4sd3_1 0.30 sg13g2_dlygate4sd2_1 0.20 sg13g2_dlygate4sd1_1 0.10 sg13g2_buf_2}
 set arrivals {}
 foreach pin [all_registers -clock_pins -clock core_clk] {
@@ -90,7 +91,7 @@ foreach pin [all_registers -clock_pins -clock core_clk] {
       || ![string is double -strict $hold] || ![string is double -strict $arrival]} {
     continue
   }
-  set room [expr {min($earliest + 0.4 - $arrival, $spare - 0.3, $hold - 0.2, 0.1 - $setup)}]
+  set room [expr {min($earliest + 0.45 - $arrival, $spare - 0.3, $hold - 0.2, 0.1 - $setup)}]
   foreach {delay cell_name} $delay_cells {
     if {$room >= $delay} {
       set iterm [sta::sta_to_db_pin $pin]
@@ -404,6 +405,57 @@ dict for {net_name nets} $long_nets {
     -buffer_name long_net -net_name long_net_net
   puts "eco: buffer halfway along $net_name for [llength $loads] loads"
 }
+
+# SLOW LONG NETS
+# Sizing ends where a path's delay sits in a long wire: in run r22 the mbist
+# path from the receive FIFO's read pointer synchronizer into port A of
+# u_rx_fifo_ram kept an and3_2 driving 1,150 um of wire (0.97 ns) and
+# missed by 0.162 ns at sign-off, where the round's own estimate had it met:
+# the resizer drops the extracted parasitics of the nets at a cell that it
+# sizes. So before any sizing, while every net still has sign-off's
+# parasitics, each net of over 400 um of routed wire on a path with less
+# than the round's margin gets a buffer halfway along its wire.
+proc wire_length {wire} {
+  set total 0.0
+  set last {}
+  foreach point [wire_points $wire] {
+    if {$point ne {} && $last ne {}} {
+      set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+    }
+    set last $point
+  }
+  return [expr {$total / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set split {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.15] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
+        || [dict exists $split [$net getName]] || [dict exists $long_nets [$net getName]]
+        || [wire_length [$net getWire]] < 400} {
+      continue
+    }
+    dict set split [$net getName] 1
+    set point [halfway_point [$net getWire]]
+    if {$point eq {}} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    lassign $point x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name slow_net -net_name slow_net_net
+    puts "eco: buffer halfway along [$net getName] ([format %.0f [wire_length [$net getWire]]] um) for [llength $loads] loads"
+  }
+}
+puts "eco: [dict size $split] slow long nets"
 
 # The unbuffer move crashes the resizer on this database (a segmentation
 # fault in stitchTrees), so the round leaves buffers in place. Rebuffering

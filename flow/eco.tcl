@@ -103,6 +103,7 @@ proc eco_end {stage} {
 
   # ANTENNAS
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set ::eco_diodes 0
   set dbu [$block getDbUnitsPerMicron]
   for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${stage}_antennas.rpt] > 0} {incr round} {
     set before [net_pins]
@@ -116,7 +117,8 @@ proc eco_end {stage} {
       }
       set net [[$inst findITerm $pin_name] getNet]
       lassign [$inst getLocation] x y
-      set diode [odb::dbInst_create $block $diode_master eco_diode_${stage}_${round}_[$net getName]]
+      # Two pins of one net may both need a diode, so the name counts them.
+      set diode [odb::dbInst_create $block $diode_master eco_diode_${stage}_${round}_[incr ::eco_diodes]]
       [$diode findITerm A] connect $net
       $diode setLocation [expr {$x - round(1.44 * $dbu)}] $y
       $diode setPlacementStatus PLACED
