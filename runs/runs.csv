@@ -36,3 +36,9 @@ r17_first_closure,0a8967b and 6bff689,signoff,-2.191,,-0.038,0,0,500096,53.7,324
 r19_release,b5f830f and a592693,5_1_global_route,-0.656,-23.260,0.042,0,,,,
 r19_release,b5f830f and a592693,signoff,-0.745,,-0.181,0,0,507600,54.1,32826
 r20_laser_cells,6644ea9,signoff,-0.905,,0.065,0,,,,
+r21_eco_trial_a,before 5071cfa,signoff partial,-0.073,,-0.033,,,,,
+r21_eco_trial_b,before 5071cfa,signoff partial,-0.116,,-0.035,,,,,
+r21_eco_trial_c,before 5071cfa,signoff partial,-0.110,,-0.032,,,,,
+r22_eco_modes,5071cfa,signoff,-0.162,,0.089,0,0,508244,54.1,
+r23_release,5071cfa and 3851fff,5_1_global_route,-0.656,-23.393,0.033,0,,,,
+r23_release,5071cfa and 3851fff,signoff,-0.064,,0.081,0,0,509485,54.2,32911
