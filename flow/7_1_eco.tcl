@@ -57,8 +57,61 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# BUFFER CHAINS
+# Repair strings rebuffer cells one after another on a single path: run r23
+# missed setup by 0.064 ns on the interpolator queue through thirteen buf_1
+# in a row (1.35 ns), which the MBIST-mode repair after the tree had strung.
+# Chains of three or more are taken out before the incremental routing
+# starts, since the router stops on segments of nets that vanish while it
+# runs (GRT-0267). The nets that now reach the former chains' loads are made
+# new to it below, by reconnecting a load, so that it routes them again. A
+# trial on run r23's database took out 159 cells and closed that path.
+set chain_loads {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    set output [$inst findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match rebuffer* [[$iterm getInst] getName]]} {
+          lappend chain_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+}
+remove_buffer_chains
+
 # REPAIR
 eco_begin
+set block [ord::get_db_block]
+set rejoined 0
+foreach load $chain_loads {
+  lassign $load inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $::eco_before [$net getName]]} {
+    continue
+  }
+  # A net still driven by a rebuffer cell kept its chain.
+  set driver {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [[$other getInst] getName]
+    }
+  }
+  if {[string match rebuffer* $driver]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $net
+  dict unset ::eco_before [$net getName]
+  incr rejoined
+}
+puts "eco: $rejoined nets joined again after the buffer chains"
 
 # USEFUL SKEW
 # A core_clk register that misses setup, while the paths from its output and
@@ -468,8 +521,10 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70 -ski
 # Rerouting the touched nets moves hold by up to 0.1 ns on nearby paths, so
 # hold is repaired to that margin. On run r19's routed database 273
 # endpoints of the three modes had less than 0.1 ns, and 4,612 less than
-# 0.2 ns, mostly scan shift paths.
-repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
+# 0.2 ns, mostly scan shift paths. Hold cells keep the setup margin of the
+# round: in a trial on run r23's database two of them (1.3 ns) went onto a
+# register read-back path that sign-off then read 0.060 ns short of setup.
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.15 -max_utilization 70 -max_buffer_percent 5
 
 eco_end 7_1
 
