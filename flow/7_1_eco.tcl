@@ -519,8 +519,7 @@ puts "eco: [dict size $split] slow long nets"
 # through it allows the difference (its slow-corner delays: 0.6, 0.3 and
 # 0.2 ns from dlygate4sd3 to sd1, 0.1 ns for buf_2), with 0.1 ns to spare.
 set hold_steps {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.10}
-# The cells are gathered first: a swap invalidates the paths found.
-set candidates {}
+set shortened {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.15] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -528,36 +527,31 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"
-        || [lsearch -exact $hold_steps [[[$iterm getInst] getMaster] getName]] < 0} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
       continue
     }
-    dict set candidates [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }
-}
-set shortened {}
-dict for {name pin_name} $candidates {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  set step [lsearch -exact $hold_steps $master]
-  if {$step >= [llength $hold_steps] - 2} {
-    continue
-  }
-  set hold [get_property [sta::find_pin $name/$pin_name] slack_min]
-  if {![string is double -strict $hold]} {
-    continue
-  }
-  set delay [lindex $hold_steps [expr {$step + 1}]]
-  set chosen {}
-  foreach {cell_name cell_delay} [lrange $hold_steps [expr {$step + 2}] end] {
-    if {$delay - $cell_delay <= $hold - 0.1} {
-      set chosen $cell_name
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set step [lsearch -exact $hold_steps [get_property $cell ref_name]]
+    if {$step < 0 || $step >= [llength $hold_steps] - 2 || [dict exists $shortened $name]} {
+      continue
     }
-  }
-  if {$chosen ne {}} {
-    puts "eco: $master $name to $chosen (hold slack [format %.3f $hold] ns)"
-    replace_cell $name $chosen
-    dict set shortened $name 1
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold]} {
+      continue
+    }
+    set delay [lindex $hold_steps [expr {$step + 1}]]
+    set chosen {}
+    foreach {cell_name cell_delay} [lrange $hold_steps [expr {$step + 2}] end] {
+      if {$delay - $cell_delay <= $hold - 0.1} {
+        set chosen $cell_name
+      }
+    }
+    if {$chosen ne {}} {
+      puts "eco: [get_property $cell ref_name] $name to $chosen (hold slack [format %.3f $hold] ns)"
+      replace_cell $name $chosen
+      dict set shortened $name 1
+    }
   }
 }
 puts "eco: [dict size $shortened] delay cells on slow paths shortened"
