@@ -510,52 +510,6 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
 }
 puts "eco: [dict size $split] slow long nets"
 
-# HOLD CELLS ON SLOW PATHS
-# Hold repair at global routing puts delay cells on nets that short and long
-# paths share: in a trial on run r23's database a dlygate4sd3_1 driving
-# 45 fF took 1.03 ns on a register read-back path into u_coef_ram[0], which
-# then missed setup by 0.086 ns. A delay cell on a path with less than the
-# round's setup margin is swapped for a shorter one where the hold slack
-# through it allows the difference (its slow-corner delays: 0.6, 0.3 and
-# 0.2 ns from dlygate4sd3 to sd1, 0.1 ns for buf_2), with 0.1 ns to spare.
-set hold_steps {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.10}
-set shortened {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.15] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    set step [lsearch -exact $hold_steps [get_property $cell ref_name]]
-    if {$step < 0 || $step >= [llength $hold_steps] - 2 || [dict exists $shortened $name]} {
-      continue
-    }
-    set hold [get_property $pin slack_min]
-    if {![string is double -strict $hold]} {
-      continue
-    }
-    set delay [lindex $hold_steps [expr {$step + 1}]]
-    set chosen {}
-    foreach {cell_name cell_delay} [lrange $hold_steps [expr {$step + 2}] end] {
-      if {$delay - $cell_delay <= $hold - 0.1} {
-        set chosen $cell_name
-      }
-    }
-    if {$chosen ne {}} {
-      puts "eco: [get_property $cell ref_name] $name to $chosen (hold slack [format %.3f $hold] ns)"
-      replace_cell $name $chosen
-      dict set shortened $name 1
-    }
-  }
-}
-puts "eco: [dict size $shortened] delay cells on slow paths shortened"
-
 # The unbuffer move crashes the resizer on this database (a segmentation
 # fault in stitchTrees), so the round leaves buffers in place. Rebuffering
 # builds its trees from global routes, which a detailed-routed database does
