@@ -82,6 +82,8 @@ Slack and the top-layer tool row stayed open.
 
 Own checks on r23: four-state, clock gating (92.9%), TopMetal2 spacing, signal layers, scan shift (2,696, 388 and 156 flops), floorplan with 54.2% routed, MBIST on the final netlist, the clock tree and IR by workload (1.09% on VDD at 1.25 times full-load read) pass; power fails on frozen read and idle.
 
-The setup miss that stays runs from ``u_timing_loop.phase[2]`` to ``u_farrow.queue[17]`` through thirteen ``buf_1`` rebuffer cells in a row (``rebuffer18468`` to ``rebuffer18480``, 1.35 ns), which the MBIST-mode setup repair after the tree strung and no later stage took out: the flow removes such chains only after the repair at placement and the tree's repair.
+The setup miss that stays runs from ``u_timing_loop.phase[2]`` to ``u_farrow.queue[17]`` through thirteen ``buf_1`` rebuffer cells in a row (``rebuffer18468`` to ``rebuffer18480``, 1.35 ns), which the MBIST-mode setup repair after the tree strung and no later stage took out: the flow removed such chains only after the repair at placement and the tree's repair. Run r24 reran the ECO round with the chains taken out (see its record).
+
+Sign-off was then run twice more on the same database, after the clocks and electrical rows left the pending list: with ``--record``, which wrote r23's figures to ``runs/signoff.csv`` and ends in ``SIGNOFF OPEN`` (26 checks pass; open: routing's tool row and slack), and with ``--release``, which ends in ``SIGNOFF FAIL`` (27 pass; failed: routing and slack).
 
 The layout picture is ``r23_routed.png``.

@@ -42,3 +42,4 @@ r21_eco_trial_c,before 5071cfa,signoff partial,-0.110,,-0.032,,,,,
 r22_eco_modes,5071cfa,signoff,-0.162,,0.089,0,0,508244,54.1,
 r23_release,5071cfa and 3851fff,5_1_global_route,-0.656,-23.393,0.033,0,,,,
 r23_release,5071cfa and 3851fff,signoff,-0.064,,0.081,0,0,509485,54.2,32911
+r24_buffer_chains,ac8b065 on r23 build,signoff,-0.086,,0.082,0,0,508259,54.1,32748

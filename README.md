@@ -10,9 +10,10 @@ The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2
 The chip is not signed off.
 The floorplan was revised for 52% utilization: the core is fixed at the largest size on its grid under the die goal, no side carries more than 18 pads, and the SRAMs stand on the edges and in one interior pair (see the specification, sections Pinout and Floorplan).
 The release run r23 (`make signoff` from an empty build in a fresh clone, commit 3851fff, 78 minutes at 8 threads) reaches 54.2% routed utilization, DRC with seal ring and fill, LVS, antennas and IR. Its ECO round times all three modes at once, and a laser stage after it pads the laser outputs at the fast corner alone.
-Sign-off, with the misses below on its pending list, reads SIGNOFF OPEN (see the record of run r23 for the count), and `signoff run --release` reads SIGNOFF FAIL, since the release bars allow no open item.
+Sign-off, with the misses below on its pending list, reads SIGNOFF OPEN (26 checks pass; slack and the top-layer tool row are open), and `signoff run --release` reads SIGNOFF FAIL (27 pass; routing and slack fail), since the release bars allow no open item.
 One timing miss is left: setup by 0.064 ns in func and mbist on the interpolator queue, through a chain of thirteen rebuffer cells that repair at placement strung. Shift, hold in every mode and corner, the slew and capacitance limits, clock slew and clock skew are met.
 The frozen-read and idle power shares are open as well (76.0% and 15.1% against 75% and 15%).
+The ECO round at the head of this repository (commit ac8b065) also takes chains of rebuffer cells out; rerun on r23's build as run r24, it closed the interpolator path and left setup short by 0.086 ns on four endpoints of the register read-back logic, through two delay cells of the round's own hold repair (see the record of run r24). The table below gives r23's figures.
 The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed timing in every mode and corner.
 
 ## Targets and results
@@ -68,7 +69,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19 and r23. `make signal-layers` stands in for it (row marked 'tool:').
-- Setup in func and mbist (-0.064 ns on ten endpoints of the interpolator queue, from the timing loop's phase), through a chain of thirteen `buf_1` rebuffer cells (1.35 ns) that repair at placement strung on the path; the ECO round cannot take such chains out while the incremental router runs.
+- Setup in func and mbist: -0.064 ns on ten endpoints of the interpolator queue in r23, through a chain of thirteen `buf_1` rebuffer cells (1.35 ns) that the MBIST-mode repair after the tree strung; with the chains taken out (r24), -0.086 ns on four endpoints of the register read-back logic, through two delay cells of the ECO round's hold repair, which its estimate of setup (without the extracted parasitics of the nets at cells it sizes) let through.
 - Power: frozen read 76.0% and idle 15.1% of full-load read (22.85 mW); the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload.
 - Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
 - Instances: 32,911 against about 31,000.
