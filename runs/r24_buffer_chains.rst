@@ -29,6 +29,8 @@ Its hold repair keeps the round's 0.15 ns setup margin.
 The chain of thirteen ``buf_1`` on the interpolator queue is gone, and that path group meets setup.
 The four endpoints left run from ``u_band_control.state[0]`` through the register read-back logic into ``u_coef_ram[0]`` and ``u_reg_bridge.host_req_rdata``, through two delay cells (0.70 and 1.03 ns at the slow corner) that the ECO round's own hold repair inserted, in r23 as in r24.
 The round's estimate gave that path setup room, since the resizer drops the extracted parasitics of the nets at a cell that it sizes or adds.
+Single-mode sessions at the fast corner with sign-off's parasitics of r24's final layout read +0.61 and +0.33 ns of hold slack through the two cells, in func, shift and mbist alike: the round pads hold on nets that it times without wires, so it underrates the delay of the cells it adds, and these two hold far more than they need.
+The next step is to shorten such cells after the round's routing, from parasitics extracted there, where their hold slack allows.
 A swap of such delay cells for shorter ones, where their hold slack allowed, was tried on r23's database and found no cell to shorten (commits e3603b0 and d12ff63, taken out again in c24a235).
 
 Sign-off on r24 read ``SIGNOFF FAIL``: 26 checks passed, DRC, LVS (24 of 24), antennas and IR among them; slack and the top-layer tool row were open, and record failed only against r23's recorded figures (r24 was not recorded with ``--record``).
