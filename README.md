@@ -9,9 +9,9 @@ The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2
 
 The chip is not signed off.
 The floorplan was revised for 52% utilization: the core is fixed at the largest size on its grid under the die goal, no side carries more than 18 pads, and the SRAMs stand on the edges and in one interior pair (see the specification, sections Pinout and Floorplan).
-The release run r23 (`make signoff` from an empty build in a fresh clone, commit 3851fff, 78 minutes at 8 threads) reaches 54.2% routed utilization, DRC with seal ring and fill, LVS, antennas and IR. Its ECO round times all three modes at once, and a laser stage after it pads the laser outputs at the fast corner alone.
+The release run r23 (`make signoff` from an empty build in a fresh clone, 78 minutes at 8 threads, with the flow of commit 3851fff: it started at 5071cfa and took 3851fff in before the ECO round, the only stage whose files that commit changed) reaches 54.2% routed utilization, DRC with seal ring and fill, LVS, antennas and IR. Its ECO round times all three modes at once, and a laser stage after it pads the laser outputs at the fast corner alone.
 Sign-off, with the misses below on its pending list, reads SIGNOFF OPEN (26 checks pass; slack and the top-layer tool row are open), and `signoff run --release` reads SIGNOFF FAIL (27 pass; routing and slack fail), since the release bars allow no open item.
-One timing miss is left: setup by 0.064 ns in func and mbist on the interpolator queue, through a chain of thirteen rebuffer cells that repair at placement strung. Shift, hold in every mode and corner, the slew and capacitance limits, clock slew and clock skew are met.
+One timing miss is left: setup by 0.064 ns in func and mbist on the interpolator queue, through a chain of thirteen rebuffer cells that the MBIST-mode repair after the tree strung. Shift, hold in every mode and corner, the slew and capacitance limits, clock slew and clock skew are met.
 The frozen-read and idle power shares are open as well (76.0% and 15.1% against 75% and 15%).
 The ECO round at the head of this repository (commit ac8b065) also takes chains of rebuffer cells out; rerun on r23's build as run r24, it closed the interpolator path and left setup short by 0.086 ns on four endpoints of the register read-back logic, through two delay cells of the round's own hold repair (see the record of run r24). The table below gives r23's figures.
 The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed timing in every mode and corner.
@@ -65,7 +65,7 @@ Closed:
 - Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan, placement, clock trees, mode-specific repair, routing, fill and GDS with seal ring, an ECO round against sign-off's parasitics in all three modes at the slow and fast corners, a laser-output stage at the fast corner alone, `make signoff`, and the hand-off views (`flow/`, `Makefile`).
 - Timing in shift, hold in every mode and corner (the laser outputs included), the slew and capacitance limits, clock slew and the skew of every clock (run r23).
 - Core utilization at 52% or more routed, and the die goal.
-- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same.
+- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same: run r23, from an empty build, gave run r22's databases (built from r19's) at every stage up to the ECO round, and the same cell counts and slack in the round.
 
 Open (each stands in `signoff/pending` with its figure):
 - Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19 and r23. `make signal-layers` stands in for it (row marked 'tool:').
