@@ -182,7 +182,9 @@ check-tests:
 # Clock tree, routing and finishing, one database a stage as above. With
 # ECO=1 the final views come from an ECO round on the filled database, which
 # starts from the parasitics that sign-off extracted from the views before
-# it: make gds, then make eco-parasitics, then make ECO=1 gds.
+# it, and the laser stage after it: make gds, then make eco-parasitics, then
+# make ECO=1 gds. make signoff runs eco-parasitics each time, so run it on a
+# build whose ECO round has not run yet (an empty one for a release).
 ECO ?= 0
 FINAL_INPUT = $(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill)
 ECO_PARASITICS = $(abspath $(BUILD))/eco/parasitics
