@@ -183,12 +183,16 @@ check-tests:
 # ECO=1 the final views come from an ECO round on the filled database, which
 # starts from the parasitics that sign-off extracted from the views before
 # it, and the laser stage after it: make gds, then make eco-parasitics, then
-# make ECO=1 gds. make signoff runs eco-parasitics each time, so run it on a
-# build whose ECO round has not run yet (an empty one for a release).
+# make ECO=1 gds. With ECO=2 a second round follows, which starts from
+# sign-off's extraction of the first round's views: make ECO=1
+# trim-parasitics, then make ECO=2 gds. make signoff runs all of these, and
+# the extractions each time, so run it on a build whose ECO rounds have not
+# run yet (an empty one for a release).
 ECO ?= 0
-FINAL_INPUT = $(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill)
+FINAL_INPUT = $(if $(filter 2,$(ECO)),7_3_trim,$(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill))
 ECO_PARASITICS = $(abspath $(BUILD))/eco/parasitics
-export FINAL_INPUT ECO_PARASITICS
+TRIM_PARASITICS = $(abspath $(BUILD))/trim/parasitics
+export FINAL_INPUT ECO_PARASITICS TRIM_PARASITICS
 
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_4_detail_place.odb,))
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb,))
@@ -200,6 +204,8 @@ $(eval $(call stage,6_1_fill,$(RESULTS)/5_2_detail_route.odb,))
 $(eval $(call stage,7_1_eco,$(RESULTS)/6_1_fill.odb,flow/eco.tcl constraints/shift.sdc constraints/mbist.sdc \
   $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,7_2_laser_hold,$(RESULTS)/7_1_eco.odb,flow/eco.tcl $(ECO_PARASITICS)/fast_1p32V_m40C.spef))
+$(eval $(call stage,7_3_trim,$(RESULTS)/7_2_laser_hold.odb,flow/eco.tcl constraints/shift.sdc constraints/mbist.sdc \
+  $(TRIM_PARASITICS)/slow_1p08V_125C.spef $(TRIM_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,6_2_final,$(RESULTS)/$(FINAL_INPUT).odb,))
 
 .PHONY: cts route final gds signoff
@@ -269,10 +275,18 @@ eco-parasitics: $(FINAL)/rdc_chip.gds
 	  >$(LOGS)/eco_parasitics.log 2>&1 || (tail -20 $(LOGS)/eco_parasitics.log; exit 1)
 	@test -s $(ECO_PARASITICS)/slow_1p08V_125C.spef && test -s $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 
-# The whole chip with its ECO round, then sign-off and the own checks.
+# The same extraction of the first round's views, for the second round.
+.PHONY: trim-parasitics
+trim-parasitics: $(FINAL)/rdc_chip.gds
+	signoff run signoff/rdc_chip.toml -D build=$(BUILD) --only parasitics --out $(BUILD)/trim \
+	  >$(LOGS)/trim_parasitics.log 2>&1 || (tail -20 $(LOGS)/trim_parasitics.log; exit 1)
+	@test -s $(TRIM_PARASITICS)/slow_1p08V_125C.spef && test -s $(TRIM_PARASITICS)/fast_1p32V_m40C.spef
+
+# The whole chip with its two ECO rounds, then sign-off and the own checks.
 signoff:
 	$(MAKE) --no-print-directory ECO=0 eco-parasitics
-	$(MAKE) --no-print-directory ECO=1 $(FINAL)/rdc_chip.gds
+	$(MAKE) --no-print-directory ECO=1 trim-parasitics
+	$(MAKE) --no-print-directory ECO=2 $(FINAL)/rdc_chip.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
 	signoff run signoff/rdc_chip.toml -D build=$(BUILD) >$(LOGS)/signoff.log 2>&1 || status=1; \

@@ -23,6 +23,53 @@ proc net_pins {} {
   return $pins
 }
 
+# All three modes at the slow and fast corners in one session, one scene
+# each, with the parasitics that sign-off extracted into $spef_dir.
+# Every mode's constraints, its propagated clocks and the exceptions below
+# are set before the scenes are made: with the scenes made first, the
+# clocks stayed ideal in every scene in a trial, and with the two
+# interleaved the func mode had no clocks.
+# The laser outputs are left to the laser stage, which times them at one
+# corner: with two corners in a session the forwarded laser_clk mixes them
+# (a hold miss of 2.7 ns that sign-off does not see).
+proc eco_scenes {spef_dir} {
+  global platform_dir sram_dir srams project_root
+  set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C fast_1p32V_m40C}
+  }
+  set modes {func shift mbist}
+  set corner_libs {}
+  foreach corner {slow fast} {
+    lassign [dict get $views $corner] cells pads sram_corner view
+    set files [list $platform_dir/lib/$cells.lib $platform_dir/lib/$pads.lib]
+    foreach sram $srams {
+      lappend files $sram_dir/lib/${sram}_$sram_corner.lib
+    }
+    foreach file $files {
+      read_liberty $file
+    }
+    dict set corner_libs $corner $files
+    read_spef -name ${corner}_spef $spef_dir/$view.spef
+  }
+  foreach mode $modes {
+    read_sdc -mode $mode $project_root/constraints/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    set_false_path -setup -hold -to [get_ports {laser_gate laser_lead* laser_trail* laser_level*}]
+  }
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner] -spef ${corner}_spef
+    }
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+  set_routing
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_mode func
+}
+
 # Every net whose pins changed since $before loses its wires.
 proc destroy_touched_wires {before} {
   set block [ord::get_db_block]

@@ -1,0 +1,371 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco.tcl]
+set ::clock_tree_built 1
+read_db $results/7_2_laser_hold.odb
+
+# SECOND ROUND
+# The first round's repairs are timed on nets that the resizer has stripped
+# of their extracted parasitics, so the delay cells that its hold repair
+# adds hold more than they need, and can cost setup: in run r24 two of them
+# (0.70 and 1.03 ns at the slow corner) sat on the register read-back path
+# into u_coef_ram[0], which missed setup by 0.086 ns, while sign-off's
+# parasitics of that layout gave them 0.33 and 0.61 ns of hold slack at the
+# fast corner in every mode. This round starts from the parasitics that
+# sign-off extracted from the first round's final views, so every net it
+# reads has its wires, and it makes only moves that keep them: a cell
+# swapped for another of the same pins keeps its nets' extracted
+# parasitics in the session (the pin capacitance changes, the wire stays),
+# so each move is timed as sign-off will time it, and kept only where it
+# helps. Pin swaps, clones and new buffers make nets that the session times
+# without wires: in trials on run r24's database, repair_timing with pin
+# swaps read +0.100 and +0.177 ns on the farrow paths, which sign-off then
+# read at -0.015 and -0.074 ns, while sizing alone read -0.024 ns both in
+# the round and at sign-off.
+eco_scenes $::env(TRIM_PARASITICS)
+set block [ord::get_db_block]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+set setup_margin 0.05
+set hold_margin 0.1
+
+# The output pins along the data part of each path within the setup margin,
+# in path order, with the path's endpoint.
+proc failing_paths {margin} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set outputs {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[get_property $pin direction] eq "output" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"
+          && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        lappend outputs $pin
+      }
+    }
+    lappend paths [list [get_full_name [get_property $path_end endpoint]] $outputs]
+  }
+  return $paths
+}
+
+# The state that a move is judged by: worst setup slack, total negative
+# setup slack and worst hold slack over every scene.
+proc timing_state {} {
+  return [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# A move is kept if the endpoint gains at least $min_gain, neither the worst
+# setup slack nor the total negative slack gets worse, and hold keeps its
+# margin or, where it had less, does not lose more. Routing a moved cell's
+# nets again moves its neighbours' wires too: in a trial on run r24's
+# database ten sizes that the round timed at +0.046 ns on a farrow path,
+# most of them worth 1 to 3 ps, left it 0.025 ns worse at sign-off, so a
+# move must gain 10 ps.
+set min_gain 0.010
+proc move_helps {endpoint before_slack before_state after_state} {
+  global min_gain
+  global hold_margin
+  lassign $before_state wns tns whs
+  lassign $after_state new_wns new_tns new_whs
+  set slack [get_property [get_pins $endpoint] slack_max]
+  return [expr {$slack > $before_slack + $min_gain && $new_wns >= $wns - 0.0005 && $new_tns >= $tns - 0.0005
+                && $new_whs >= min($whs, $hold_margin) - 0.0005}]
+}
+
+eco_begin
+
+# SHORTER HOLD CELLS
+# Each hold cell (a delay cell or buffer that a hold repair named hold*) on
+# a path within the setup margin is swapped for the shortest cell of the
+# list with which every path through it keeps the hold margin in every
+# scene.
+set shorter {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set candidates {}
+foreach path [failing_paths $setup_margin] {
+  foreach pin [lindex $path 1] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^hold\d+$} [$inst getName]] && [lsearch -exact $shorter $master] > 0
+        && [lsearch -exact $candidates [$inst getName]] < 0} {
+      lappend candidates [$inst getName]
+    }
+  }
+}
+puts "trim: [llength $candidates] hold cells on paths within $setup_margin ns of setup"
+set swapped 0
+foreach name $candidates {
+  set master [[[$block findInst $name] getMaster] getName]
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set before [get_property $output slack_min]
+  set setup_before [get_property $output slack_max]
+  foreach cell [lrange $shorter 0 [expr {[lsearch -exact $shorter $master] - 1}]] {
+    replace_cell $name $cell
+    set hold [get_property $output slack_min]
+    if {[string is double -strict $hold] && $hold >= $hold_margin} {
+      puts "trim: $name $master to $cell, hold slack [format %.3f $before] to [format %.3f $hold] ns,\
+        setup slack [format %.3f $setup_before] to [format %.3f [get_property $output slack_max]] ns"
+      incr swapped
+      break
+    }
+    replace_cell $name $master
+  }
+}
+puts "trim: $swapped hold cells shortened"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# EARLIER LAUNCH
+# The clock tree's skew cells delay whole branches, so that the gated
+# branches and the free ones arrive together. Where a path within the
+# margin starts at a register below such a cell, the cell is swapped for the
+# next shorter one, if the move helps by the rule above and every sink of
+# the branch then still arrives within 0.57 ns of the clock's latest sink,
+# under the clock tree check's 0.6 ns of skew. Arrivals here are the latest
+# over the three modes, which for a register is never earlier than in the
+# function mode that the check times.
+set delay_order {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set latest [dict create]
+foreach clock_name {core_clk host_clk adc_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && [get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"} {
+      lappend arrivals $arrival
+    }
+  }
+  dict set latest $clock_name [tcl::mathfunc::max {*}$arrivals]
+}
+
+# The register and macro clock pins that a clock cell's output reaches
+# through buffers, delay cells, inverters and clock gates.
+proc clock_sinks {inst} {
+  set sinks {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate|inv|slgcp)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+set advanced 0
+set tried {}
+foreach path [failing_paths $setup_margin] {
+  lassign $path endpoint outputs
+  set start [[sta::sta_to_db_pin [lindex $outputs 0]] getInst]
+  set clock_pin [$start findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set clocks [get_property [get_pins [$start getName]/CLK] clocks]
+  if {[llength $clocks] != 1 || ![dict exists $latest [get_name $clocks]]} {
+    continue
+  }
+  set first [expr {[dict get $latest [get_name $clocks]] - 0.57}]
+  # Up the clock path from the register, as far as the core cells go.
+  set net [$clock_pin getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || [[$driver getMaster] getType] ne "CORE"} {
+      break
+    }
+    set name [$driver getName]
+    set master [[$driver getMaster] getName]
+    set place [lsearch -exact $delay_order $master]
+    if {[regexp {^clk_(skew|late)} $name] && $place > 0 && [lsearch -exact $tried $name] < 0} {
+      lappend tried $name
+      set sinks [clock_sinks $driver]
+      set before_slack [get_property [get_pins $endpoint] slack_max]
+      set before_state [timing_state]
+      set shorter_cell [lindex $delay_order [expr {$place - 1}]]
+      replace_cell $name $shorter_cell
+      set first_after [tcl::mathfunc::min {*}[lmap sink $sinks {
+        set arrival [get_property $sink arrival_max_rise]
+        expr {[string is double -strict $arrival] ? $arrival : [continue]}}]]
+      if {$first_after >= $first && [move_helps $endpoint $before_slack $before_state [timing_state]]} {
+        puts "trim: clock cell $name $master to $shorter_cell for [llength $sinks] sinks, $endpoint\
+          [format %.3f $before_slack] to [format %.3f [get_property [get_pins $endpoint] slack_max]] ns"
+        incr advanced
+      } else {
+        replace_cell $name $master
+      }
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input [$iterm getNet]
+      }
+    }
+    set net [expr {$input eq {} ? "NULL" : $input}]
+  }
+}
+puts "trim: $advanced clock cells shortened"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# LATER CAPTURE
+# Where the endpoint of a path within the margin is a register, the delay
+# cell or buffer that the tree or the first round put at its clock (the
+# first driver above its clock pin that is one of the list) is swapped for
+# the next longer one, if the move helps by the rule above and none of the
+# sinks below the cell then arrives after the clock's latest sink did: the
+# skew between the clock's sinks cannot grow.
+set delayed 0
+foreach path [failing_paths $setup_margin] {
+  set endpoint [lindex $path 0]
+  set capture [[sta::sta_to_db_pin [get_pins $endpoint]] getInst]
+  set clock_pin [$capture findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set clocks [get_property [get_pins [$capture getName]/CLK] clocks]
+  if {[llength $clocks] != 1 || ![dict exists $latest [get_name $clocks]]} {
+    continue
+  }
+  set last [dict get $latest [get_name $clocks]]
+  set net [$clock_pin getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || [[$driver getMaster] getType] ne "CORE"} {
+      break
+    }
+    set name [$driver getName]
+    set master [[$driver getMaster] getName]
+    set place [lsearch -exact $delay_order $master]
+    if {$place >= 0 && $place < [llength $delay_order] - 1} {
+      set sinks [clock_sinks $driver]
+      set before_slack [get_property [get_pins $endpoint] slack_max]
+      set before_state [timing_state]
+      set longer_cell [lindex $delay_order [expr {$place + 1}]]
+      replace_cell $name $longer_cell
+      set last_after [tcl::mathfunc::max {*}[lmap sink $sinks {
+        set arrival [get_property $sink arrival_max_rise]
+        expr {[string is double -strict $arrival] ? $arrival : [continue]}}]]
+      if {$last_after <= $last && [move_helps $endpoint $before_slack $before_state [timing_state]]} {
+        puts "trim: clock cell $name $master to $longer_cell for [llength $sinks] sinks, $endpoint\
+          [format %.3f $before_slack] to [format %.3f [get_property [get_pins $endpoint] slack_max]] ns"
+        incr delayed
+      } else {
+        replace_cell $name $master
+      }
+      break
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input [$iterm getNet]
+      }
+    }
+    set net [expr {$input eq {} ? "NULL" : $input}]
+  }
+}
+puts "trim: $delayed clock cells lengthened"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# SIZING
+# Each combinational cell on a path within the margin tries the larger
+# sizes of its kind, and keeps the one that helps most by the rule above.
+# Passes repeat while a move is kept.
+set sizes [dict create]
+foreach lib_cell [get_lib_cells */sg13g2_*] {
+  set name [get_name $lib_cell]
+  if {[regexp {^sg13g2_(\w+)_(\d+)$} $name -> kind size]
+      && ![regexp {^(df|sdf|dl|lgcp|slgcp|sighold|tie|fill|decap|antenna|IOPad|ebufn|einvn)} $kind]} {
+    dict set sizes $kind $size $name
+  }
+}
+set sized 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set kept 0
+  foreach path [failing_paths $setup_margin] {
+    lassign $path endpoint outputs
+    foreach pin $outputs {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^hold} $name] || ![regexp {^sg13g2_(\w+)_(\d+)$} $master -> kind size]
+          || ![dict exists $sizes $kind]} {
+        continue
+      }
+      set before_slack [get_property [get_pins $endpoint] slack_max]
+      set before_state [timing_state]
+      set best $master
+      set best_slack $before_slack
+      foreach larger [lsort -integer [dict keys [dict get $sizes $kind]]] {
+        if {$larger <= $size} {
+          continue
+        }
+        set cell [dict get $sizes $kind $larger]
+        replace_cell $name $cell
+        if {[move_helps $endpoint $before_slack $before_state [timing_state]]} {
+          set slack [get_property [get_pins $endpoint] slack_max]
+          if {$slack > $best_slack} {
+            set best $cell
+            set best_slack $slack
+          }
+        }
+      }
+      replace_cell $name $best
+      if {$best ne $master} {
+        puts "trim: pass $pass $name $master to $best, $endpoint [format %.3f $before_slack] to [format %.3f $best_slack] ns"
+        incr kept
+        incr sized
+      }
+    }
+  }
+  if {$kept == 0} {
+    break
+  }
+}
+puts "trim: $sized cells sized"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# HOLD
+# Hold is mended to a smaller margin than in the first round, with a larger
+# setup margin, so that a hold cell of this round cannot take the room that
+# the moves above gave.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.3 -max_utilization 70 -max_buffer_percent 2
+eco_end 7_3
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+
+save_stage 7_3_trim
