@@ -21,13 +21,14 @@ Its hold repair keeps the round's 0.15 ns setup margin.
      - 31, 102, 564, 7
    * - setup, func and mbist, slow
      - -0.064 ns, 10 endpoints, -0.427 ns in all (interpolator queue)
-     - -0.086 ns, 4 endpoints, -0.165 ns in all (band control state to ``u_coef_ram[0]`` data input)
+     - -0.086 ns, 4 endpoints, -0.165 ns in all (band control state to ``u_coef_ram[0]`` data input; three farrow ``y`` registers)
    * - shift, hold, electrical, clock slew
      - pass
      - pass
 
 The chain of thirteen ``buf_1`` on the interpolator queue is gone, and that path group meets setup.
-The four endpoints left run from ``u_band_control.state[0]`` through the register read-back logic into ``u_coef_ram[0]`` and ``u_reg_bridge.host_req_rdata``, through two delay cells (0.70 and 1.03 ns at the slow corner) that the ECO round's own hold repair inserted, in r23 as in r24.
+Of the four endpoints left, the worst (-0.086 ns) runs from ``u_band_control.state[0]`` through the register read-back logic into the data input of ``u_coef_ram[0]``, through two delay cells (0.70 and 1.03 ns at the slow corner) that the ECO round's own hold repair inserted, in r23 as in r24.
+The other three are farrow output registers, ``y[0]``, ``y[5]`` and ``y[1]`` (-0.037, -0.034 and -0.007 ns), at the end of the interpolator's multiply from ``mu_s2``; an earlier version of this record gave all four as read-back endpoints, which sign-off's setup report of r24 does not bear out.
 The round's estimate gave that path setup room, since the resizer drops the extracted parasitics of the nets at a cell that it sizes or adds.
 Single-mode sessions at the fast corner with sign-off's parasitics of r24's final layout read +0.61 and +0.33 ns of hold slack through the two cells, in func, shift and mbist alike: the round pads hold on nets that it times without wires, so it underrates the delay of the cells it adds, and these two hold far more than they need.
 The next step is to shorten such cells after the round's routing, from parasitics extracted there, where their hold slack allows.

@@ -43,3 +43,9 @@ r22_eco_modes,5071cfa,signoff,-0.162,,0.089,0,0,508244,54.1,
 r23_release,5071cfa and 3851fff,5_1_global_route,-0.656,-23.393,0.033,0,,,,
 r23_release,5071cfa and 3851fff,signoff,-0.064,,0.081,0,0,509485,54.2,32911
 r24_buffer_chains,ac8b065 on r23 build,signoff,-0.086,,0.082,0,0,508259,54.1,32748
+r25_trial1,on r24 layout before 28fe9b6,signoff slack,-0.015,-0.015,0.082,,,,,
+r25_trial2,on r24 layout before 28fe9b6,signoff slack,-0.024,-0.045,0.086,,,,,
+r25_trial3,on r24 layout before 28fe9b6,signoff slack,-0.074,-0.126,0.082,,,,,
+r25_trial4,on r24 layout before 28fe9b6,signoff slack,-0.042,-0.073,0.082,,,,,
+r25_trial6,on r24 layout before 28fe9b6,signoff slack,-0.063,-0.197,0.082,,,,,
+r25_trial7,28fe9b6 on r24 layout,signoff slack,-0.026,-0.029,0.082,,,,,
