@@ -515,7 +515,7 @@ A ``core_clk`` register whose data path is within 0.2 ns of failing at placement
 The register bridge's gated groups in both domains sit far from their gates, and their branches arrive last once routed: in run r19 the final layout read ``core_clk`` up to 3.264 ns from the pad with 0.701 ns of skew at the slow corner, over the 0.6 ns limit, and a trial without the ECO round's clock delays read the same.
 The ECO round therefore sizes up the tree buffers above a sink that arrives more than 0.55 ns after its clock's earliest sink, where setup and hold allow, gives a clock leaf over 0.19 ns of slew at the slow corner a buffer amid its registers, and keeps its own clock delays within 0.45 ns of the earliest sink.
 A second ECO round, from sign-off's extraction of the first round's layout, swaps a clock delay cell above the capture register of a failing path for a longer one, or a skew cell above its launch register for a shorter one, only where no sink below the cell then arrives after the clock's latest sink, or more than 0.57 ns before it.
-Run r23 reads ``core_clk`` up to 3.093 ns with 0.524 ns of skew, ``host_clk`` 0.564 ns and ``adc_clk`` 0.447 ns; run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
+Run r26 reads ``core_clk`` up to 3.097 ns with 0.528 ns of skew, ``host_clk`` 0.560 ns and ``adc_clk`` 0.450 ns; run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
 
 Power
 -----

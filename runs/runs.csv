@@ -49,3 +49,5 @@ r25_trial3,on r24 layout before 28fe9b6,signoff slack,-0.074,-0.126,0.082,,,,,
 r25_trial4,on r24 layout before 28fe9b6,signoff slack,-0.042,-0.073,0.082,,,,,
 r25_trial6,on r24 layout before 28fe9b6,signoff slack,-0.063,-0.197,0.082,,,,,
 r25_trial7,28fe9b6 on r24 layout,signoff slack,-0.026,-0.029,0.082,,,,,
+r26_release,28fe9b6,5_1_global_route,-0.656,-23.393,0.033,0,,,,
+r26_release,28fe9b6,signoff,-0.026,-0.029,0.082,0,0,508260,54.1,32748

@@ -5,54 +5,54 @@ On read it takes 8-bit Kerr samples from an external ADC at up to 100 MS/s, resa
 On write it turns channel bits into laser words from pulse-strategy tables.
 The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2,116.80 um die with a 1,391.04 um core.
 
-![Routed chip, run r23](runs/r23_routed.png)
+![Routed chip, run r26](runs/r26_routed.png)
 
 The chip is not signed off.
 The floorplan was revised for 52% utilization: the core is fixed at the largest size on its grid under the die goal, no side carries more than 18 pads, and the SRAMs stand on the edges and in one interior pair (see the specification, sections Pinout and Floorplan).
-The release run r23 (`make signoff` from an empty build in a fresh clone, 78 minutes at 8 threads, with the flow of commit 3851fff: it started at 5071cfa and took 3851fff in before the ECO round, the only stage whose files that commit changed) reaches 54.2% routed utilization, DRC with seal ring and fill, LVS, antennas and IR. Its ECO round times all three modes at once, and a laser stage after it pads the laser outputs at the fast corner alone.
-Sign-off, with the misses below on its pending list, reads SIGNOFF OPEN (26 checks pass; slack and the top-layer tool row are open), and `signoff run --release` reads SIGNOFF FAIL (27 pass; routing and slack fail), since the release bars allow no open item.
-One timing miss is left: setup by 0.064 ns in func and mbist on the interpolator queue, through a chain of thirteen rebuffer cells that the MBIST-mode repair after the tree strung. Shift, hold in every mode and corner, the slew and capacitance limits, clock slew and clock skew are met.
-The frozen-read and idle power shares are open as well (76.0% and 15.1% against 75% and 15%).
-The ECO round at the head of this repository (commit ac8b065) also takes chains of rebuffer cells out; rerun on r23's build as run r24, it closed the interpolator path and left setup short by 0.086 ns on four endpoints of the register read-back logic, through two delay cells of the round's own hold repair (see the record of run r24). The table below gives r23's figures.
+The release run r26 (`make signoff` from an empty build in a fresh clone of commit 28fe9b6, 83 minutes at 8 threads) reaches 54.1% routed utilization, DRC with seal ring and fill, LVS, antennas and IR. Its first ECO round times all three modes at once, a laser stage after it pads the laser outputs at the fast corner alone, and a second round starts from sign-off's extraction of the first round's layout and makes only moves that it can time as sign-off will.
+Sign-off, with the misses below on its pending list, reads SIGNOFF OPEN (27 checks pass; slack and the top-layer tool row are open), and `signoff run --release` reads SIGNOFF FAIL, since the release bars allow no open item.
+One timing miss is left: setup by 0.026 ns in func and mbist on two output registers of the interpolator's multiply (`u_farrow.y[5]` from `u_farrow.mu_s2[5]`, 40 logic stages, and `y[1]` by 0.002 ns), where r23 missed by 0.064 ns. Shift, hold in every mode and corner, the slew and capacitance limits, clock slew and clock skew are met.
+The frozen-read and idle power shares are open as well (76.1% and 15.1% against 75% and 15%).
 The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed timing in every mode and corner.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | -0.064, -0.064 ns (open, one path group), +0.399 ns | sign-off on r23, 3851fff |
-| Hold, every mode and corner | 0 | +0.081 ns (fast corner); laser outputs +0.425 ns | sign-off on r23, 3851fff |
-| Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | sign-off on r23, 3851fff |
-| Clock slew at the typical corner | 150 ps | none over | sign-off on r23, 3851fff |
-| Placed WNS, placement parasitics, ideal clocks | | +0.09 ns | r23, 3851fff |
-| Instances, routed, without fill and pad ring | about 31,000 | 32,911 (open) | r23, 3851fff |
-| Equalizer taps | 10 to 16 | 11 | r23, 3851fff |
-| Cells at synthesis (with ABC buffers) | | 30,336 | sign-off on r23, 3851fff |
-| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | sign-off on r23, 3851fff |
-| Core utilization, routed | 52% | 54.2% | `make floorplan-final` on r23, 3851fff |
-| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r23, 3851fff |
+| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | -0.026, -0.026 ns (open, two endpoints), +0.407 ns | sign-off on r26, 28fe9b6 |
+| Hold, every mode and corner | 0 | +0.082 ns (fast corner); laser outputs +0.427 ns | sign-off on r26, 28fe9b6 |
+| Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | sign-off on r26, 28fe9b6 |
+| Clock slew at the typical corner | 150 ps | none over | sign-off on r26, 28fe9b6 |
+| Placed WNS, placement parasitics, ideal clocks | | +0.09 ns | r26, 28fe9b6 |
+| Instances, routed, without fill and pad ring | about 31,000 | 32,748 (open) | r26, 28fe9b6 |
+| Equalizer taps | 10 to 16 | 11 | r26, 28fe9b6 |
+| Cells at synthesis (with ABC buffers) | | 30,336 | sign-off on r26, 28fe9b6 |
+| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | sign-off on r26, 28fe9b6 |
+| Core utilization, routed | 52% | 54.1% | `make floorplan-final` on r26, 28fe9b6 |
+| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r26, 28fe9b6 |
 | Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
-| Flops behind clock gates | 90% | 92.9% | `make clock-gating` on r23, 3851fff |
-| Idle power, share of full-load read | 15% | 15.1% (open) | `make power` on r23, 3851fff |
-| Write power, share of full-load read | 35% | 19.3% | `make power` on r23, 3851fff |
-| Frozen-read power, share of full-load read | 75% | 76.0% (open) | `make power` on r23, 3851fff |
-| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r23, 3851fff |
-| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.093 ns | `make clock-tree` on r23, 3851fff |
-| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.524 ns, 0.447 ns, 0.564 ns | `make clock-tree` on r23, 3851fff |
-| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.49%, VSS 0.41% | sign-off on r23, 3851fff |
-| Static IR drop at 1.25 times full-load read, every workload | 2% | 1.09% (VDD), 0.97% (VSS) | `make ir` on r23, 3851fff |
-| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r23, 3851fff |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | `make tm2-spacing` on r23, 3851fff |
-| LVS | no error | 24 of 24 items pass | sign-off on r23, 3851fff |
-| DRC with seal ring and fill | no marker | none | sign-off on r23, 3851fff |
-| Antennas | ratio 200 | pass | sign-off on r23, 3851fff |
-| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | sign-off on r23, 3851fff |
-| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` on r23, 3851fff |
-| Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r23, 3851fff |
+| Flops behind clock gates | 90% | 92.9% | `make clock-gating` on r26, 28fe9b6 |
+| Idle power, share of full-load read | 15% | 15.1% (open) | `make power` on r26, 28fe9b6 |
+| Write power, share of full-load read | 35% | 19.4% | `make power` on r26, 28fe9b6 |
+| Frozen-read power, share of full-load read | 75% | 76.1% (open) | `make power` on r26, 28fe9b6 |
+| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r26, 28fe9b6 |
+| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.097 ns | `make clock-tree` on r26, 28fe9b6 |
+| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.528 ns, 0.450 ns, 0.560 ns | `make clock-tree` on r26, 28fe9b6 |
+| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.49%, VSS 0.41% | sign-off on r26, 28fe9b6 |
+| Static IR drop at 1.25 times full-load read, every workload | 2% | 1.09% (VDD), 0.97% (VSS) | `make ir` on r26, 28fe9b6 |
+| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r26, 28fe9b6 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | `make tm2-spacing` on r26, 28fe9b6 |
+| LVS | no error | 24 of 24 items pass | sign-off on r26, 28fe9b6 |
+| DRC with seal ring and fill | no marker | none | sign-off on r26, 28fe9b6 |
+| Antennas | ratio 200 | pass | sign-off on r26, 28fe9b6 |
+| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | sign-off on r26, 28fe9b6 |
+| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` on r26, 28fe9b6 |
+| Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r26, 28fe9b6 |
 
 The power figures come from the testbench's four workloads on the final netlist with its extracted parasitics, at the typical corner; the SRAMs' figures rest on their typical Liberty and are estimates.
-The per-unit split is in run r19's hand-off record: the shared clock cells (1.87 mW) and the FIFOs, the sample FIFO and the ADC capture (about 1.8 mW) switch alike in every workload, and the read path falls to 70% in frozen read.
-A share of 75% needs about 1 mW less of the power that every workload shares (run r23: full-load read 22.85 mW, frozen read 17.37 mW).
+In run r26 the shared clock cells (1.68 mW with their skew cells) and the FIFOs, the sample FIFO and the ADC capture (about 1.8 mW) switch alike in every workload, and the read path falls to 71% in frozen read (full-load read 22.81 mW, frozen read 17.36 mW; `build/checks/power/breakdown.txt`).
+What frozen read still switches is what it needs: `scripts/power_cones.py` sums the logic feeding each group of registers, and on r26 the equalizer's tap update draws 0.763 mW in full-load read and 0.002 mW in frozen read, while the equalizer's products (1.47 mW), the interpolator (1.36 mW), the Viterbi detector (0.43 mW) and the timing loop (0.30 mW) serve both reads alike.
+A share of 75% needs about 1 mW less of the power that every workload shares.
 
 ## Status
 
@@ -62,17 +62,17 @@ Closed:
 - Full RTL of every unit (`rtl/`), with SRAMs, clock gates and synchronizers behind wrappers.
 - Self-checking testbench `rdc_chip_tb` with eleven runs, passing under the sign-off command, unit benches under `tests/unit/`, MBIST through the pins on the final netlist and a faulty-SRAM test (`tests/mbist/`).
 - Constraints for the `func`, `shift` and `mbist` modes (`constraints/`).
-- Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan, placement, clock trees, mode-specific repair, routing, fill and GDS with seal ring, an ECO round against sign-off's parasitics in all three modes at the slow and fast corners, a laser-output stage at the fast corner alone, `make signoff`, and the hand-off views (`flow/`, `Makefile`).
-- Timing in shift, hold in every mode and corner (the laser outputs included), the slew and capacitance limits, clock slew and the skew of every clock (run r23).
+- Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan, placement, clock trees, mode-specific repair, routing, fill and GDS with seal ring, an ECO round against sign-off's parasitics in all three modes at the slow and fast corners, a laser-output stage at the fast corner alone, a second ECO round from sign-off's extraction of the first one's layout, `make signoff`, and the hand-off views (`flow/`, `Makefile`).
+- Timing in shift, hold in every mode and corner (the laser outputs included), the slew and capacitance limits, clock slew and the skew of every clock (run r26).
 - Core utilization at 52% or more routed, and the die goal.
-- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same: run r23, from an empty build, gave run r22's databases (built from r19's) at every stage up to the ECO round, and the same cell counts and slack in the round.
+- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same: run r23, from an empty build, gave run r22's databases (built from r19's) at every stage up to the ECO round, and the same cell counts and slack in the round; run r26, from an empty build, gave the cell counts and slack of run r24 (the ECO rounds rerun on r23's build) and of trial 7 of run r25 at every step of both rounds.
 
 Open (each stands in `signoff/pending` with its figure):
-- Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19 and r23. `make signal-layers` stands in for it (row marked 'tool:').
-- Setup in func and mbist: -0.064 ns on ten endpoints of the interpolator queue in r23, through a chain of thirteen `buf_1` rebuffer cells (1.35 ns) that the MBIST-mode repair after the tree strung; with the chains taken out (r24), -0.086 ns on four endpoints of the register read-back logic, through two delay cells of the ECO round's hold repair, which its estimate of setup (without the extracted parasitics of the nets at cells it sizes) let through.
-- Power: frozen read 76.0% and idle 15.1% of full-load read (22.85 mW); the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload.
+- Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19, r23 and r26. `make signal-layers` stands in for it (row marked 'tool:').
+- Setup in func and mbist: -0.026 ns on two endpoints in r26, the interpolator's output registers `y[5]` (from `mu_s2[5]`, about 6.3 ns of logic in 40 stages) and `y[1]` (-0.002 ns); these paths already miss by up to 0.04 ns in sign-off's extraction before the ECO rounds (`y[0]` in r23). Three attempts missed it: the first round's resizer (r24, -0.034 ns there), the resizer again in a second round (run r25, trials 1 to 4: pin swaps leave their nets without extracted parasitics, so the round read up to +0.18 ns where sign-off read down to -0.074 ns), and the second round's own timed cell swaps and clock moves (r26). The `y[1]` to `y[7]` clocks already arrive within 0.013 ns of the latest core_clk sink, and an earlier launch of `mu_s2` moves 152 sinks beyond the clock's spread.
+- Power: frozen read 76.1% and idle 15.1% of full-load read (22.81 mW); the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload. Two attempts missed (r13, r17); no third was made.
 - Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
-- Instances: 32,911 against about 31,000.
+- Instances: 32,748 against about 31,000.
 
 RTL freeze is declared at commit cc38caf. The only later RTL change is the pad ring of the revised pinout (`rtl/rdc_chip.sv`).
 
@@ -87,7 +87,7 @@ The test command, which `.ci/run` calls:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement and scan stitching with the floorplan and constraint checks, the sign-off command's early run on that database, and the tests that show the project's checks failing on broken inputs.
 
-Other targets: `make place` (flow through detailed placement), `make gds` (through the GDS without the ECO round), `make eco-parasitics` (sign-off's extraction of those views), `make ECO=1 gds` (the ECO round, the laser stage and the final GDS), `make signoff` (all of these, then the whole sign-off and the own checks on the final views), `make check` (floorplan and constraint checks on the placed chip), `make own-checks` (four-state simulation, clock-gating share, workload power, TopMetal2 spacing, signal layers, scan shift, the floorplan on the final layout and MBIST on the final netlist), `make clock-tree`, `make power`, `make ir` (IR drop by workload, after `make power`), `make mbist-faults`, `make check-tests`.
+Other targets: `make place` (flow through detailed placement), `make gds` (through the GDS without the ECO round), `make eco-parasitics` (sign-off's extraction of those views), `make ECO=1 gds` (the first ECO round, the laser stage and their GDS), `make ECO=1 trim-parasitics` (sign-off's extraction of those views), `make ECO=2 gds` (the second ECO round and the final GDS), `make signoff` (all of these, then the whole sign-off and the own checks on the final views), `make check` (floorplan and constraint checks on the placed chip), `make own-checks` (four-state simulation, clock-gating share, workload power, TopMetal2 spacing, signal layers, scan shift, the floorplan on the final layout and MBIST on the final netlist), `make clock-tree`, `make power`, `make ir` (IR drop by workload, after `make power`), `make mbist-faults`, `make check-tests`.
 The flow runs at 8 threads (`NUM_CORES=8`), at which every figure here was taken.
 The release is also judged with `signoff run signoff/rdc_chip.toml --release`, which fails while any item is open.
 
