@@ -37,6 +37,7 @@ Every stage up to the laser stage gave run r24's figures (r24 reran the rounds o
      - 54.1%; 32,748
 
 Sign-off on r26 reads ``SIGNOFF OPEN``: 27 checks pass (DRC, LVS with 24 of 24 items, antennas, IR, gate-level simulation, equivalence, mutants and record among them); slack and the top-layer tool row are open.
+Run again with ``--record``, which wrote ``runs/signoff.csv`` from r26's figures, it reads ``SIGNOFF OPEN`` with 26 checks passing (record does not apply when recording); with ``--release`` it reads ``SIGNOFF FAIL`` (27 pass; routing and slack fail), since the release bars allow no open item.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2
 The chip is not signed off.
 The floorplan was revised for 52% utilization: the core is fixed at the largest size on its grid under the die goal, no side carries more than 18 pads, and the SRAMs stand on the edges and in one interior pair (see the specification, sections Pinout and Floorplan).
 The release run r26 (`make signoff` from an empty build in a fresh clone of commit 28fe9b6, 83 minutes at 8 threads) reaches 54.1% routed utilization, DRC with seal ring and fill, LVS, antennas and IR. Its first ECO round times all three modes at once, a laser stage after it pads the laser outputs at the fast corner alone, and a second round starts from sign-off's extraction of the first round's layout and makes only moves that it can time as sign-off will.
-Sign-off, with the misses below on its pending list, reads SIGNOFF OPEN (27 checks pass; slack and the top-layer tool row are open), and `signoff run --release` reads SIGNOFF FAIL, since the release bars allow no open item.
+Sign-off, with the misses below on its pending list, reads SIGNOFF OPEN (27 checks pass; slack and the top-layer tool row are open), and `signoff run --release` reads SIGNOFF FAIL (27 pass; routing and slack fail), since the release bars allow no open item.
 One timing miss is left: setup by 0.026 ns in func and mbist on two output registers of the interpolator's multiply (`u_farrow.y[5]` from `u_farrow.mu_s2[5]`, 40 logic stages, and `y[1]` by 0.002 ns), where r23 missed by 0.064 ns. Shift, hold in every mode and corner, the slew and capacitance limits, clock slew and clock skew are met.
 The frozen-read and idle power shares are open as well (76.1% and 15.1% against 75% and 15%).
 The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed timing in every mode and corner.
@@ -52,7 +52,7 @@ The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed t
 The power figures come from the testbench's four workloads on the final netlist with its extracted parasitics, at the typical corner; the SRAMs' figures rest on their typical Liberty and are estimates.
 In run r26 the shared clock cells (1.68 mW with their skew cells) and the FIFOs, the sample FIFO and the ADC capture (about 1.8 mW) switch alike in every workload, and the read path falls to 71% in frozen read (full-load read 22.81 mW, frozen read 17.36 mW; `build/checks/power/breakdown.txt`).
 What frozen read still switches is what it needs: `scripts/power_cones.py` sums the logic feeding each group of registers, and on r26 the equalizer's tap update draws 0.763 mW in full-load read and 0.002 mW in frozen read, while the equalizer's products (1.47 mW), the interpolator (1.36 mW), the Viterbi detector (0.43 mW) and the timing loop (0.30 mW) serve both reads alike.
-A share of 75% needs about 1 mW less of the power that every workload shares.
+A share of 75% needs about 1 mW less of the power that every workload shares: the clock tree's delay cells draw 0.98 mW in full-load read and 0.87 mW in frozen read, so that even without any of them the share would be 75.5%.
 
 ## Status
 
