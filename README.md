@@ -69,7 +69,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19, r23 and r26. `make signal-layers` stands in for it (row marked 'tool:').
-- Setup in func and mbist: -0.026 ns on two endpoints in r26, the interpolator's output registers `y[5]` (from `mu_s2[5]`, about 6.3 ns of logic in 40 stages) and `y[1]` (-0.002 ns); these paths already miss by up to 0.04 ns in sign-off's extraction before the ECO rounds (`y[0]` in r23). Three attempts missed it: the first round's resizer (r24, -0.034 ns there), the resizer again in a second round (run r25, trials 1 to 4: pin swaps leave their nets without extracted parasitics, so the round read up to +0.18 ns where sign-off read down to -0.074 ns), and the second round's own timed cell swaps and clock moves (r26). The `y[1]` to `y[7]` clocks already arrive within 0.013 ns of the latest core_clk sink, and an earlier launch of `mu_s2` moves 152 sinks beyond the clock's spread.
+- Setup in func and mbist: -0.026 ns on two endpoints in r26, the interpolator's output registers `y[5]` (from `mu_s2[5]`, about 6.3 ns of logic in 40 stages) and `y[1]` (-0.002 ns); these paths already miss by up to 0.04 ns in sign-off's extraction before the ECO rounds (`y[0]` in r23). Three attempts missed it: the first round's resizer (r24, -0.034 ns there), the resizer again in a second round (run r25, trials 1 to 4: pin swaps leave their nets without extracted parasitics, so the round read up to +0.18 ns where sign-off read down to -0.074 ns), and the second round's own timed cell swaps and clock moves (r26). The `y[1]` to `y[7]` clocks already arrive within 0.013 ns of the latest core_clk sink, and an earlier launch of `mu_s2` moves 152 sinks beyond the clock's spread. The path is Horner step 3 of the interpolator (`rtl/farrow.sv`: a 15 by 9 bit multiply, a 17-bit add and saturation in one cycle); placement repair with a 0.6 ns margin already ends at +0.09 ns with ideal clocks, so the lasting fix is a pipeline stage in that step, which the RTL freeze does not allow.
 - Power: frozen read 76.1% and idle 15.1% of full-load read (22.81 mW); the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload. Two attempts missed (r13, r17); no third was made.
 - Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
 - Instances: 32,748 against about 31,000.
