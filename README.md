@@ -51,7 +51,7 @@ The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed t
 
 The power figures come from the testbench's four workloads on the final netlist with its extracted parasitics, at the typical corner; the SRAMs' figures rest on their typical Liberty and are estimates.
 In run r26 the shared clock cells (1.68 mW with their skew cells) and the FIFOs, the sample FIFO and the ADC capture (about 1.7 mW) switch alike in every workload, and the read path falls to 71% in frozen read (full-load read 22.81 mW, frozen read 17.36 mW; `build/checks/power/breakdown.txt`).
-`scripts/power_cones.py` sums the logic feeding each group of registers: on r26 the equalizer's tap update draws 0.763 mW in full-load read and 0.002 mW in frozen read, while the equalizer's products (1.47 mW in frozen read), the interpolator (1.36 mW), the Viterbi detector (0.43 mW) and the timing loop (0.30 mW) serve both reads; none of the cones measured (those of the taps, offset, products, partial sums, interpolator, detector and timing loop) switches in frozen read without serving it.
+`scripts/power_cones.py` sums the logic feeding each group of registers: on r26 the equalizer's tap update draws 0.763 mW in full-load read and 0.002 mW in frozen read, while the equalizer's products (1.47 mW in frozen read), the interpolator (1.36 mW), the Viterbi detector (0.43 mW) and the timing loop (0.30 mW) serve both reads; none of the cones measured (those of the taps, products, partial sums, interpolator, detector and timing loop) switches in frozen read without serving it.
 A share of 75% needs about 1 mW less of the power that every workload shares: the clock tree's delay cells draw 0.98 mW in full-load read and 0.87 mW in frozen read, so that even without any of them the share would be 75.5%.
 
 ## Status
