@@ -32,6 +32,11 @@ export CORNERS = slow fast
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
+# Sums of products and chains of adds become carry-save trees (Yosys's
+# arith_tree pass). On the interpolator's Horner step 3, the chip's slowest
+# path, placement read +0.13 ns with it against +0.06 ns without, and the
+# synthesized cell area fell by 0.1%.
+export SYNTH_ARGS = -arith_tree
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 
 # Flat met timing, and the constraints name flat instances as sign-off reads
