@@ -25,14 +25,17 @@ report_tns -digits 3
 # starts, since the router stops on segments of nets that vanish while it
 # runs (GRT-0267). The nets that now reach the former chains' loads are made
 # new to it below, by reconnecting a load, so that it routes them again. A
-# trial on run r23's database took out 159 cells and closed that path.
+# trial on run r23's database took out 159 cells and closed that path. A
+# load may itself be a rebuffer cell that stays, where a chain forked: with
+# such loads left out, run r27's round kept a net's old wire, which no
+# longer reached its new loads, and sign-off's extraction found it open.
 set chain_loads {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match rebuffer* [$inst getName]]} {
     set output [$inst findITerm X]
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal] && ![string match rebuffer* [[$iterm getInst] getName]]} {
+        if {[$iterm isInputSignal]} {
           lappend chain_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
         }
       }

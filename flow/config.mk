@@ -33,9 +33,11 @@ export CORNERS = slow fast
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 # Sums of products and chains of adds become carry-save trees (Yosys's
-# arith_tree pass). On the interpolator's Horner step 3, the chip's slowest
-# path, placement read +0.13 ns with it against +0.06 ns without, and the
-# synthesized cell area fell by 0.1%.
+# arith_tree pass). Placement repair then ends at +0.21 ns against +0.09 ns
+# without (run r27 against r26), where the interpolator's Horner step 3, the
+# chip's slowest path, reads +0.13 ns against +0.06 ns; synthesis reads 0.07%
+# more area and the placed design 0.2% less. Booth multipliers (-booth) read
+# -0.42 ns on that path at placement, and -0.56 ns with both passes.
 export SYNTH_ARGS = -arith_tree
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 
