@@ -51,3 +51,9 @@ r25_trial6,on r24 layout before 28fe9b6,signoff slack,-0.063,-0.197,0.082,,,,,
 r25_trial7,28fe9b6 on r24 layout,signoff slack,-0.026,-0.029,0.082,,,,,
 r26_release,28fe9b6,5_1_global_route,-0.656,-23.393,0.033,0,,,,
 r26_release,28fe9b6,signoff,-0.026,-0.029,0.082,0,0,508260,54.1,32748
+r27_trial_booth,3c12172 with SYNTH_ARGS -booth,3_4_detail_place,-0.422,-2.988,-0.298,,,974959,,
+r27_trial_booth_arith_tree,3c12172 with SYNTH_ARGS -booth -arith_tree,3_4_detail_place,-0.557,-4.207,-0.371,,,976737,,
+r27_trial_arith_tree,3c12172 with SYNTH_ARGS -arith_tree,3_4_detail_place,0.127,0.000,-0.379,,,987291,,
+r27_release,81c34e6,5_1_global_route,-0.392,-3.501,-0.083,0,,,,32119
+r27_release,81c34e6,trim parasitics (failed: one open net),,,,,,,,
+r27_clock_trial_b,81c34e6 with runs/r27_clock_trial_b.patch,4_2_cts_repair,-0.141,-0.612,0.095,,,,,
