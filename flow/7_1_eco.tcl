@@ -145,8 +145,8 @@ puts "eco: [dict size $late_groups] clock delay cells for [llength [concat {*}[d
 # into them keeps 0.15 ns and hold out of them 0.1 ns.
 
 # The clock pins that a clock cell's output reaches through buffers, delay
-# cells, inverters and clock gates.
-proc clock_sinks {inst} {
+# cells, inverters and clock gates, or through the cells given.
+proc clock_sinks {inst {through {buf|dlygate|inv|slgcp}}} {
   set sinks {}
   set queue {}
   foreach iterm [$inst getITerms] {
@@ -161,7 +161,7 @@ proc clock_sinks {inst} {
         continue
       }
       set load [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|dlygate|inv|slgcp)} [[$load getMaster] getName]]} {
+      if {[regexp "^sg13g2_($through)" [[$load getMaster] getName]]} {
         foreach output [$load getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
@@ -245,6 +245,78 @@ foreach clock_name {core_clk host_clk adc_clk} {
   }
 }
 puts "eco: $trimmed clock buffers sized up"
+
+# PORT A BRANCHES
+# Port A of each FIFO SRAM takes its clock through a clock switch that both
+# clocks reach, so the tree's skew step leaves its registers out, and this
+# round's session reads them as core_clk sinks (the MBIST mode's clock), so
+# the trim above never takes their host_clk side. In run r28 the receive
+# FIFO's port A registers arrived last of all host_clk sinks in the final
+# layout, 0.656 ns after the earliest (the clock tree check allows 0.6 ns),
+# behind a buf_4 of 0.37 ns above the switch's host gate. Each buffer above
+# a switch's host gate is therefore taken to sg13g2_buf_16 by the trim's
+# rule: the sinks below it stay 0.3 ns after host_clk's earliest sink, setup
+# into them keeps 0.15 ns and hold out of them 0.1 ns.
+set host_sinks {}
+foreach pin [all_registers -clock_pins -clock host_clk] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"
+      && [llength [get_property $pin clocks]] == 1 && [sink_arrival $pin] ne {}} {
+    lappend host_sinks $pin
+  }
+}
+set host_earliest [tcl::mathfunc::min {*}[lmap pin $host_sinks {sink_arrival $pin}]]
+set port_a_trimmed 0
+foreach gate_name {u_core.u_rx_fifo.u_clock_switch.u_host_gate.u_cell u_core.u_tx_fifo.u_clock_switch.u_host_gate.u_cell} {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "eco: no clock switch gate $gate_name"
+  }
+  set net [[$gate findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || [[$driver getMaster] getType] ne "CORE"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master]} {
+      # Through the switch's OR gate as well, to port A's registers.
+      set cone [clock_sinks $driver {buf|dlygate|inv|slgcp|or2}]
+      set room [expr {[tcl::mathfunc::min {*}[lmap sink $cone {sink_arrival $sink}]] - $host_earliest - 0.3}]
+      foreach sink $cone {
+        set cell [get_full_name [get_cells -of_objects $sink]]
+        foreach {pin_name property margin} {D slack_max 0.15 Q slack_min 0.1} {
+          set data [get_pins -quiet $cell/$pin_name]
+          if {[llength $data] == 1} {
+            set slack [get_property $data $property]
+            if {[string is double -strict $slack]} {
+              set room [expr {min($room, $slack - $margin)}]
+            }
+          }
+        }
+      }
+      if {$room > 0} {
+        puts "eco: [$driver getName] $master to sg13g2_buf_16 above $gate_name for [llength $cone] sinks"
+        replace_cell [$driver getName] sg13g2_buf_16
+        incr port_a_trimmed
+      } else {
+        puts [format "eco: %s %s kept above %s, %.3f ns of room" [$driver getName] $master $gate_name $room]
+      }
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input [$iterm getNet]
+      }
+    }
+    set net [expr {$input eq {} ? "NULL" : $input}]
+  }
+}
+puts "eco: $port_a_trimmed clock buffers sized up above the FIFO clock switches"
 
 # CLOCK SLEW
 # A clock gate (sg13g2_slgcp_1, the only size) or a delay cell that drives
@@ -430,7 +502,13 @@ dict for {net_name nets} $long_nets {
 # the resizer drops the extracted parasitics of the nets at a cell that it
 # sizes. So before any sizing, while every net still has sign-off's
 # parasitics, each net of over 400 um of routed wire on a path with less
-# than the round's margin gets a buffer halfway along its wire.
+# than the round's margin gets a buffer halfway along its wire. So does a
+# shorter net whose edge at the slow corner is slower than 0.6 ns: in a
+# rerun of run r27's rounds at 6 threads, a nand3_1 (the kind's only size)
+# drove the write path's root gate enable across the core with 1.12 ns of
+# slew on 82 fF, and 9 fF more from the second round's routing took that
+# path from +0.17 ns in the round to -0.062 ns at sign-off.
+set slow_slew 0.6
 proc wire_length {wire} {
   set total 0.0
   set last {}
@@ -455,8 +533,15 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
     }
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
-        || [dict exists $split [$net getName]] || [dict exists $long_nets [$net getName]]
-        || [wire_length [$net getWire]] < 400} {
+        || [dict exists $split [$net getName]] || [dict exists $long_nets [$net getName]]} {
+      continue
+    }
+    set length [wire_length [$net getWire]]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "eco: no slew at [get_full_name $pin]"
+    }
+    if {$length < 400 && $slew <= $slow_slew} {
       continue
     }
     dict set split [$net getName] 1
@@ -468,7 +553,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
     lassign $point x y
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name slow_net -net_name slow_net_net
-    puts "eco: buffer halfway along [$net getName] ([format %.0f [wire_length [$net getWire]]] um) for [llength $loads] loads"
+    puts "eco: buffer halfway along [$net getName] ([format %.0f $length] um, [format %.3f $slew] ns) for [llength $loads] loads"
   }
 }
 puts "eco: [dict size $split] slow long nets"

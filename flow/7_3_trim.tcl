@@ -63,14 +63,17 @@ proc timing_state {} {
 # database ten sizes that the round timed at +0.046 ns on a farrow path,
 # most of them worth 1 to 3 ps, left it 0.025 ns worse at sign-off, so a
 # move must gain 10 ps.
+# With a floor, the worst setup slack may fall as far as the floor where it
+# was above it.
 set min_gain 0.010
-proc move_helps {endpoint before_slack before_state after_state} {
+proc move_helps {endpoint before_slack before_state after_state {wns_floor ""}} {
   global min_gain
   global hold_margin
   lassign $before_state wns tns whs
   lassign $after_state new_wns new_tns new_whs
   set slack [get_property [get_pins $endpoint] slack_max]
-  return [expr {$slack > $before_slack + $min_gain && $new_wns >= $wns - 0.0005 && $new_tns >= $tns - 0.0005
+  set wns_bound [expr {$wns_floor eq "" ? $wns : min($wns, $wns_floor)}]
+  return [expr {$slack > $before_slack + $min_gain && $new_wns >= $wns_bound - 0.0005 && $new_tns >= $tns - 0.0005
                 && $new_whs >= min($whs, $hold_margin) - 0.0005}]
 }
 
@@ -294,10 +297,7 @@ puts "trim: $delayed clock cells lengthened"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
-# SIZING
-# Each combinational cell on a path within the margin tries the larger
-# sizes of its kind, and keeps the one that helps most by the rule above.
-# Passes repeat while a move is kept.
+# Combinational cells by kind and size, for the moves below.
 set sizes [dict create]
 foreach lib_cell [get_lib_cells */sg13g2_*] {
   set name [get_name $lib_cell]
@@ -306,40 +306,56 @@ foreach lib_cell [get_lib_cells */sg13g2_*] {
     dict set sizes $kind $size $name
   }
 }
+
+# The cell driving an output pin on a path to the endpoint tries the larger
+# sizes of its kind, and keeps the one that helps most by the rule above.
+# Returns the size kept, or an empty string where the cell stays.
+proc try_larger {pin endpoint {wns_floor ""}} {
+  global sizes
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^hold} $name] || ![regexp {^sg13g2_(\w+)_(\d+)$} $master -> kind size]
+      || ![dict exists $sizes $kind]} {
+    return ""
+  }
+  set before_slack [get_property [get_pins $endpoint] slack_max]
+  set before_state [timing_state]
+  set best $master
+  set best_slack $before_slack
+  foreach larger [lsort -integer [dict keys [dict get $sizes $kind]]] {
+    if {$larger <= $size} {
+      continue
+    }
+    set cell [dict get $sizes $kind $larger]
+    replace_cell $name $cell
+    if {[move_helps $endpoint $before_slack $before_state [timing_state] $wns_floor]} {
+      set slack [get_property [get_pins $endpoint] slack_max]
+      if {$slack > $best_slack} {
+        set best $cell
+        set best_slack $slack
+      }
+    }
+  }
+  replace_cell $name $best
+  if {$best eq $master} {
+    return ""
+  }
+  return [format "%s %s to %s, %s %.3f to %.3f ns" $name $master $best $endpoint $before_slack $best_slack]
+}
+
+# SIZING
+# Each combinational cell on a path within the margin tries the larger
+# sizes of its kind. Passes repeat while a move is kept.
 set sized 0
 for {set pass 1} {$pass <= 4} {incr pass} {
   set kept 0
   foreach path [failing_paths $setup_margin] {
     lassign $path endpoint outputs
     foreach pin $outputs {
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set name [$inst getName]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^hold} $name] || ![regexp {^sg13g2_(\w+)_(\d+)$} $master -> kind size]
-          || ![dict exists $sizes $kind]} {
-        continue
-      }
-      set before_slack [get_property [get_pins $endpoint] slack_max]
-      set before_state [timing_state]
-      set best $master
-      set best_slack $before_slack
-      foreach larger [lsort -integer [dict keys [dict get $sizes $kind]]] {
-        if {$larger <= $size} {
-          continue
-        }
-        set cell [dict get $sizes $kind $larger]
-        replace_cell $name $cell
-        if {[move_helps $endpoint $before_slack $before_state [timing_state]]} {
-          set slack [get_property [get_pins $endpoint] slack_max]
-          if {$slack > $best_slack} {
-            set best $cell
-            set best_slack $slack
-          }
-        }
-      }
-      replace_cell $name $best
-      if {$best ne $master} {
-        puts "trim: pass $pass $name $master to $best, $endpoint [format %.3f $before_slack] to [format %.3f $best_slack] ns"
+      set move [try_larger $pin $endpoint]
+      if {$move ne ""} {
+        puts "trim: pass $pass $move"
         incr kept
         incr sized
       }
@@ -350,6 +366,45 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 puts "trim: $sized cells sized"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# SLOW DRIVERS
+# A weak cell that drives a long wire reads a slow edge, and its delay
+# follows the wire's capacitance closely. In a rerun of run r27's ECO
+# rounds at 6 threads, the nand3_1 that drives the write path's root gate
+# enable across the core read 1.12 ns of slew on 82 fF in this round, and
+# 9 fF more after the round's routing, which took the path from +0.17 ns
+# here to -0.062 ns at sign-off. After the sizing above, on
+# every path within the wider margin below, each driver whose slew at the
+# slow corner is over the limit tries the larger sizes of its kind, and the
+# worst setup slack may fall as far as the setup margin.
+set slow_margin 0.2
+set slow_slew 0.6
+set slow_drivers 0
+set slow_sized 0
+foreach path [failing_paths $slow_margin] {
+  lassign $path endpoint outputs
+  foreach pin $outputs {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "trim: no slew at [get_full_name $pin]"
+    }
+    if {$slew <= $slow_slew} {
+      continue
+    }
+    incr slow_drivers
+    set move [try_larger $pin $endpoint $setup_margin]
+    if {$move ne ""} {
+      puts "trim: slow driver [format %.3f $slew] ns: $move"
+      incr slow_sized
+    } else {
+      puts "trim: slow driver [format %.3f $slew] ns kept: [get_full_name $pin] ([get_property [get_cells -of_objects $pin] ref_name]), $endpoint"
+    }
+  }
+}
+puts "trim: $slow_drivers slow drivers on paths within $slow_margin ns, $slow_sized sized"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
