@@ -169,6 +169,10 @@ At 11 taps the tree trial added 972 tree buffers and 2,251 hold delay cells, fro
 A balanced tree needs fewer hold cells, so we expect the routed chip at about 31,000 to 31,500 with 11 taps, against about 32,500 with 12.
 We set ``EQ_TAPS`` to 11.
 
+Synthesis builds sums of products and chains of adds as carry-save trees (Yosys's ``arith_tree``, ``SYNTH_ARGS`` in ``flow/config.mk``).
+The interpolator's Horner step 3 (a 15 by 9 bit multiply, a 17-bit add and saturation in one cycle) is the slowest path at placement; with the trees it reads +0.13 ns there against +0.06 ns without, and placement repair ends at +0.21 ns against +0.09 ns, for 91 more cells at synthesis (30,450).
+Yosys's Booth multipliers took a fifth of the cells away but read -0.42 ns on that path, and their smaller area would take the routed utilization under 52% at the fixed core (the record of run r27).
+
 ADC crossing
 ~~~~~~~~~~~~
 
@@ -515,7 +519,8 @@ A ``core_clk`` register whose data path is within 0.2 ns of failing at placement
 The register bridge's gated groups in both domains sit far from their gates, and their branches arrive last once routed: in run r19 the final layout read ``core_clk`` up to 3.264 ns from the pad with 0.701 ns of skew at the slow corner, over the 0.6 ns limit, and a trial without the ECO round's clock delays read the same.
 The ECO round therefore sizes up the tree buffers above a sink that arrives more than 0.55 ns after its clock's earliest sink, where setup and hold allow, gives a clock leaf over 0.19 ns of slew at the slow corner a buffer amid its registers, and keeps its own clock delays within 0.45 ns of the earliest sink.
 A second ECO round, from sign-off's extraction of the first round's layout, swaps a clock delay cell above the capture register of a failing path for a longer one, or a skew cell above its launch register for a shorter one, only where no sink below the cell then arrives after the clock's latest sink, or more than 0.57 ns before it.
-Run r26 reads ``core_clk`` up to 3.097 ns with 0.528 ns of skew, ``host_clk`` 0.560 ns and ``adc_clk`` 0.450 ns; run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
+Port A's registers behind each FIFO clock switch, which both clocks reach, are left out of the skew step, and the first ECO round's session reads them as ``core_clk`` sinks (the MBIST mode's clock); in run r28 the receive FIFO's arrived last of all ``host_clk`` sinks, 0.656 ns after the earliest. The round therefore also sizes up the tree buffers on the ``host_clk`` side above each switch's host gate by the same rule.
+Run r29 reads ``core_clk`` up to 3.161 ns with 0.565 ns of skew, ``host_clk`` 0.575 ns and ``adc_clk`` 0.421 ns; run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
 
 Power
 -----

@@ -57,3 +57,7 @@ r27_trial_arith_tree,3c12172 with SYNTH_ARGS -arith_tree,3_4_detail_place,0.127,
 r27_release,81c34e6,5_1_global_route,-0.392,-3.501,-0.083,0,,,,32119
 r27_release,81c34e6,trim parasitics (failed: one open net),,,,,,,,
 r27_clock_trial_b,81c34e6 with runs/r27_clock_trial_b.patch,4_2_cts_repair,-0.141,-0.612,0.095,,,,,
+r28_release,f68e205,5_1_global_route,-0.392,-3.501,-0.083,0,,,,32119
+r28_release,f68e205,signoff,-0.062,-0.062,0.065,0,0,505225,54.0,32541
+r29_release,35c7693,5_1_global_route,-0.392,-3.501,-0.083,0,,,,32119
+r29_release,35c7693,signoff,0.089,0.000,0.067,0,0,505583,54.0,32554
