@@ -134,7 +134,7 @@ write           4.22 mW              18.7% (budget 35%)       0.43%         1.11
 idle            3.28 mW              14.5% (budget 15%)       0.40%         1.10%
 ==============  ===================  =======================  ============  ============
 
-At 1.25 times full-load read the project's IR script reads 0.80% on VDD and 1.80% on VSS, against 2%, and every other workload lies below full-load read. The VSS figure was 0.97% in run r26; its worst spot, beside the interior SRAM pair, reads 1.10% even in idle, and the cause was not looked into.
+At 1.25 times full-load read the project's IR script reads 0.80% on VDD and 1.80% on VSS, against 2%, and every other workload lies below full-load read. The VSS figure was 0.97% in run r26; its worst spot, a ``buf_16`` of the core_clk tree in the rows just west of the interior SRAM pair, reads 1.10% even in idle, and the grid there was not examined.
 It counts the pads' Liberty power on the core rails, which is conservative; sign-off's own IR item, which leaves the pads' current out, reads 0.51% and 0.49% at full-load read.
 The kit's SRAM Liberty gives the nine SRAMs a few microwatts, so their real draw is not in these figures, and they are estimates.
 

@@ -70,7 +70,7 @@ Every slack item passes:
 
 All other own checks pass: four-state simulation, clock-gating share (92.9%), TopMetal2 spacing, signal layers, scan shift (2,696, 388 and 156 flops), the floorplan with routed utilization, MBIST on the final netlist.
 
-The VSS drop of the project's IR script rose from 0.97% (r26) to 1.80% at 1.25 times full-load read, at the same spot beside the interior SRAM pair (1114.6, 1368.4 um), and it reads 1.10% even in idle, where the cells draw 3.3 mW; the script counts the pads' Liberty power (12.8 to 19.4 mW) on the core rails. Its cause was not looked into. Sign-off's IR item, which leaves the pads' current out, reads 0.51%.
+The VSS drop of the project's IR script rose from 0.97% (r26) to 1.80% at 1.25 times full-load read, at the same spot beside the interior SRAM pair (1114.6, 1368.4 um), and it reads 1.10% even in idle, where the cells draw 3.3 mW; the script counts the pads' Liberty power (12.8 to 19.4 mW) on the core rails. The spot is a ``buf_16`` of the core_clk tree (``clk_tree_116083``, which switches in every workload) in the rows just west of the interior pair, where r26's worst spot also lay, 50 um further south; the grid there was not examined. Sign-off's IR item, which leaves the pads' current out, reads 0.51% on VDD and 0.49% on VSS.
 
 Then, with the slack row taken off the pending list, sign-off ran again on r29's build, in the same clone: with ``--record``, which wrote ``runs/signoff.csv`` from r29's figures and read ``SIGNOFF OPEN`` (27 checks pass; routing's tool row open; record does not apply when recording), then as a plain run, which reads ``SIGNOFF OPEN`` (28 checks pass; only the top-layer tool row is open), and with ``--release``, which reads ``SIGNOFF FAIL`` (28 pass; routing fails, since the release bars allow no open item).
 

@@ -75,7 +75,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Frozen-read power: 76.2% of full-load read (22.59 mW) in r29; the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload. Three attempts missed (r13, r17, and the clock cell trials on r27's database).
 - Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
 - Instances: 32,554 against about 31,000.
-- Within its limit, but not understood: the project's IR script reads 1.80% on VSS at 1.25 times full-load read in r29 (0.97% in r26), within 2%, at one spot beside the interior SRAM pair, and 1.10% even in idle; it counts the pads' Liberty power on the core rails. The cause was not looked into; sign-off's IR item, without the pads' current, reads 0.49%.
+- Within its limit, but not understood: the project's IR script reads 1.80% on VSS at 1.25 times full-load read in r29 (0.97% in r26), within 2%, at one spot beside the interior SRAM pair, and 1.10% even in idle; it counts the pads' Liberty power on the core rails. The spot is a `buf_16` of the core_clk tree (`clk_tree_116083`, which switches in every workload) in the rows just west of the interior pair, where r26's worst spot also lay, 50 um further south; the grid there was not examined. Sign-off's IR item, without the pads' current, reads 0.49%.
 
 RTL freeze is declared at commit cc38caf. The only later RTL change is the pad ring of the revised pinout (`rtl/rdc_chip.sv`).
 
