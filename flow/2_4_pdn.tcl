@@ -48,4 +48,10 @@ add_pdn_connect -grid sram_upright -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# Rails that end at a macro's halo far from their net's last stack get a
+# strap and stacks near their ends (flow/row_end_straps.tcl).
+source [file join [file dirname [info script]] row_end_straps.tcl]
+set straps [row_end_straps [ord::get_db_block] $row_end_reach]
+puts "row-end straps: $straps"
+
 save_stage 2_4_pdn

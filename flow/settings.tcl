@@ -93,6 +93,11 @@ set macro_free {
   {150.0 150.0 750.0 750.0}
 }
 
+# POWER GRID
+# A rail that ends at a macro's halo further than this from its net's last
+# stack gets a strap and stacks near its end (flow/row_end_straps.tcl).
+set row_end_reach 20.0
+
 # ROUTING
 set signal_layers {Metal1 Metal5}
 set track_pitch {0.48 0.42}
