@@ -526,6 +526,7 @@ Power
 -----
 
 - A core ring and straps on TopMetal1 (vertical) and TopMetal2 (horizontal) feed Metal1 rails.
+- Where rows end at a macro's halo more than 30 um past the last stack of a rail's net, a TopMetal1 strap 3 to 20 um inside the row ends carries a stack onto each such rail (a copy of the grid's own stack) and joins the net's TopMetal2 straps. Without it a rail could feed the cells at its end from one side only, over up to 66 um of Metal1 (run r29: VSS drop 1.80% at 1.25 times full-load read, west of the interior SRAM pair). The grid stage adds 8 such straps.
 - Horizontal SRAMs get Metal5 straps across their vertical Metal4 supply bars. Upright SRAMs have horizontal bars, which Metal5 cannot cross, so their bars join TopMetal1 straps through stacked vias. The grid chooses by orientation.
 - One VDD and one VSS pad on each side feed the ring.
 - TopMetal2 lines wider than 5 um that run side by side for over 50 um keep 5 um apart.

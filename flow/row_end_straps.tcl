@@ -39,6 +39,11 @@ proc row_end_straps {block reach} {
           lassign [$box getViaXY] x y
           if {[string match via1_2_* [$via getName]]} {
             dict lappend stacks $y $x
+            # The template comes from a stack under a stripe as wide as the
+            # new straps (the ring's wider stripes have wider stacks).
+            if {$template eq "" && [$box getDX] <= $strap_width} {
+              set template [list $x $y]
+            }
           }
           continue
         }
@@ -48,23 +53,21 @@ proc row_end_straps {block reach} {
         } elseif {$layer eq "TopMetal1"} {
           lappend tm1_shapes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
         } elseif {$layer eq "TopMetal2" && [$box getDX] > [$box getDY]} {
-          lappend tm2 [list [$box yMin] [$box yMax]]
+          lappend tm2 [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
         }
       }
     }
-    dict set nets $net_name [dict create net $net rails $rails stacks $stacks tm2 $tm2]
+    if {$template eq ""} {
+      error "row_end_straps: no $net_name stack under a stripe as narrow as [expr {$strap_width / double($dbu)}] um"
+    }
+    dict set nets $net_name [dict create net $net rails $rails stacks $stacks tm2 $tm2 origin $template]
   }
 
   # The stack template: every shape of one VDD and one VSS stack, relative to
   # its centre on the rail, but the TopMetal1 stripe and TopMetal2 via.
   foreach net_name {VDD VSS} {
     set info [dict get $nets $net_name]
-    set stacks [dict get $info stacks]
-    if {[dict size $stacks] == 0} {
-      error "row_end_straps: no stack on the $net_name rails"
-    }
-    set y [lindex [dict keys $stacks] 0]
-    set x [lindex [dict get $stacks $y] 0]
+    lassign [dict get $info origin] x y
     set template {}
     foreach swire [[dict get $info net] getSWires] {
       foreach box [$swire getWires] {
@@ -184,9 +187,12 @@ proc row_end_straps {block reach} {
       }
       set top_via [$block findVia via6_7_2200_2200_1_1_1960_1960]
       set crossings 0
+      if {$top_via eq "NULL"} {
+        error "row_end_straps: no via6_7_2200_2200_1_1_1960_1960 in the block"
+      }
       foreach stripe [dict get $info tm2] {
-        lassign $stripe ty1 ty2
-        if {$ty1 >= $sy1 && $ty2 <= $sy2 && $top_via ne "NULL"} {
+        lassign $stripe tx1 tx2 ty1 ty2
+        if {$tx1 <= $sx1 && $tx2 >= $sx2 && $ty1 >= $sy1 && $ty2 <= $sy2} {
           odb::dbSBox_create $swire $top_via $xc [expr {($ty1 + $ty2) / 2}] STRIPE
           incr crossings
         }

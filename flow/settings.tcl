@@ -96,7 +96,7 @@ set macro_free {
 # POWER GRID
 # A rail that ends at a macro's halo further than this from its net's last
 # stack gets a strap and stacks near its end (flow/row_end_straps.tcl).
-set row_end_reach 20.0
+set row_end_reach 30.0
 
 # ROUTING
 set signal_layers {Metal1 Metal5}
