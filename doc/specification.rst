@@ -520,7 +520,7 @@ The register bridge's gated groups in both domains sit far from their gates, and
 The ECO round therefore sizes up the tree buffers above a sink that arrives more than 0.55 ns after its clock's earliest sink, where setup and hold allow, gives a clock leaf over 0.19 ns of slew at the slow corner a buffer amid its registers, and keeps its own clock delays within 0.45 ns of the earliest sink.
 A second ECO round, from sign-off's extraction of the first round's layout, swaps a clock delay cell above the capture register of a failing path for a longer one, or a skew cell above its launch register for a shorter one, only where no sink below the cell then arrives after the clock's latest sink, or more than 0.57 ns before it.
 Port A's registers behind each FIFO clock switch, which both clocks reach, are left out of the skew step, and the first ECO round's session reads them as ``core_clk`` sinks (the MBIST mode's clock); in run r28 the receive FIFO's arrived last of all ``host_clk`` sinks, 0.656 ns after the earliest. The round therefore also sizes up the tree buffers on the ``host_clk`` side above each switch's host gate by the same rule.
-Run r29 reads ``core_clk`` up to 3.161 ns with 0.565 ns of skew, ``host_clk`` 0.575 ns and ``adc_clk`` 0.421 ns; run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
+Run r31 reads ``core_clk`` up to 3.156 ns with 0.559 ns of skew, ``host_clk`` 0.448 ns and ``adc_clk`` 0.294 ns (run r29: 3.161, 0.565, 0.575 and 0.421 ns); run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
 
 Power
 -----

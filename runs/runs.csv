@@ -63,3 +63,5 @@ r29_release,35c7693,5_1_global_route,-0.392,-3.501,-0.083,0,,,,32119
 r29_release,35c7693,signoff,0.089,0.000,0.067,0,0,505583,54.0,32554
 r30_row_end_straps,7324e3b,5_1_global_route,-0.376,-3.822,-0.043,0,,,,32177
 r30_row_end_straps,7324e3b,signoff,0.069,0.000,0.056,0,2220,505241,54.0,32547
+r31_release,e0aedd4,5_1_global_route,-1.302,-4.754,-0.146,0,,,,32117
+r31_release,e0aedd4,signoff,0.063,0.000,0.075,0,0,504802,53.9,32506

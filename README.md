@@ -5,56 +5,57 @@ On read it takes 8-bit Kerr samples from an external ADC at up to 100 MS/s, resa
 On write it turns channel bits into laser words from pulse-strategy tables.
 The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2,116.80 um die with a 1,391.04 um core.
 
-![Routed chip, run r29](runs/r29_routed.png)
+![Routed chip, run r31](runs/r31_routed.png)
 
 The chip is not signed off.
 The floorplan was revised for 52% utilization: the core is fixed at the largest size on its grid under the die goal, no side carries more than 18 pads, and the SRAMs stand on the edges and in one interior pair (see the specification, sections Pinout and Floorplan).
-The release run r29 (`make signoff` from an empty build in a fresh clone of commit 35c7693, 82 minutes at 8 threads) reaches 54.0% routed utilization, DRC with seal ring and fill, LVS, antennas and IR, and meets setup and hold in every mode and corner: setup +0.089 ns in func and mbist and +0.477 ns in shift, hold +0.067 ns.
-Synthesis now builds sums of products as carry-save trees, and the interpolator's outputs, run r26's last failing paths (-0.026 ns), read +0.18 to +0.20 ns in r29. The first ECO round times all three modes at once, a laser stage after it pads the laser outputs at the fast corner alone, and a second round starts from sign-off's extraction of the first round's layout and makes only moves that it can time as sign-off will.
-Sign-off on r29's build, with the misses below on its pending list and r29's figures recorded, reads SIGNOFF OPEN: 28 checks pass (DRC, LVS, antennas, IR, slack in every mode and corner, clocks, crossings, equivalence, gate-level simulation, mutants and record among them), and only the top-layer tool row is open. `signoff run --release` reads SIGNOFF FAIL (28 pass; routing fails), since the release bars allow no open item.
-The frozen-read power share is open (76.2% against 75%); idle now meets its budget (14.5% against 15%).
+The release run r31 (`make signoff` from an empty build in a fresh clone of commit e0aedd4, 79 minutes at 8 threads) reaches 53.9% routed utilization, DRC with seal ring and fill, LVS, antennas and IR, and meets setup and hold in every mode and corner: setup +0.063 ns in func and mbist and +0.796 ns in shift, hold +0.075 ns.
+The power grid now puts a strap with stacks near the ends of rails that stop at a macro's halo far from their net's last stack: in run r29 such a rail fed a clock buffer west of the interior SRAM pair from one side over 66 um, and the project's IR script read 1.80% on VSS at 1.25 times full-load read; r31 reads 0.60%.
+Synthesis now builds sums of products as carry-save trees, and the interpolator's outputs, run r26's last failing paths (-0.026 ns), read +0.137 ns or more in r31. The first ECO round times all three modes at once, a laser stage after it pads the laser outputs at the fast corner alone, and a second round starts from sign-off's extraction of the first round's layout and makes only moves that it can time as sign-off will.
+Sign-off on r31's build, with the misses below on its pending list and r31's figures recorded, reads SIGNOFF OPEN: 28 checks pass (DRC, LVS, antennas, IR, slack in every mode and corner, clocks, crossings, equivalence, gate-level simulation, mutants and record among them), and only the top-layer tool row is open. `signoff run --release` reads SIGNOFF FAIL (28 pass; routing fails), since the release bars allow no open item.
+The frozen-read power share is open (76.3% against 75%); idle meets its budget (14.6% against 15%).
 The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed timing in every mode and corner.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | +0.089, +0.089, +0.477 ns | sign-off on r29, 35c7693 |
-| Hold, every mode and corner | 0 | +0.067 ns (slow corner, `host_rx_data[6]`), +0.083 ns at the fast corner; laser outputs +0.319 ns | sign-off on r29, 35c7693 |
-| Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | sign-off on r29, 35c7693 |
-| Clock slew at the typical corner | 150 ps | 99 ps at most | sign-off on r29, 35c7693 |
-| Placed WNS, placement parasitics, ideal clocks | | +0.21 ns | r29, 35c7693 |
-| Instances, routed, without fill and pad ring | about 31,000 | 32,554 (open) | sign-off on r29, 35c7693 |
-| Equalizer taps | 10 to 16 | 11 | r29, 35c7693 |
-| Cells at synthesis (with ABC buffers) | | 30,427 | sign-off on r29, 35c7693 |
-| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | sign-off on r29, 35c7693 |
-| Core utilization, routed | 52% | 54.0% | `make floorplan-final` on r29, 35c7693 |
-| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r29, 35c7693 |
+| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | +0.063, +0.063, +0.796 ns | sign-off on r31, e0aedd4 |
+| Hold, every mode and corner | 0 | +0.075 ns (fast corner, `u_reg_bridge.core_wdata[28]` into `u_coef_ram[2]`), +0.115 ns at the slow corner; laser outputs +0.299 ns | sign-off on r31, e0aedd4 |
+| Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | sign-off on r31, e0aedd4 |
+| Clock slew at the typical corner | 150 ps | 98 ps at most | sign-off on r31, e0aedd4 |
+| Placed WNS, placement parasitics, ideal clocks | | +0.21 ns | r31, e0aedd4 |
+| Instances, routed, without fill and pad ring | about 31,000 | 32,506 (open) | sign-off on r31, e0aedd4 |
+| Equalizer taps | 10 to 16 | 11 | r31, e0aedd4 |
+| Cells at synthesis (with ABC buffers) | | 30,427 | sign-off on r31, e0aedd4 |
+| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | sign-off on r31, e0aedd4 |
+| Core utilization, routed | 52% | 53.9% | `make floorplan-final` on r31, e0aedd4 |
+| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r31, e0aedd4 |
 | Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
-| Flops behind clock gates | 90% | 92.9% | `make clock-gating` on r29, 35c7693 |
-| Idle power, share of full-load read | 15% | 14.5% | `make power` on r29, 35c7693 |
-| Write power, share of full-load read | 35% | 18.7% | `make power` on r29, 35c7693 |
-| Frozen-read power, share of full-load read | 75% | 76.2% (open) | `make power` on r29, 35c7693 |
-| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r29, 35c7693 |
-| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.161 ns | `make clock-tree` on r29, 35c7693 |
-| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.565 ns, 0.421 ns, 0.575 ns | `make clock-tree` on r29, 35c7693 |
-| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.51%, VSS 0.49% | sign-off on r29, 35c7693 |
-| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.80% (VDD), 1.80% (VSS) | `make ir` on r29, 35c7693 |
-| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r29, 35c7693 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | `make tm2-spacing` on r29, 35c7693 |
-| LVS | no error | 24 of 24 items pass | sign-off on r29, 35c7693 |
-| DRC with seal ring and fill | no marker | none | sign-off on r29, 35c7693 |
-| Antennas | ratio 200 | pass | sign-off on r29, 35c7693 |
-| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | sign-off on r29, 35c7693 |
-| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` on r29, 35c7693 |
-| Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r29, 35c7693 |
+| Flops behind clock gates | 90% | 92.9% | `make clock-gating` on r31, e0aedd4 |
+| Idle power, share of full-load read | 15% | 14.6% | `make power` on r31, e0aedd4 |
+| Write power, share of full-load read | 35% | 18.7% | `make power` on r31, e0aedd4 |
+| Frozen-read power, share of full-load read | 75% | 76.3% (open) | `make power` on r31, e0aedd4 |
+| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r31, e0aedd4 |
+| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.156 ns | `make clock-tree` on r31, e0aedd4 |
+| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.559 ns, 0.294 ns, 0.448 ns | `make clock-tree` on r31, e0aedd4 |
+| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.51%, VSS 0.39% | sign-off on r31, e0aedd4 |
+| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.74% (VDD), 0.60% (VSS) | `make ir` on r31, e0aedd4 |
+| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r31, e0aedd4 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | `make tm2-spacing` on r31, e0aedd4 |
+| LVS | no error | 24 of 24 items pass | sign-off on r31, e0aedd4 |
+| DRC with seal ring and fill | no marker | none | sign-off on r31, e0aedd4 |
+| Antennas | ratio 200 | pass | sign-off on r31, e0aedd4 |
+| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | sign-off on r31, e0aedd4 |
+| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` on r31, e0aedd4 |
+| Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r31, e0aedd4 |
 
 The power figures come from the testbench's four workloads on the final netlist with its extracted parasitics, at the typical corner; the SRAMs' figures rest on their typical Liberty and are estimates.
 In run r26 the shared clock cells (1.68 mW with their skew cells) and the FIFOs, the sample FIFO and the ADC capture (about 1.7 mW) switch alike in every workload, and the read path falls to 71% in frozen read (full-load read 22.81 mW, frozen read 17.36 mW; `build/checks/power/breakdown.txt`).
 `scripts/power_cones.py` sums the logic feeding each group of registers: on r26 the equalizer's tap update draws 0.763 mW in full-load read and 0.002 mW in frozen read, while the equalizer's products (1.47 mW in frozen read), the interpolator (1.36 mW), the Viterbi detector (0.43 mW) and the timing loop (0.30 mW) serve both reads; none of the cones measured (those of the taps, products, partial sums, interpolator, detector and timing loop) switches in frozen read without serving it.
 A share of 75% needs about 1 mW less of the power that every workload shares: the clock tree's delay cells draw 0.98 mW in full-load read and 0.87 mW in frozen read, so that even without any of them the share would be 75.5%.
 A third attempt took the trees' buffers a size down wherever their sinks came early (run r27's record of the clock cell trials): it saved 1.0 mW of frozen-read power and 1.3 mW of full-load read in an estimate before routing, but both shares grew, since most of the saving lay in the read path's tree, which frozen read shares with full-load read at 69%, under the budget itself; it was not taken.
-Run r29's own figures: full-load read 22.59 mW, frozen read 17.21 mW (76.2%), idle 3.28 mW (14.5%), write 4.22 mW (18.7%).
+Run r31's own figures: full-load read 22.62 mW, frozen read 17.26 mW (76.3%), idle 3.31 mW (14.6%), write 4.23 mW (18.7%); run r29's were 22.59 mW and 76.2%.
 
 ## Status
 
@@ -65,17 +66,18 @@ Closed:
 - Self-checking testbench `rdc_chip_tb` with eleven runs, passing under the sign-off command, unit benches under `tests/unit/`, MBIST through the pins on the final netlist and a faulty-SRAM test (`tests/mbist/`).
 - Constraints for the `func`, `shift` and `mbist` modes (`constraints/`).
 - Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan, placement, clock trees, mode-specific repair, routing, fill and GDS with seal ring, an ECO round against sign-off's parasitics in all three modes at the slow and fast corners, a laser-output stage at the fast corner alone, a second ECO round from sign-off's extraction of the first one's layout, `make signoff`, and the hand-off views (`flow/`, `Makefile`).
-- Setup and hold in every mode and corner (the laser outputs included), the slew and capacitance limits, clock slew and the skew of every clock (run r29).
-- Idle power at 14.5% of full-load read (run r29).
+- Setup and hold in every mode and corner (the laser outputs included), the slew and capacitance limits, clock slew and the skew of every clock (run r31).
+- Idle power at 14.6% of full-load read (run r31).
+- Static IR drop within 2% at 1.25 times full-load read in every workload by the project's script (0.74% VDD, 0.60% VSS, run r31), with row-end straps in the grid; r29 read 1.80% on VSS where a rail fed a clock buffer from one side over 66 um (records of runs r30 and r31).
 - Core utilization at 52% or more routed, and the die goal.
-- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same: run r23, from an empty build, gave run r22's databases (built from r19's) at every stage up to the ECO round, and the same cell counts and slack in the round; run r26, from an empty build, gave the cell counts and slack of run r24 (the ECO rounds rerun on r23's build) and of trial 7 of run r25 at every step of both rounds; run r28 (8 threads) gave the sign-off figures of a rerun of r27's build at 6 threads to the picosecond, and run r29 those of its ECO rounds rerun on r28's build at 6 threads.
+- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same: run r23, from an empty build, gave run r22's databases (built from r19's) at every stage up to the ECO round, and the same cell counts and slack in the round; run r26, from an empty build, gave the cell counts and slack of run r24 (the ECO rounds rerun on r23's build) and of trial 7 of run r25 at every step of both rounds; run r28 (8 threads) gave the sign-off figures of a rerun of r27's build at 6 threads to the picosecond, and run r29 those of its ECO rounds rerun on r28's build at 6 threads. Run r31, with the grid's row-end straps, gave r29's figures through the tree's repair; from global routing on its figures differ (see its record).
 
 Open (each stands in `signoff/pending` with its figure):
-- Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19, r23, r26 and r29. `make signal-layers` stands in for it (row marked 'tool:').
-- Frozen-read power: 76.2% of full-load read (22.59 mW) in r29; the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload. Three attempts missed (r13, r17, and the clock cell trials on r27's database).
+- Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19, r23, r26, r29 and r31. `make signal-layers` stands in for it (row marked 'tool:').
+- Frozen-read power: 76.3% of full-load read (22.62 mW) in r31; the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload. Three attempts missed (r13, r17, and the clock cell trials on r27's database).
 - Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
-- Instances: 32,554 against about 31,000.
-- Within its limit, but not understood: the project's IR script reads 1.80% on VSS at 1.25 times full-load read in r29 (0.97% in r26), within 2%, at one spot beside the interior SRAM pair, and 1.10% even in idle; it counts the pads' Liberty power on the core rails. The spot is a `buf_16` of the core_clk tree (`clk_tree_116083`, which switches in every workload) in the rows just west of the interior pair, where r26's worst spot also lay, 50 um further south; the grid there was not examined. Sign-off's IR item, without the pads' current, reads 0.49%.
+- Instances: 32,506 against about 31,000.
+- A weakness within the IR limit: the VDD drop's worst spot at 1.25 times full-load read (0.74%, run r31) is a skew cell (`clk_skew16880`) 27 um from the core's centre, where the core_clk gate field stands; the grid there was not examined.
 
 RTL freeze is declared at commit cc38caf. The only later RTL change is the pad ring of the revised pinout (`rtl/rdc_chip.sv`).
 
