@@ -56,6 +56,8 @@ In run r26 the shared clock cells (1.68 mW with their skew cells) and the FIFOs,
 A share of 75% needs about 1 mW less of the power that every workload shares: the clock tree's delay cells draw 0.98 mW in full-load read and 0.87 mW in frozen read, so that even without any of them the share would be 75.5%.
 A third attempt took the trees' buffers a size down wherever their sinks came early (run r27's record of the clock cell trials): it saved 1.0 mW of frozen-read power and 1.3 mW of full-load read in an estimate before routing, but both shares grew, since most of the saving lay in the read path's tree, which frozen read shares with full-load read at 69%, under the budget itself; it was not taken.
 Run r31's own figures: full-load read 22.62 mW, frozen read 17.26 mW (76.3%), idle 3.31 mW (14.6%), write 4.23 mW (18.7%); run r29's were 22.59 mW and 76.2%.
+What freezing saves (full-load read less frozen read) is 5.36 mW in r31, 23.7% of full-load read, where the budget asks for 25%: the taps and their update, the LMS sample line, level tracking and the gain and offset loops.
+An estimate on r29's dumps (toggles of each scan flop's scan data pin, which follows the flop before it in the chain also in functional mode, times the typical Liberty's 0.02 pJ) gave 0.54 mW in frozen read and 0.75 mW in full-load read, 72%, so that power does not raise the share either.
 
 ## Status
 
