@@ -79,7 +79,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Frozen-read power: 76.3% of full-load read (22.62 mW) in r31; the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload. Three attempts missed (r13, r17, and the clock cell trials on r27's database).
 - Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
 - Instances: 32,506 against about 31,000.
-- A weakness within the IR limit: the VDD drop's worst spot at 1.25 times full-load read (0.74%, run r31) is a skew cell (`clk_skew16880`) 27 um from the core's centre, where the core_clk gate field stands; the grid there was not examined.
+- A weakness within the IR limit: the VDD drop's worst spot at 1.25 times full-load read (0.74%, run r31) is a skew cell (`clk_skew16880`) 27 um from the core's centre, in the core_clk gate field, where 19 `buf_16` and 15 clock gates stand within 76 by 40 um, midway between two VDD stacks 75.6 um apart (read from r31's database); no strap was added there.
 
 RTL freeze is declared at commit cc38caf. The only later RTL change is the pad ring of the revised pinout (`rtl/rdc_chip.sv`).
 
