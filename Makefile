@@ -195,7 +195,7 @@ TRIM_PARASITICS = $(abspath $(BUILD))/trim/parasitics
 export FINAL_INPUT ECO_PARASITICS TRIM_PARASITICS
 
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_4_detail_place.odb,))
-$(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb,))
+$(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb,flow/scan_reorder.tcl))
 $(eval $(call stage,4_3_mbist_hold,$(RESULTS)/4_2_cts_repair.odb,constraints/mbist.sdc))
 $(eval $(call stage,4_4_laser_hold,$(RESULTS)/4_3_mbist_hold.odb,))
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_4_laser_hold.odb,))

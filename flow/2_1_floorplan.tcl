@@ -48,6 +48,69 @@ dict with counts {
 # NETLIST CLEANUP
 repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# SHARED SRAM TIES
+# repair_tie_fanout gives every tied pin a cell of its own, and the SRAMs
+# have 65 to 164 tied pins each (byte masks, A_DLY, the FIFOs' unused port B
+# data): 783 of the chip's 792 tie cells in run r31. Neighbouring pins of one
+# SRAM with the same value share one cell: up to 8 pins, all within 30 um
+# along the pin edge, in the order of the pins' places on it.
+proc share_sram_ties {max_pins max_span_um} {
+  set block [ord::get_db_block]
+  set span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
+  set removed 0
+  set kept 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [list [$inst getName] $inst]
+    }
+  }
+  foreach item [lsort -index 0 $macros] {
+    set inst [lindex $item 1]
+    set pins [dict create sg13g2_tiehi {} sg13g2_tielo {}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set kind [[[$other getInst] getMaster] getName]
+          if {[dict exists $pins $kind]} {
+            set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            dict lappend pins $kind [list $x [[$iterm getMTerm] getName] $iterm $other]
+          }
+        }
+      }
+    }
+    foreach kind [dict keys $pins] {
+      set group_net NULL
+      set group_x 0
+      set group_size 0
+      foreach pin [lsort -integer -index 0 [lsort -index 1 [dict get $pins $kind]]] {
+        lassign $pin x name iterm tie
+        if {$group_net eq "NULL" || $group_size >= $max_pins || $x - $group_x > $span} {
+          set group_net [$iterm getNet]
+          set group_x $x
+          set group_size 1
+          incr kept
+          continue
+        }
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $group_net
+        odb::dbInst_destroy [$tie getInst]
+        odb::dbNet_destroy $net
+        incr group_size
+        incr removed
+      }
+    }
+  }
+  puts "SRAM ties: $kept cells serve the tied SRAM pins, $removed removed"
+}
+share_sram_ties 8 30.0
 remove_buffers
 unplace_core_cells
 

@@ -49,22 +49,9 @@ proc snake_order {flops dbu} {
   return $ordered
 }
 
-proc first_stage {inst} {
-  set name [string map {\\ {}} [$inst getName]]
-  return [expr {[string match *.meta\$* $name] || [string match *.stages\[0\]\$* $name]}]
-}
-
 # STITCHING
-proc pad_net {block port pin} {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    set inner [[$iterm getInst] findITerm $pin]
-    if {$inner ne "NULL"} {
-      return $inner
-    }
-  }
-  error "port $port has no pad with pin $pin"
-}
-
+# Stage 4_2 stitches each chain again along its clock tree
+# (flow/scan_reorder.tcl); this order serves placement and its repairs.
 set ties {}
 foreach clock $chain_clocks index {0 1 2} {
   set chain [snake_order $members($clock) $dbu]

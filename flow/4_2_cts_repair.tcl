@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 open_stage 4_1_cts
+source $project_root/flow/scan_reorder.tcl
+reorder_scan_chains
 set_propagated_clock [all_clocks]
 set_routing
 estimate_parasitics -placement

@@ -66,6 +66,23 @@ proc unplace_core_cells {} {
 # Chain i runs on clock i of this list, from scan_in[i] to scan_out[i].
 set chain_clocks {core_clk host_clk adc_clk}
 
+# A synchronizer's first stage, which never ends a chain.
+proc first_stage {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  return [expr {[string match *.meta\$* $name] || [string match *.stages\[0\]\$* $name]}]
+}
+
+# The pin of the pad on a port that faces the core (p2c or c2p).
+proc pad_net {block port pin} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inner [[$iterm getInst] findITerm $pin]
+    if {$inner ne "NULL"} {
+      return $inner
+    }
+  }
+  error "port $port has no pad with pin $pin"
+}
+
 # The clock pins that a clock net traces back to through clock gates, logic
 # and pads.
 proc clock_roots {net depth} {
