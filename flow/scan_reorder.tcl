@@ -12,7 +12,8 @@
 # of a walk through its clock tree: all flops of a leaf net one after the
 # other, and the branches of a net one after the other, each time to the
 # branch whose flops lie nearest on average. The walk starts at the chain's
-# scan_in pad. A synchronizer's first stage still never ends a chain.
+# scan_in pad. A synchronizer's first stage still never ends a chain, and no
+# register behind a FIFO clock switch starts or ends one.
 # Buffers that drove only the scan inputs of the old order are removed.
 
 # The driver pin of a net, or NULL.
@@ -218,8 +219,34 @@ proc reorder_scan_chains {} {
     foreach name $::scan_walk {
       lappend chain [dict get $by_name $name]
     }
-    while {[first_stage [lindex $chain end]]} {
-      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    # The chain is cut where its last flop is no synchronizer's first stage
+    # and both flops at the cut take only the chain's clock: a FIFO port-A
+    # register behind a clock switch runs on core_clk in MBIST, and at a
+    # chain's end it would make a crossing to scan_out.
+    set roots_of [dict create]
+    set plain [dict create]
+    foreach inst $chain {
+      set net [[$inst findITerm CLK] getNet]
+      if {![dict exists $roots_of [$net getName]]} {
+        dict set roots_of [$net getName] [clock_roots $net 0]
+      }
+      dict set plain [$inst getName] [expr {[dict get $roots_of [$net getName]] eq [list $clock]}]
+    }
+    set count [llength $chain]
+    set cut -1
+    for {set k $count} {$k > 0} {incr k -1} {
+      set last [lindex $chain [expr {$k - 1}]]
+      set first [lindex $chain [expr {$k % $count}]]
+      if {![first_stage $last] && [dict get $plain [$last getName]] && [dict get $plain [$first getName]]} {
+        set cut $k
+        break
+      }
+    }
+    if {$cut < 0} {
+      error "chain $index: no flop can end it"
+    }
+    if {$cut < $count} {
+      set chain [concat [lrange $chain $cut end] [lrange $chain 0 [expr {$cut - 1}]]]
     }
 
     # Stitching, and the steps whose clocks part above their leaf nets.
@@ -243,7 +270,7 @@ proc reorder_scan_chains {} {
     $scan_output disconnect
     $scan_output connect $net
     puts "chain $index on $clock: [llength $chain] flops, [llength $roots] clock roots,\
-      $across steps between leaf nets"
+      $across steps between leaf nets, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 
     # Buffers left without a load, by name, until none is left.
     set queue $old_nets

@@ -253,15 +253,6 @@ from = ["u_core.u_tx_fifo.u_tx_fifo_ram.a_rdata"]
 to = ["u_core.u_host_link.tx_shift"]
 reason = "host_selected stays low while port A runs on core_clk, so the host issues no read and takes no word from it"
 
-# The chains are stitched by place, so a chain on host_clk can end on port
-# A's read data (run r27: u_tx_fifo_ram.a_rdata[28] last on chain 1).
-[[crossing]]
-scheme = "static"
-modes = ["mbist"]
-from = ["u_core.u_tx_fifo.u_tx_fifo_ram.a_rdata"]
-to = ["scan_out*"]
-reason = "scan_out is read only while shifting, and the MBIST constraints set a false path to it; while port A runs on core_clk in MBIST, a chain's last flop on its read data shows at scan_out, where nothing samples it"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
