@@ -65,3 +65,7 @@ r30_row_end_straps,7324e3b,5_1_global_route,-0.376,-3.822,-0.043,0,,,,32177
 r30_row_end_straps,7324e3b,signoff,0.069,0.000,0.056,0,2220,505241,54.0,32547
 r31_release,e0aedd4,5_1_global_route,-1.302,-4.754,-0.146,0,,,,32117
 r31_release,e0aedd4,signoff,0.063,0.000,0.075,0,0,504802,53.9,32506
+r32_scan_reorder,7623195,5_1_global_route,-1.059,-9.960,0.032,0,,,,31471
+r32_scan_reorder,7623195,signoff,0.065,0.000,0.095,0,0,496594,53.5,31804
+r33_release,49bd8e3,5_1_global_route,-1.067,-9.491,0.019,0,,,,31570
+r33_release,49bd8e3,signoff,0.060,0.000,0.095,0,0,496843,53.5,31823
