@@ -230,6 +230,7 @@ Memories
      - A host read, B core write
 
 Every SRAM sits behind a wrapper that ties ``*_DLY`` to 1, drives ``*_MEN`` only in a cycle with a read or a write, and asserts that.
+The flow lets neighbouring tied pins of one SRAM with the same value share one tie cell, up to eight pins within 30 um along the pin edge: 160 cells serve the 783 tied SRAM pins (stage 2_1).
 Each port's clock passes a clock gate in the wrapper, and each port's ``*_CLK`` and ``*_BIST_CLK`` come from the same gated clock, so BIST reads are timed like functional ones.
 Port A of each FIFO SRAM takes its clock from a glitch-free switch, ``host_clk`` in function and ``core_clk`` in MBIST, which changes only while the port is idle.
 In ``test_mode`` the switch is held on ``host_clk`` and its gates ignore ``scan_en``, so the host chain shifts on ``host_clk`` alone.
@@ -243,6 +244,8 @@ Test
 ----
 
 - Full scan, one chain per clock domain (``scan_in[2:0]``, ``scan_out[2:0]``: core, host, channel), shifted at 25 MHz on each domain's own clock pin. The flow swaps in scan flops and stitches the chains. The scan ports are ports of the RTL.
+- The chains are stitched by place after global placement, and again along their clock trees once the trees are built (``flow/scan_reorder.tcl``): each chain keeps its flops and runs through all flops of a leaf net in a row, and from there to the nearest branch, so that consecutive flops take their clocks from the same or a neighbouring buffer and shift mode needs few hold delay cells on the scan inputs. In run r31, stitched by place alone, 716 steps carried 733 such cells, all between flops whose clocks part above their leaf nets (the record of run r32).
+- No chain ends on a synchronizer's first stage, and no chain starts or ends on a register behind a FIFO clock switch, which runs on ``core_clk`` in MBIST.
 - In ``test_mode`` the reset synchronizers pass their reset pin straight through, so every reset is controllable.
 - Every clock gate is ``sg13g2_slgcp_1`` behind ``clock_gate``, opened by ``scan_en``.
 - Root gates switch the read path by its activity, the write path by write gate, and the channel domain's capture by the synchronized read gate. Local gates follow the valid bits, register write enables and the adaptation enable, so that at least 90% of flops sit behind a gate.
@@ -520,7 +523,7 @@ The register bridge's gated groups in both domains sit far from their gates, and
 The ECO round therefore sizes up the tree buffers above a sink that arrives more than 0.55 ns after its clock's earliest sink, where setup and hold allow, gives a clock leaf over 0.19 ns of slew at the slow corner a buffer amid its registers, and keeps its own clock delays within 0.45 ns of the earliest sink.
 A second ECO round, from sign-off's extraction of the first round's layout, swaps a clock delay cell above the capture register of a failing path for a longer one, or a skew cell above its launch register for a shorter one, only where no sink below the cell then arrives after the clock's latest sink, or more than 0.57 ns before it.
 Port A's registers behind each FIFO clock switch, which both clocks reach, are left out of the skew step, and the first ECO round's session reads them as ``core_clk`` sinks (the MBIST mode's clock); in run r28 the receive FIFO's arrived last of all ``host_clk`` sinks, 0.656 ns after the earliest. The round therefore also sizes up the tree buffers on the ``host_clk`` side above each switch's host gate by the same rule.
-Run r31 reads ``core_clk`` up to 3.156 ns with 0.559 ns of skew, ``host_clk`` 0.448 ns and ``adc_clk`` 0.294 ns (run r29: 3.161, 0.565, 0.575 and 0.421 ns); run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
+Run r33 reads ``core_clk`` up to 3.137 ns with 0.454 ns of skew, ``host_clk`` 0.519 ns and ``adc_clk`` 0.339 ns (run r31: 3.156, 0.559, 0.448 and 0.294 ns); run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
 
 Power
 -----

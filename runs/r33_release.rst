@@ -85,3 +85,5 @@ Crossings passes: no chain starts or ends behind a FIFO clock switch.
 Idle stands 0.2 points from its budget, as in r32: the skew cells that every workload shares drew more than in r31 (see r32's record).
 All other own checks pass: four-state simulation, clock-gating share, TopMetal2 spacing, signal layers, scan shift (2,696, 388 and 156 flops, bit for bit through the new order), the floorplan with routed utilization, MBIST on the final netlist.
 The worst paths are in ``r33_worst_paths.txt``, the layout picture in ``r33_routed.png``.
+
+After ``runs/signoff.csv`` was recorded from r33 (``signoff run ... --record``, which read SIGNOFF OPEN with 27 checks passing and record not compared), sign-off on r33's build reads ``SIGNOFF OPEN`` (28 checks pass; only the top-layer tool row is open), and ``--release`` reads ``SIGNOFF FAIL`` (28 pass; routing fails on that row).
