@@ -3,10 +3,10 @@
 # hold repair. Stage 3_2 stitches each chain by place alone, so that a chain
 # often steps between flops whose clocks part high in the tree, and in shift
 # mode the later-clocked capture flop then needs hold delay on its scan input.
-# In run r31, 716 of the 3,166 flop-to-flop steps carried hold delay cells
+# In run r31, 716 of the 3,237 flop-to-flop steps carried hold delay cells
 # (733 cells), all between flops on different leaf nets: none of 1,219 steps
 # within one leaf net and 3 of 500 between leaves of one buffer did, against
-# 565 of 1,087 where the two clocks parted four or more levels up.
+# 697 of 1,400 where the two clocks parted four or more levels up.
 #
 # Each chain keeps its flops and its pads, and is stitched again in the order
 # of a walk through its clock tree: all flops of a leaf net one after the

@@ -4,7 +4,7 @@ r32: scan chains along the clock tree, and shared SRAM ties
 Run r31 had 32,506 instances against the estimate of about 31,000, and two groups of cells stood out in its final netlist (read from ``build/checks/power/workload.instances.tsv`` and its database):
 
 - 792 tie cells, 783 of them on SRAM pins (the byte masks of both ports, ``A_DLY``, and the data inputs of the FIFOs' read-only port B), one cell a pin, since ``repair_tie_fanout`` gives every tied pin its own.
-- 1,122 hold delay cells, 733 of them on flops' scan inputs (``SCD``), in front of 716 of the 3,166 flop-to-flop steps of the chains. Every one of those steps joined two flops on different leaf nets of the clock tree. By how far up the tree the two flops' clocks part, counted in nets above the capture flop's leaf:
+- 1,122 hold delay cells, 733 of them on flops' scan inputs (``SCD``), in front of 716 of the 3,237 flop-to-flop steps of the chains. Every one of those steps joined two flops on different leaf nets of the clock tree. By how far up the tree the two flops' clocks part, counted in nets above the capture flop's leaf:
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ Run r31 had 32,506 instances against the estimate of about 31,000, and two group
      - 1,400
      - 697
 
-Stage 3_2 stitches each chain by place, before the tree exists, so about half its steps (1,400) join flops whose clocks part four or more levels up, where the skew between them reaches the hold margin in shift mode.
+Stage 3_2 stitches each chain by place, before the tree exists, so 1,400 of its 3,237 steps join flops whose clocks part four or more levels up, where the skew between them reaches the hold margin in shift mode.
 
 Two changes, in commit 7623195:
 
