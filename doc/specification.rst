@@ -472,6 +472,7 @@ A flat SRAM on the south edge would close 703 um of it to the host pads, so ``u_
 Both of its ports are on its pin edge, which faces east, so the host logic that writes it and the write path that reads it sit together in the SE quadrant.
 Only the eight south pads west of it cross it, on Metal5.
 A wire crosses an upright SRAM only between its supply bars, which cover two thirds of the 2P SRAM's length, so it carries a few hundred wires at most.
+Global routing uses little of that room: in run r33 it put 6 route guides over ``u_rx_fifo_ram`` and none over the flat SRAMs, so that nets between logic on the two sides of ``u_rx_fifo_ram`` or of the interior pair go round them, which placement's parasitics do not see (record of run r34).
 With the pins turned west, the placer put the host logic west of it and the write path east, and global routing overflowed by about 3,300 over the SRAM in run r15.
 Coefficient SRAMs 2 and 3 stand back to back, 10 um apart with their pin edges outward, inside the core north of ``u_rx_fifo_ram`` and beside the equalizer, clear of the corridor and 104 um east of the root.
 

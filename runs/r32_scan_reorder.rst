@@ -52,7 +52,7 @@ The new ties change global placement, so r32's figures differ from r31's from pl
      - -0.117 ns (``u_timing_loop.integrator[10]`` to the interpolator queue's gate enable, through one ``nand3_1`` driving 0.128 pF), +0.083 ns
    * - global route after repair (WNS, TNS)
      - -1.302 ns, -4.75 ns
-     - -1.059 ns, -9.96 ns (``u_timing_loop.phase[18]``, through 23 rebuffer cells in a row that the stage's repair strung; the first ECO round removes such chains)
+     - -1.059 ns, -9.96 ns (``u_timing_loop.phase[18]``, through 23 rebuffer cells in a row, which the MBIST stage's repair strung (corrected in r34's record; this row first named global routing's repair); the first ECO round removes such chains)
    * - sign-off's extraction before the ECO rounds (WNS, TNS)
      - -1.144 ns, -6.43 ns
      - -0.746 ns, -12.08 ns

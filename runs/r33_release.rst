@@ -22,7 +22,7 @@ The tree stage's database is byte for byte r32's (``cmp``); from the tree's repa
      - 257, 163, 1, 81
    * - global route after repair (WNS, TNS)
      - -1.302 ns, -4.75 ns
-     - -1.067 ns, -9.49 ns (``u_timing_loop.phase[18]``, behind a chain of rebuffer cells from the stage's repair, as in r32)
+     - -1.067 ns, -9.49 ns (``u_timing_loop.phase[18]``, behind a chain of rebuffer cells from the MBIST stage's repair, as in r32; see r34's record)
    * - sign-off's extraction before the ECO rounds (WNS, TNS)
      - -1.144 ns, -6.43 ns
      - -0.856 ns, -6.20 ns

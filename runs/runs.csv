@@ -69,3 +69,5 @@ r32_scan_reorder,7623195,5_1_global_route,-1.059,-9.960,0.032,0,,,,31471
 r32_scan_reorder,7623195,signoff,0.065,0.000,0.095,0,0,496594,53.5,31804
 r33_release,49bd8e3,5_1_global_route,-1.067,-9.491,0.019,0,,,,31570
 r33_release,49bd8e3,signoff,0.060,0.000,0.095,0,0,496843,53.5,31823
+r34_chain_trial,39da3c5,5_1_global_route,-0.620,-4.551,0.043,0,,,,31317
+r34_chain_trial,39da3c5,signoff,-0.290,-0.290,0.068,0,0,496380,53.5,31760

@@ -16,6 +16,7 @@ Synthesis now builds sums of products as carry-save trees, and the interpolator'
 Sign-off on r33's build, with the misses below on its pending list and r33's figures recorded, reads SIGNOFF OPEN: 28 checks pass (DRC, LVS, antennas, IR, slack in every mode and corner, clocks, crossings, equivalence, gate-level simulation, mutants and record among them), and only the top-layer tool row is open. `signoff run --release` reads SIGNOFF FAIL (28 pass; routing fails), since the release bars allow no open item.
 The frozen-read power share is open (76.0% against 75%); idle meets its budget (14.8% against 15%).
 The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed timing in every mode and corner.
+A trial release run, r34 (commit 39da3c5), took rebuffer chains out of the MBIST stage's repair: global routing after repair read -0.620 ns against r33's -1.067 ns, but sign-off failed on one setup path (-0.290 ns), two capacitance limits and one antenna, and idle read 15.0%, so commit 3317b43 took the change back and the flow is r33's (record of run r34).
 
 ## Targets and results
 
@@ -70,11 +71,11 @@ Closed:
 - Constraints for the `func`, `shift` and `mbist` modes (`constraints/`).
 - Flow from synthesis through floorplan, pad ring, macro placement, power grid, scan, placement, clock trees, mode-specific repair, routing, fill and GDS with seal ring, an ECO round against sign-off's parasitics in all three modes at the slow and fast corners, a laser-output stage at the fast corner alone, a second ECO round from sign-off's extraction of the first one's layout, `make signoff`, and the hand-off views (`flow/`, `Makefile`).
 - Setup and hold in every mode and corner (the laser outputs included), the slew and capacitance limits, clock slew and the skew of every clock (run r33).
-- Idle power at 14.8% of full-load read (run r33), 0.2 points from its budget; the skew cells that every workload shares vary from run to run (r31: 14.6%).
+- Idle power at 14.8% of full-load read (run r33), 0.2 points from its budget; the skew cells that every workload shares vary from run to run (r31: 14.6%), and the trial run r34, whose flow differs from r33's after the tree stage, read 15.0%.
 - Static IR drop within 2% at 1.25 times full-load read in every workload by the project's script (0.59% VDD, 0.49% VSS, run r33), with row-end straps in the grid; r29 read 1.80% on VSS where a rail fed a clock buffer from one side over 66 um (records of runs r30 and r31).
 - Scan chains stitched along the clock trees after the trees are built, and shared SRAM tie cells: 555 hold cells and 201 tie cells in r33 against 1,122 and 792 in r31 (records of runs r32 and r33).
 - Core utilization at 52% or more routed, and the die goal.
-- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same: run r23, from an empty build, gave run r22's databases (built from r19's) at every stage up to the ECO round, and the same cell counts and slack in the round; run r26, from an empty build, gave the cell counts and slack of run r24 (the ECO rounds rerun on r23's build) and of trial 7 of run r25 at every step of both rounds; run r28 (8 threads) gave the sign-off figures of a rerun of r27's build at 6 threads to the picosecond, and run r29 those of its ECO rounds rerun on r28's build at 6 threads. Run r31, with the grid's row-end straps, gave r29's figures through the tree's repair; from global routing on its figures differ (see its record). Runs r32 and r33 (commits 7623195 and 49bd8e3, whose flows differ from the tree's repair on) gave the same tree-stage database, byte for byte.
+- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same: run r23, from an empty build, gave run r22's databases (built from r19's) at every stage up to the ECO round, and the same cell counts and slack in the round; run r26, from an empty build, gave the cell counts and slack of run r24 (the ECO rounds rerun on r23's build) and of trial 7 of run r25 at every step of both rounds; run r28 (8 threads) gave the sign-off figures of a rerun of r27's build at 6 threads to the picosecond, and run r29 those of its ECO rounds rerun on r28's build at 6 threads. Run r31, with the grid's row-end straps, gave r29's figures through the tree's repair; from global routing on its figures differ (see its record). Runs r32 and r33 (commits 7623195 and 49bd8e3, whose flows differ from the tree's repair on) gave the same tree-stage database, byte for byte. Run r34 (8 threads) gave the figures of its trial at 4 threads on r33's databases through global routing's repair.
 
 Open (each stands in `signoff/pending` with its figure):
 - Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19, r23, r26, r29, r31 (also alone) and r33. `make signal-layers` stands in for it (row marked 'tool:').
@@ -82,7 +83,8 @@ Open (each stands in `signoff/pending` with its figure):
 - Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
 - Instances: 31,823 in r33 against about 31,000 (r31: 32,506). The shared ties and the chain order took out 1,158 cells; setup repair on r33's placement added about 530 buffers more than on r31's.
 - A weakness within the IR limit: in r31 the VDD drop's worst spot at 1.25 times full-load read (0.74%) was a skew cell (`clk_skew16880`) 27 um from the core's centre, in the core_clk gate field, where 19 `buf_16` and 15 clock gates stand within 76 by 40 um, midway between two VDD stacks 75.6 um apart (read from r31's database); no strap was added there. In r33 the worst spot (0.59%) lies among read-path logic, at (580.1, 926.1) um in the IR report, and sign-off's IR item puts its VDD worst at a gate buffer of that field (0.49%).
-- Global routing's repair strings rebuffer cells one after another on single paths (23 in a row on `u_timing_loop.phase[18]` in r32, whose path r33 reads at the same -1.07 ns at global route); the stage keeps them, since removing cells from globally routed nets left segments disconnected, and the first ECO round removes them (157 cells in r33).
+- The MBIST stage's setup repair strings rebuffer cells one after another: in r33, 27 `buf_1` cells within 20 um, 3 ns of pure delay, on the timing loop's phase adder, which reads -1.07 ns after global routing's repair (the records of r32 and r33 had put the chain on that repair). The first ECO round removes such chains (157 cells in r33). Taking them out in the MBIST stage itself (run r34) closed global routing better but failed sign-off, and was taken back (record of run r34).
+- Global routing keeps nets off the SRAMs: in r33 it put 6 route guides over `u_rx_fifo_ram` and none over the flat SRAMs, and by their guides 285 nets run more than 300 um past their half-perimeter round `u_rx_fifo_ram` and the interior pair, 0.18 m in all; the worst path at global route (-2.04 ns before repair) has a 310 um net routed over 1,526 um. Smaller supply vias over the upright SRAMs, and even no Metal5 supply shapes over `u_rx_fifo_ram`, left most such nets going round (record of run r34); placement's parasitics do not see the detours, and the repair after global routing and the ECO rounds mend their paths.
 
 RTL freeze is declared at commit cc38caf. The only later RTL change is the pad ring of the revised pinout (`rtl/rdc_chip.sv`).
 
