@@ -77,7 +77,7 @@ Closed:
 - Core utilization at 52% or more routed, and the die goal.
 - Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same: run r23, from an empty build, gave run r22's databases (built from r19's) at every stage up to the ECO round, and the same cell counts and slack in the round; run r26, from an empty build, gave the cell counts and slack of run r24 (the ECO rounds rerun on r23's build) and of trial 7 of run r25 at every step of both rounds; run r28 (8 threads) gave the sign-off figures of a rerun of r27's build at 6 threads to the picosecond, and run r29 those of its ECO rounds rerun on r28's build at 6 threads. Run r31, with the grid's row-end straps, gave r29's figures through the tree's repair; from global routing on its figures differ (see its record). Runs r32 and r33 (commits 7623195 and 49bd8e3, whose flows differ from the tree's repair on) gave the same tree-stage database, byte for byte. Run r34 (8 threads) gave the figures of its trial at 4 threads on r33's databases through global routing's repair.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (the top-layer item, frozen-read power and the instance count stand in `signoff/pending` with their figures; the rest are weaknesses within the limits):
 - Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19, r23, r26, r29, r31 (also alone), r33 and r34. `make signal-layers` stands in for it (row marked 'tool:').
 - Frozen-read power: 76.0% of full-load read (22.75 mW) in r33 (r31: 76.3%); the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload. Three attempts missed (r13, r17, and the clock cell trials on r27's database).
 - Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
