@@ -19,7 +19,7 @@ Two causes were found in its paths and route guides:
 **Smaller supply vias over the upright SRAMs (not taken).**
 The upright SRAMs' grid joins each Metal4 supply bar to the TopMetal1 stripes above it with a via stack whose Metal5 pads cover the bar's width: 300 of the 703 um of ``u_rx_fifo_ram``'s height lie under Metal5 supply shapes.
 With two rows of cuts a via (``add_pdn_connect ... -max_rows 2``), 117 um do, but global routing put only 35 guides over the SRAM, read -2.145 ns (TNS -176.0 ns) before repair and -1.066 ns (TNS -9.42 ns) after it (r33: -1.067 ns, -9.49 ns).
-With every Metal5 supply shape over ``u_rx_fifo_ram`` removed from the database, the guides over it number 88 and the path above still goes round, north of the SRAM: and with Metal5 taken out of the flow's 15% derating, the route guides over it number 11: global routing itself, not the supply shapes or the derating, keeps nets off the SRAMs, so the change was not taken.
+With every Metal5 supply shape over ``u_rx_fifo_ram`` removed from the database, the guides over it number 88 and the path above still goes round, north of the SRAM; with Metal5 taken out of the flow's 15% derating instead, they number 11. Global routing itself, not the supply shapes or the derating, keeps nets off the SRAMs, and the smaller vias were not taken.
 
 **Chains out of the MBIST stage (taken, commit 39da3c5).**
 Stage 4_3 now removes chains of three or more rebuffer cells after its setup repair, repairs again and removes chains once more, as stages 3_3 and 4_2 do.
