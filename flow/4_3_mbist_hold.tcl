@@ -19,6 +19,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 repair_timing -setup -setup_margin 0.4 -repair_tns 100 -max_utilization 70
+# The repair can string rebuffer cells one after another; in run r33 it left a
+# chain of 27 buf_1 cells within 20 um of each other, 3 ns of pure delay, on
+# the timing loop's phase adder, which functional mode then missed by 1.3 ns
+# at global route. Such chains go, as at the tree's repair, and repair runs
+# again.
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.4 -repair_tns 100 -max_utilization 70
+remove_buffer_chains
 repair_timing -hold -hold_margin 0.15 -max_utilization 70 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
