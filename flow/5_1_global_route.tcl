@@ -12,6 +12,46 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # for buffers (run r19), so neither check is repaired here.
 set_false_path -setup -hold -to [get_ports {laser_gate laser_lead* laser_trail* laser_level*}]
 
+# CLOCK CELLS
+# Legalization after each repair below moves cells that sit in the way of
+# new ones, the tree's among them, and global routing then routes their
+# nets again among the signal routes: in run r34 a level-1 net of
+# core_clk, 676 um in run r33, came out at 2,257 um, which alone added
+# 0.044 mW to idle power. The cells on the tree's upper nets (the trunk,
+# the feeds, the far buffers and the top two levels of each tree) therefore
+# stay in place through these legalizations, so that those nets keep their
+# first routes. In a rerun of r34's stage at 4 threads this held 721 cells,
+# the upper nets took 90.6 mm of route guides against 92.1 mm, that net
+# stayed within its pins, and setup after repair read -0.620 ns as before.
+# Holding every cell that drives a clock net (1,088) read -1.710 ns.
+set upper_clock_nets {^(clk_tree_[12]_net|clk_far_net|clk_trunk_net|clk_core_loads_net|clk_adc_clk_feed_net|clk_host_clk_feed_net|core_clk_core|adc_clk_core|host_clk_core)}
+proc upper_clock_cells {} {
+  set cells [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp $::upper_clock_nets [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $cells]
+}
+proc legalize_around_clock {} {
+  set locked [upper_clock_cells]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "legalized with [llength $locked] clock cells in place"
+}
+
 # ROUTE
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
@@ -35,7 +75,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 40 -cap_margin 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
-detailed_placement
+legalize_around_clock
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 # Rebuffer chains stay: removing cells from globally routed nets left their
@@ -45,7 +85,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
 global_route -start_incremental
-detailed_placement
+legalize_around_clock
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 
 # ANTENNAS
