@@ -379,10 +379,11 @@ puts "eco: $sram_buffers SRAM input buffers"
 # LONG NETS
 # A net that crosses the interior SRAM pair or the east column is routed
 # around it: in run r19 a buf_1 drove 462 fF over such a detour, against a
-# 300 fF limit, and gave its loads 2.97 ns of slew. Each net whose driver is
-# over its capacitance limit, or whose cell loads are over their slew limit,
-# gets a buffer halfway along its routed wire, off the macros, that takes
-# over all its loads.
+# 300 fF limit, and gave its loads 2.97 ns of slew. Each net whose driver
+# (a cell or an SRAM output) is over its capacitance limit, or whose loads
+# are over their slew limit, gets a buffer on its routed wire, off the
+# macros, that takes over all its loads: halfway along the wire, or beside
+# the driver where no sizing can strengthen it (split_point below).
 proc wire_points {wire} {
   # The routed path as a list of points in decoding order, with a break
   # (an empty element) wherever a new path starts.
@@ -450,6 +451,78 @@ proc halfway_point {wire} {
   return $best
 }
 
+# The point every 5 um along the wire, off the macros, that lies nearest to
+# a location (the driver's pin).
+proc near_point {wire x_pin y_pin} {
+  set step [expr {5.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set best {}
+  set best_distance inf
+  set last {}
+  foreach point [wire_points $wire] {
+    if {$point ne {} && $last ne {}} {
+      lassign $last x0 y0
+      lassign $point x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      for {set along 0.0} {$along <= $length} {set along [expr {$along + $step}]} {
+        set fraction [expr {$length > 0 ? $along / $length : 0.0}]
+        set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+        set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+        set distance [expr {abs($x - $x_pin) + abs($y - $y_pin)}]
+        if {$distance < $best_distance && [off_macros $x $y]} {
+          set best [list $x $y]
+          set best_distance $distance
+        }
+      }
+    }
+    set last $point
+  }
+  return $best
+}
+
+# The driver of a net as an iterm, or NULL.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A driver that no sizing can strengthen: an SRAM output, or a cell of a kind
+# that the library has in no larger size (sg13g2_nand3_1, for one).
+proc unsizable {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind size]} {
+    return 0
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [[ord::get_db] findMaster ${kind}_$larger] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Where a net's new buffer goes: beside the driver's pin where no sizing can
+# strengthen the driver, else halfway along the wire. In run r34 the SRAM
+# output u_pulse_ram[2] A_DOUT[31] drove 184 fF against its 64 fF, and a
+# nand3_1 drove 100 fF with 1.36 ns of slew up to a buffer halfway along the
+# write path's root gate enable, which missed setup by 0.290 ns at sign-off.
+proc split_point {net} {
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [unsizable $driver]} {
+    lassign [$driver getAvgXY] found x y
+    if {$found} {
+      return [near_point [$net getWire] $x $y]
+    }
+  }
+  return [halfway_point [$net getWire]]
+}
+
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -472,7 +545,7 @@ foreach line [split [read $file] \n] {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] ne "CORE"} {
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] ni {CORE BLOCK}} {
     continue
   }
   set net [$iterm getNet]
@@ -483,7 +556,7 @@ foreach line [split [read $file] \n] {
 close $file
 dict for {net_name nets} $long_nets {
   lassign $nets net sta_net
-  set point [halfway_point [$net getWire]]
+  set point [split_point $net]
   if {$point eq {}} {
     continue
   }
@@ -491,7 +564,7 @@ dict for {net_name nets} $long_nets {
   lassign $point x y
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name long_net -net_name long_net_net
-  puts "eco: buffer halfway along $net_name for [llength $loads] loads"
+  puts "eco: buffer on $net_name at ([format %.1f [expr {$x / $dbu}]], [format %.1f [expr {$y / $dbu}]]) for [llength $loads] loads"
 }
 
 # SLOW LONG NETS
@@ -545,7 +618,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
       continue
     }
     dict set split [$net getName] 1
-    set point [halfway_point [$net getWire]]
+    set point [split_point $net]
     if {$point eq {}} {
       continue
     }
@@ -553,7 +626,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
     lassign $point x y
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name slow_net -net_name slow_net_net
-    puts "eco: buffer halfway along [$net getName] ([format %.0f $length] um, [format %.3f $slew] ns) for [llength $loads] loads"
+    puts "eco: buffer on [$net getName] ([format %.0f $length] um, [format %.3f $slew] ns) at ([format %.1f [expr {$x / $dbu}]], [format %.1f [expr {$y / $dbu}]]) for [llength $loads] loads"
   }
 }
 puts "eco: [dict size $split] slow long nets"
