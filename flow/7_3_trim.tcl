@@ -409,6 +409,73 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# CAPACITANCE
+# The first round splits nets over their capacitance limit before it routes
+# again, and its routing can take a net over the limit after that: in run
+# r34 the register u_host_link.req_addr[2] drove 304.7 fF at sign-off
+# against 300 fF. Each cell that drives more than its limit here, where every
+# net has sign-off's parasitics, is swapped for the smallest larger size of
+# its kind (a register too) whose limit covers the load, where the worst
+# setup slack stays above the setup margin or does not fall, and hold keeps
+# its margin.
+# The pins over their capacitance limit, from the report of the check.
+proc capacitance_violators {} {
+  global reports
+  set cap_file $reports/7_3_capacitance.rpt
+  report_check_types -max_capacitance -violators > $cap_file
+  set file [open $cap_file]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+set cap_sized 0
+set cap_kept 0
+foreach pin_name [capacitance_violators] {
+  set pin [sta::find_pin $pin_name]
+  set iterm [expr {$pin eq "NULL" || $pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+  if {$iterm eq "NULL"} {
+    puts "trim: capacitance over the limit kept at $pin_name (not in the database)"
+    incr cap_kept
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "CORE" || ![regexp {^(.*)_(\d+)$} $master -> kind size]} {
+    puts "trim: capacitance over the limit kept at $pin_name ($master)"
+    incr cap_kept
+    continue
+  }
+  set before_state [timing_state]
+  set done ""
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size || [[ord::get_db] findMaster ${kind}_$larger] eq "NULL"} {
+      continue
+    }
+    replace_cell [$inst getName] ${kind}_$larger
+    lassign $before_state wns tns whs
+    lassign [timing_state] new_wns new_tns new_whs
+    if {[lsearch -exact [capacitance_violators] $pin_name] < 0 && $new_wns >= min($wns, $setup_margin) - 0.0005
+        && $new_whs >= min($whs, $hold_margin) - 0.0005} {
+      set done ${kind}_$larger
+      break
+    }
+  }
+  if {$done eq ""} {
+    replace_cell [$inst getName] $master
+    puts "trim: capacitance over the limit kept at $pin_name ($master)"
+    incr cap_kept
+  } else {
+    puts "trim: capacitance: [$inst getName] $master to $done"
+    incr cap_sized
+  }
+}
+puts "trim: $cap_sized drivers over their capacitance limit sized, $cap_kept kept"
+
 # HOLD
 # Hold is mended to a smaller margin than in the first round, with a larger
 # setup margin, so that a hold cell of this round cannot take the room that
