@@ -126,6 +126,29 @@ proc violating_pins {report} {
   return $pins
 }
 
+# The size of a cell's kind, at least four times its own where the library
+# has one, else the largest; empty where there is none larger.
+proc antenna_size {master} {
+  if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> kind size]} {
+    return ""
+  }
+  set larger {}
+  foreach candidate {2 4 8 16} {
+    if {$candidate > $size && [[ord::get_db] findMaster ${kind}_$candidate] ne "NULL"} {
+      lappend larger $candidate
+    }
+  }
+  if {$larger eq {}} {
+    return ""
+  }
+  foreach candidate $larger {
+    if {$candidate >= 4 * $size} {
+      return ${kind}_$candidate
+    }
+  }
+  return ${kind}_[lindex $larger end]
+}
+
 # Cells that were already placed stay locked, so that legalization moves only
 # the new and resized ones; then the touched nets are routed again.
 proc eco_end {stage} {
@@ -151,6 +174,7 @@ proc eco_end {stage} {
   # ANTENNAS
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set ::eco_diodes 0
+  set ::eco_diode_pins [dict create]
   set dbu [$block getDbUnitsPerMicron]
   for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${stage}_antennas.rpt] > 0} {incr round} {
     set before [net_pins]
@@ -163,6 +187,22 @@ proc eco_end {stage} {
         continue
       }
       set net [[$inst findITerm $pin_name] getNet]
+      # A diode that the router joins to the net only through a higher
+      # metal does not count for the lower one: in run r34 three diodes
+      # beside wire18736/A (a buf_2 at the end of 400 um of Metal2 beside
+      # the interior SRAM pair) each joined through Metal3, and the pin kept
+      # a ratio of 379 against 200 on Metal2 to sign-off. A pin that still
+      # fails after its diode gets a larger cell of its kind as well, whose
+      # larger gate area lowers the ratio (buf_8 has 3.4 times the gate
+      # area of buf_2).
+      if {[dict exists $::eco_diode_pins $pin]} {
+        set larger [antenna_size [[$inst getMaster] getName]]
+        if {$larger ne ""} {
+          puts "eco: [$inst getName] [[$inst getMaster] getName] to $larger for the antenna at $pin"
+          replace_cell [$inst getName] $larger
+        }
+      }
+      dict set ::eco_diode_pins $pin 1
       lassign [$inst getLocation] x y
       # Two pins of one net may both need a diode, so the name counts them.
       set diode [odb::dbInst_create $block $diode_master eco_diode_${stage}_${round}_[incr ::eco_diodes]]
