@@ -126,6 +126,89 @@ proc violating_pins {report} {
   return $pins
 }
 
+# OPEN NETS
+# Detailed routing in a round can rip up the wires of a net that the round
+# did not touch, where it mends a violation beside it, and leave it open:
+# in run r35 the laser stage's routing took the last segments of
+# core_clk_core (the trunk's end, which the trunk's rule no longer covers
+# in the rounds) away from the write path's root gate, and sign-off's
+# extraction of that layout found the net without parasitics. After each
+# round's routing, every net whose wire has no point within a micron of
+# each of its pins is routed again, and the stage stops if one stays open.
+# On r35's databases this found core_clk_core after the laser stage and no
+# net after the first round (4 s for all nets).
+proc wire_reaches_pins {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lappend points [lrange [$decoder getPoint] 0 1]
+    }
+  }
+  set reach [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set found 0
+    foreach point $points {
+      lassign $point x y
+      if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+          && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc open_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] > 1 && ![wire_reaches_pins $net]} {
+      lappend open $net
+    }
+  }
+  return $open
+}
+
+proc route_open_nets {stage} {
+  global results reports
+  set open [open_nets]
+  if {[llength $open] == 0} {
+    puts "eco: every net reaches its pins"
+    return
+  }
+  global_route -start_incremental
+  foreach net $open {
+    puts "eco: net [$net getName] does not reach all its pins, routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    # A pin connected again makes the net new to global routing.
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/${stage}_route_drc.rpt -output_maze $results/${stage}_maze.log -verbose 1
+  set open [open_nets]
+  if {[llength $open] > 0} {
+    error "eco: nets still open after routing them again: [lmap net $open {$net getName}]"
+  }
+}
+
 # The size of a cell's kind, at least four times its own where the library
 # has one, else the largest; empty where there is none larger.
 proc antenna_size {master} {
@@ -217,6 +300,7 @@ proc eco_end {stage} {
     detailed_route -output_drc $reports/${stage}_route_drc.rpt -output_maze $results/${stage}_maze.log -verbose 1
   }
   check_antennas -report_file $reports/${stage}_antennas.rpt
+  route_open_nets $stage
 
   # FILL
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
