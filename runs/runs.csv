@@ -71,3 +71,6 @@ r33_release,49bd8e3,5_1_global_route,-1.067,-9.491,0.019,0,,,,31570
 r33_release,49bd8e3,signoff,0.060,0.000,0.095,0,0,496843,53.5,31823
 r34_chain_trial,39da3c5,5_1_global_route,-0.620,-4.551,0.043,0,,,,31317
 r34_chain_trial,39da3c5,signoff,-0.290,-0.290,0.068,0,0,496380,53.5,31760
+r35_release,7205d33,5_1_global_route,-0.620,-4.519,-0.083,0,,,,31329
+r36_release,2b7a583,5_1_global_route,-0.620,-4.519,-0.083,0,,,,31329
+r36_release,2b7a583,signoff,0.076,0.000,0.098,0,0,495823,53.5,31747
