@@ -1,15 +1,15 @@
 name,figure,value
 rdc_chip,bench_read_msps,100
-rdc_chip,cell_area_um2,496843
+rdc_chip,cell_area_um2,495823
 rdc_chip,core_area_um2,1.93499e+06
 rdc_chip,die_area_um2,4.48084e+06
-rdc_chip,excepted_endpoints,10772
+rdc_chip,excepted_endpoints,10776
 rdc_chip,exceptions,25
-rdc_chip,hold_slack_ns,0.094955
+rdc_chip,hold_slack_ns,0.098179
 rdc_chip,max_delays_ns,27.3
 rdc_chip,period_ns,7.3
-rdc_chip,power_mw,39.5062
-rdc_chip,setup_slack_ns,0.060428
+rdc_chip,power_mw,39.4538
+rdc_chip,setup_slack_ns,0.075799
 rdc_chip,synth_cells,30427
-rdc_chip,timed_endpoints,32276
-rdc_chip,wire_length_um,2.21852e+06
+rdc_chip,timed_endpoints,32278
+rdc_chip,wire_length_um,2.20657e+06
