@@ -5,7 +5,7 @@ Sangjuro-RDC is a PRML read/write channel chip in IHP SG13G2, on a 2,116.80 um s
 Inputs use the kit's ``sg13g2_IOPadIn`` and outputs its ``sg13g2_IOPadOut16mA``, each with a 70 um square bond pad on TopMetal2.
 The core is 1,391.04 um square at the centre of the die.
 
-Figures come from run r19 (commit a592693) unless a section names another run; the power, IR drop, scan chains and open items come from run r33 (commit 49bd8e3), the latest release run of this floorplan, whose pad ring and pinout are those of r19; its chains hold r19's flops in another order (stitched along the clock trees).
+Figures come from run r19 (commit a592693) unless a section names another run; the power, IR drop, scan chains and open items come from run r36 (commit 2b7a583), the latest release run of this floorplan, whose pad ring and pinout are those of r19; its chains hold r19's flops in another order (stitched along the clock trees).
 Run r13 (commit d9881cc) had the previous floorplan, with a 2,237.76 um die, a 1,512 um core and 19 pads on the south and west sides.
 
 Pads
@@ -123,18 +123,18 @@ Power and IR drop
 
 Standard-cell power is measured on four workloads of the chip's testbench at the typical corner, on the final netlist with its extracted parasitics.
 The IR drop is static, with the supply at the core pads, and its limit is 1.6% per rail at full-load read power (2% at 1.25 times).
-The figures come from the per-workload power and IR reports of run r33 (``make power`` and ``make ir``), fed from the eight core supply pads.
+The figures come from the per-workload power and IR reports of run r36 (``make power`` and ``make ir``), fed from the eight core supply pads.
 
 ==============  ===================  =======================  ============  ============
 Workload        Standard-cell power  Share of full-load read  IR drop, VDD  IR drop, VSS
 ==============  ===================  =======================  ============  ============
-full-load read  22.75 mW             100%                     0.47%         0.39%
-frozen read     17.29 mW             76.0% (budget 75%)       0.40%         0.34%
-write           4.24 mW              18.6% (budget 35%)       0.24%         0.22%
-idle            3.37 mW              14.8% (budget 15%)       0.21%         0.21%
+full-load read  22.70 mW             100%                     0.47%         0.40%
+frozen read     17.25 mW             76.0% (budget 75%)       0.40%         0.34%
+write           4.24 mW              18.7% (budget 35%)       0.23%         0.22%
+idle            3.37 mW              14.8% (budget 15%)       0.21%         0.20%
 ==============  ===================  =======================  ============  ============
 
-At 1.25 times full-load read the project's IR script reads 0.59% on VDD and 0.49% on VSS, against 2%, and every other workload lies below full-load read. Run r29 read 1.80% on VSS, at a clock buffer in rows west of the interior SRAM pair whose VSS rails were fed from one side over 66 um; the grid now adds a strap with stacks near such rail ends (specification, section Power).
+At 1.25 times full-load read the project's IR script reads 0.59% on VDD and 0.50% on VSS, against 2%, and every other workload lies below full-load read. Run r29 read 1.80% on VSS, at a clock buffer in rows west of the interior SRAM pair whose VSS rails were fed from one side over 66 um; the grid now adds a strap with stacks near such rail ends (specification, section Power).
 It counts the pads' Liberty power on the core rails, which is conservative; sign-off's own IR item, which leaves the pads' current out, reads 0.49% and 0.37% at full-load read.
 The kit's SRAM Liberty gives the nine SRAMs a few microwatts, so their real draw is not in these figures, and they are estimates.
 
@@ -147,14 +147,14 @@ To shift, both are held at 1 with the three resets high, and each chain is clock
 The three chains can shift together.
 
 =======  ===============================  ============  ===========
-Chain    Pins                             Clock         Flops (r33)
+Chain    Pins                             Clock         Flops (r36)
 =======  ===============================  ============  ===========
 core     ``scan_in[0]``, ``scan_out[0]``  ``core_clk``  2,696
 host     ``scan_in[1]``, ``scan_out[1]``  ``host_clk``  388
 channel  ``scan_in[2]``, ``scan_out[2]``  ``adc_clk``   156
 =======  ===============================  ============  ===========
 
-The lengths come from the scan shift simulation of r33's final netlist, which traced each chain and shifted a pattern through all three bit for bit; r19's chains held the same flops.
+The lengths come from the scan shift simulation of r36's final netlist, which traced each chain and shifted a pattern through all three bit for bit; r19's chains held the same flops.
 A load of the core chain takes 2,696 cycles, about 108 us at 25 MHz.
 Only the shift mode is timed, and no capture mode (``test_mode`` 1, ``scan_en`` 0) has been timed or simulated.
 
@@ -202,8 +202,8 @@ Not checked
 Open items
 ----------
 
-These are the open items as they stand after run r33. The chip is not signed off.
+These are the open items as they stand after run r36. The chip is not signed off.
 
 - Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has. The project's own signal-layer check stands in and found no signal or clock wire above Metal5.
 - Frozen-read power at 76.0% of full-load read. Setup and hold in every mode and corner, the slew and capacitance limits, clock slew, clock skew and idle power (14.8%) are met.
-- 31,823 instances against about 31,000.
+- 31,747 instances against about 31,000.

@@ -515,6 +515,7 @@ Each buffer is the weakest that drives its group's span (``buf_4`` for leaves un
 A gate buffer whose loads all lie within 250 um is a ``buf_8`` as well.
 SRAM clock pins join the register tree like any other sink.
 The tree's nets are typed as clock nets, so that the placement estimate gives them the resistance of Metal4 and Metal5, where they are routed, and not the signal wire estimate, which is four times higher.
+Global routing's legalizations after each repair hold the cells on the tree's upper nets (trunk, feeds, far buffers and the top two levels of each tree) in place, so that those nets keep their first global routes: in run r34 one level-1 net of ``core_clk`` was routed again after a legalization, over 2,257 um against 676 um in run r33, and idle power rose by 0.04 mW.
 
 Skew is balanced last with delay cells, placed as high in the tree as possible: a cell whose latest sink is early by more than 0.25 ns gets one ahead of its clock input, so a whole gated tree moves at once.
 Each delay is a single cell, the largest whose delay at the slow corner (0.1 ns for ``buf_2``, 0.2, 0.3 and 0.6 ns for ``dlygate4sd1`` to ``sd3``) fits the shortfall less half the window.
@@ -524,7 +525,7 @@ The register bridge's gated groups in both domains sit far from their gates, and
 The ECO round therefore sizes up the tree buffers above a sink that arrives more than 0.55 ns after its clock's earliest sink, where setup and hold allow, gives a clock leaf over 0.19 ns of slew at the slow corner a buffer amid its registers, and keeps its own clock delays within 0.45 ns of the earliest sink.
 A second ECO round, from sign-off's extraction of the first round's layout, swaps a clock delay cell above the capture register of a failing path for a longer one, or a skew cell above its launch register for a shorter one, only where no sink below the cell then arrives after the clock's latest sink, or more than 0.57 ns before it.
 Port A's registers behind each FIFO clock switch, which both clocks reach, are left out of the skew step, and the first ECO round's session reads them as ``core_clk`` sinks (the MBIST mode's clock); in run r28 the receive FIFO's arrived last of all ``host_clk`` sinks, 0.656 ns after the earliest. The round therefore also sizes up the tree buffers on the ``host_clk`` side above each switch's host gate by the same rule.
-Run r33 reads ``core_clk`` up to 3.137 ns with 0.454 ns of skew, ``host_clk`` 0.519 ns and ``adc_clk`` 0.339 ns (run r31: 3.156, 0.559, 0.448 and 0.294 ns); run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
+Run r36 reads ``core_clk`` up to 3.141 ns with 0.462 ns of skew, ``host_clk`` 0.512 ns and ``adc_clk`` 0.324 ns (run r33: 3.137, 0.454, 0.519 and 0.339 ns); run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
 
 Power
 -----

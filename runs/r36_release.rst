@@ -140,6 +140,9 @@ Frozen read draws 17.25 mW and idle 3.37 mW (r33: 17.29 mW and 3.37 mW).
 All other own checks pass: four-state simulation, clock-gating share (92.9%), TopMetal2 spacing, signal layers, scan shift (2,696, 388 and 156 flops), the floorplan with routed utilization, MBIST on the final netlist, and the IR script in every workload.
 The worst paths are in ``r36_worst_paths.txt``, the layout picture in ``r36_routed.png``.
 
+After ``runs/signoff.csv`` was recorded from r36 (``signoff run ... --record``, which read SIGNOFF OPEN with 27 checks passing and record not compared), sign-off on r36's build reads ``SIGNOFF OPEN`` (28 checks pass; only the top-layer tool row is open), and ``--release`` reads ``SIGNOFF FAIL`` (28 pass; routing fails on that row).
+A run of the routing item alone on r33's build with signoff 1.6d failed the top-layer item the same way.
+
 What is still open from these trials:
 
 - The ECO rounds route a clock net again wherever they swap a cell on it, and global routing takes such a net round an SRAM that lies between its pins: in the trial on r34's database this cost ``host_clk`` 0.641 ns of skew. In r36 the nets came out shorter than before the rounds, so the check passed, but nothing in the rounds keeps such a route short.
