@@ -5,7 +5,7 @@ Sangjuro-RDC is a PRML read/write channel chip in IHP SG13G2, on a 2,116.80 um s
 Inputs use the kit's ``sg13g2_IOPadIn`` and outputs its ``sg13g2_IOPadOut16mA``, each with a 70 um square bond pad on TopMetal2.
 The core is 1,391.04 um square at the centre of the die.
 
-Figures come from run r19 (commit a592693) unless a section names another run; the power, IR drop, scan chains and open items come from run r36 (commit 2b7a583), the latest release run of this floorplan, whose pad ring and pinout are those of r19; its chains hold r19's flops in another order (stitched along the clock trees).
+Figures come from run r19 (commit a592693) unless a section names another run; the power, IR drop, scan chains and open items come from run r36 (commit 2b7a583), whose figures the latest release run of this floorplan, r37 (commit 4fdfe93, a rebuild from an empty build), gave again, whose pad ring and pinout are those of r19; its chains hold r19's flops in another order (stitched along the clock trees).
 Run r13 (commit d9881cc) had the previous floorplan, with a 2,237.76 um die, a 1,512 um core and 19 pads on the south and west sides.
 
 Pads
@@ -202,7 +202,7 @@ Not checked
 Open items
 ----------
 
-These are the open items as they stand after run r36. The chip is not signed off.
+These are the open items as they stand after runs r36 and r37. The chip is not signed off.
 
 - Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has. The project's own signal-layer check stands in and found no signal or clock wire above Metal5.
 - Frozen-read power at 76.0% of full-load read. Setup and hold in every mode and corner, the slew and capacitance limits, clock slew, clock skew and idle power (14.8%) are met.

@@ -74,3 +74,5 @@ r34_chain_trial,39da3c5,signoff,-0.290,-0.290,0.068,0,0,496380,53.5,31760
 r35_release,7205d33,5_1_global_route,-0.620,-4.519,-0.083,0,,,,31329
 r36_release,2b7a583,5_1_global_route,-0.620,-4.519,-0.083,0,,,,31329
 r36_release,2b7a583,signoff,0.076,0.000,0.098,0,0,495823,53.5,31747
+r37_release,4fdfe93,5_1_global_route,-0.620,-4.519,-0.083,0,,,,31329
+r37_release,4fdfe93,signoff,0.076,0.000,0.098,0,0,495823,53.5,31747

@@ -21,6 +21,7 @@ Its flow is run r33's with four changes, each traced to a miss in runs r33 to r3
 The power grid puts a strap with stacks near the ends of rails that stop at a macro's halo far from their net's last stack (records of runs r30 and r31); r36 reads 0.59% on VDD at 1.25 times full-load read by the project's IR script.
 Synthesis builds sums of products as carry-save trees; the interpolator's outputs are the worst paths (+0.076 ns in r36). The first ECO round times all three modes at once, a laser stage after it pads the laser outputs at the fast corner alone, and a second round starts from sign-off's extraction of the first round's layout and makes only moves that it can time as sign-off will.
 Sign-off on r36's build, with the misses below on its pending list and r36's figures recorded, reads SIGNOFF OPEN: 28 checks pass (DRC, LVS, antennas, IR, slack in every mode and corner, clocks, electrical, crossings, equivalence, gate-level simulation, mutants and record among them), and only the top-layer tool row is open. `signoff run --release` reads SIGNOFF FAIL (28 pass; routing fails on that row), since the release bars allow no open item.
+Run r37 is `make signoff` from an empty build in a fresh clone of commit 4fdfe93, whose flow is r36's, at 8 threads (86 minutes; record of run r37). It gave r36's databases byte for byte at every stage that was compared but global routing (whose database is 72 bytes longer, with the same figures, and leads to the same detailed routing), the same final database and netlist, and every figure of sign-off's report but the simulator's run time. `make signoff` there reads SIGNOFF OPEN with 28 checks passing and only the top-layer tool row open, and every own check passes but the power shares; the targets table gives its figures.
 The frozen-read power share is open (76.0% against 75%); idle meets its budget (14.8% against 15%).
 The previous floorplan (run r13, commit d9881cc, 45.1% utilization) had closed timing in every mode and corner.
 The trial release runs r34 (commit 39da3c5) and r35 (commit 7205d33) failed, r34 at sign-off and r35 at the first ECO round's extraction (records of runs r34 and r36).
@@ -29,35 +30,35 @@ The trial release runs r34 (commit 39da3c5) and r35 (commit 7205d33) failed, r34
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | +0.076, +0.076, +0.442 ns | sign-off on r36, 2b7a583 |
-| Hold, every mode and corner | 0 | +0.098 ns (slow corner, `u_host_link.req_addr[0]`), +0.101 ns at the fast corner (`u_reg_bridge.host_req_rdata[21]`); laser outputs +0.298 ns | sign-off on r36, 2b7a583 |
-| Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | sign-off on r36, 2b7a583 |
-| Clock slew at the typical corner | 150 ps | 96 ps at most | sign-off on r36, 2b7a583 |
-| Placed WNS, placement parasitics, ideal clocks | | +0.13 ns | r36, 2b7a583 |
-| Instances, routed, without fill and pad ring | about 31,000 | 31,747 (open) | sign-off on r36, 2b7a583 |
-| Equalizer taps | 10 to 16 | 11 | r36, 2b7a583 |
-| Cells at synthesis (with ABC buffers) | | 30,427 | sign-off on r36, 2b7a583 |
-| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | sign-off on r36, 2b7a583 |
-| Core utilization, routed | 52% | 53.5% | `make floorplan-final` on r36, 2b7a583 |
-| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r36, 2b7a583 |
+| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | +0.076, +0.076, +0.442 ns | sign-off on r37, 4fdfe93 |
+| Hold, every mode and corner | 0 | +0.098 ns (slow corner, `u_host_link.req_addr[0]`), +0.101 ns at the fast corner (`u_reg_bridge.host_req_rdata[21]`); laser outputs +0.298 ns | sign-off on r37, 4fdfe93 |
+| Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | sign-off on r37, 4fdfe93 |
+| Clock slew at the typical corner | 150 ps | 96 ps at most | sign-off on r37, 4fdfe93 |
+| Placed WNS, placement parasitics, ideal clocks | | +0.13 ns | r37, 4fdfe93 |
+| Instances, routed, without fill and pad ring | about 31,000 | 31,747 (open) | sign-off on r37, 4fdfe93 |
+| Equalizer taps | 10 to 16 | 11 | r37, 4fdfe93 |
+| Cells at synthesis (with ABC buffers) | | 30,427 | sign-off on r37, 4fdfe93 |
+| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | sign-off on r37, 4fdfe93 |
+| Core utilization, routed | 52% | 53.5% | `make floorplan-final` on r37, 4fdfe93 |
+| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r37, 4fdfe93 |
 | Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
-| Flops behind clock gates | 90% | 92.9% | `make clock-gating` on r36, 2b7a583 |
-| Idle power, share of full-load read | 15% | 14.8% | `make power` on r36, 2b7a583 |
-| Write power, share of full-load read | 35% | 18.7% | `make power` on r36, 2b7a583 |
-| Frozen-read power, share of full-load read | 75% | 76.0% (open) | `make power` on r36, 2b7a583 |
-| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r36, 2b7a583 |
-| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.141 ns | `make clock-tree` on r36, 2b7a583 |
-| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.462 ns, 0.324 ns, 0.512 ns | `make clock-tree` on r36, 2b7a583 |
-| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.49%, VSS 0.37% | sign-off on r36, 2b7a583 |
-| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.59% (VDD), 0.50% (VSS) | `make ir` on r36, 2b7a583 |
-| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r36, 2b7a583 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | `make tm2-spacing` on r36, 2b7a583 |
-| LVS | no error | 24 of 24 items pass | sign-off on r36, 2b7a583 |
-| DRC with seal ring and fill | no marker | none | sign-off on r36, 2b7a583 |
-| Antennas | ratio 200 | pass | sign-off on r36, 2b7a583 |
-| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | sign-off on r36, 2b7a583 |
-| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` on r36, 2b7a583 |
-| Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r36, 2b7a583 |
+| Flops behind clock gates | 90% | 92.9% | `make clock-gating` on r37, 4fdfe93 |
+| Idle power, share of full-load read | 15% | 14.8% | `make power` on r37, 4fdfe93 |
+| Write power, share of full-load read | 35% | 18.7% | `make power` on r37, 4fdfe93 |
+| Frozen-read power, share of full-load read | 75% | 76.0% (open) | `make power` on r37, 4fdfe93 |
+| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r37, 4fdfe93 |
+| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.141 ns | `make clock-tree` on r37, 4fdfe93 |
+| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.462 ns, 0.324 ns, 0.512 ns | `make clock-tree` on r37, 4fdfe93 |
+| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.49%, VSS 0.37% | sign-off on r37, 4fdfe93 |
+| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.59% (VDD), 0.50% (VSS) | `make ir` on r37, 4fdfe93 |
+| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r37, 4fdfe93 |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | `make tm2-spacing` on r37, 4fdfe93 |
+| LVS | no error | 24 of 24 items pass | sign-off on r37, 4fdfe93 |
+| DRC with seal ring and fill | no marker | none | sign-off on r37, 4fdfe93 |
+| Antennas | ratio 200 | pass | sign-off on r37, 4fdfe93 |
+| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | sign-off on r37, 4fdfe93 |
+| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` on r37, 4fdfe93 |
+| Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r37, 4fdfe93 |
 
 The power figures come from the testbench's four workloads on the final netlist with its extracted parasitics, at the typical corner; the SRAMs' figures rest on their typical Liberty and are estimates.
 In run r26 the shared clock cells (1.68 mW with their skew cells) and the FIFOs, the sample FIFO and the ADC capture (about 1.7 mW) switch alike in every workload, and the read path falls to 71% in frozen read (full-load read 22.81 mW, frozen read 17.36 mW; `build/checks/power/breakdown.txt`).
@@ -83,10 +84,10 @@ Closed:
 - Static IR drop within 2% at 1.25 times full-load read in every workload by the project's script (0.59% VDD, 0.50% VSS, run r36), with row-end straps in the grid; r29 read 1.80% on VSS where a rail fed a clock buffer from one side over 66 um (records of runs r30 and r31).
 - Scan chains stitched along the clock trees after the trees are built, and shared SRAM tie cells: 555 hold cells and 201 tie cells in r33 against 1,122 and 792 in r31 (records of runs r32 and r33).
 - Core utilization at 52% or more routed, and the die goal.
-- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same: run r23, from an empty build, gave run r22's databases (built from r19's) at every stage up to the ECO round, and the same cell counts and slack in the round; run r26, from an empty build, gave the cell counts and slack of run r24 (the ECO rounds rerun on r23's build) and of trial 7 of run r25 at every step of both rounds; run r28 (8 threads) gave the sign-off figures of a rerun of r27's build at 6 threads to the picosecond, and run r29 those of its ECO rounds rerun on r28's build at 6 threads. Run r31, with the grid's row-end straps, gave r29's figures through the tree's repair; from global routing on its figures differ (see its record). Runs r32 and r33 (commits 7623195 and 49bd8e3, whose flows differ from the tree's repair on) gave the same tree-stage database, byte for byte. Run r34 (8 threads) gave the figures of its trial at 4 threads on r33's databases through global routing's repair; a rerun of r34's global routing stage at 4 threads gave r34's figures, and the trial of the held clock cells at 4 threads gave r35's and r36's at 8; r36 gave r35's figures through the first ECO round.
+- Repeatable builds: two builds of one commit in different checkouts, at 4 or at 8 threads, give the same database at every stage that was compared (through the clock tree stage, by checksum, and the same global routing). Scan stitching used to remove tie cells in the order of their memory addresses, which made run r14 read -0.215 ns at global route where r13 read -0.340 ns; it now removes them in the order of their names. The figures of a rebuild are expected to be the same: run r23, from an empty build, gave run r22's databases (built from r19's) at every stage up to the ECO round, and the same cell counts and slack in the round; run r26, from an empty build, gave the cell counts and slack of run r24 (the ECO rounds rerun on r23's build) and of trial 7 of run r25 at every step of both rounds; run r28 (8 threads) gave the sign-off figures of a rerun of r27's build at 6 threads to the picosecond, and run r29 those of its ECO rounds rerun on r28's build at 6 threads. Run r31, with the grid's row-end straps, gave r29's figures through the tree's repair; from global routing on its figures differ (see its record). Runs r32 and r33 (commits 7623195 and 49bd8e3, whose flows differ from the tree's repair on) gave the same tree-stage database, byte for byte. Run r34 (8 threads) gave the figures of its trial at 4 threads on r33's databases through global routing's repair; a rerun of r34's global routing stage at 4 threads gave r34's figures, and the trial of the held clock cells at 4 threads gave r35's and r36's at 8; r36 gave r35's figures through the first ECO round. Run r37 (commit 4fdfe93, whose flow and inputs are those of 2b7a583), from an empty build in a fresh clone at 8 threads, gave r36's databases byte for byte at every stage through the final one but global routing's, which is 72 bytes longer with the same reported figures (the difference was not examined) and leads to the same detailed-routing database, and gave every figure of r36's sign-off report and own checks; a rebuild of one commit at 8 threads is so expected to give the same figures.
 
 Open (the top-layer item, frozen-read power and the instance count stand in `signoff/pending` with their figures; the rest are weaknesses within the limits):
-- Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19, r23, r26, r29, r31 (also alone), r33 (also alone), r34 and r36. `make signal-layers` stands in for it (row marked 'tool:').
+- Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has; it fails the same way with signoff 1.6d, tried again on runs r19, r23, r26, r29, r31 (also alone), r33 (also alone), r34, r36 (also alone) and r37. `make signal-layers` stands in for it (row marked 'tool:').
 - Frozen-read power: 76.0% of full-load read (22.70 mW) in r36 (r33: 76.0%, r31: 76.3%); the clock trunk, gate fields, skew cells above the gates and the FIFO and ADC-domain registers switch alike in every workload. Three attempts missed (r13, r17, and the clock cell trials on r27's database).
 - Mutants 0 and 28 survive and no test at the pins can show them; 19, 27 and 95 are killed by the unit bench `sram_bist_tb` and the faulty-SRAM test, which sign-off's mutant item does not run (doc/verification.rst, section Mutants).
 - Instances: 31,747 in r36 against about 31,000 (r33: 31,823; r31: 32,506). The shared ties and the chain order took out 1,158 cells from r31; setup repair on r33's placement, which r36 keeps, added about 530 buffers more than on r31's.
