@@ -5,7 +5,7 @@ Sangjuro-RDC is a PRML read/write channel chip in IHP SG13G2, on a 2,116.80 um s
 Inputs use the kit's ``sg13g2_IOPadIn`` and outputs its ``sg13g2_IOPadOut16mA``, each with a 70 um square bond pad on TopMetal2.
 The core is 1,391.04 um square at the centre of the die.
 
-Figures come from run r19 (commit a592693) unless a section names another run; the power, IR drop, scan chains and open items come from run r36 (commit 2b7a583), whose figures the latest release run of this floorplan, r37 (commit 4fdfe93, a rebuild from an empty build), gave again, whose pad ring and pinout are those of r19; its chains hold r19's flops in another order (stitched along the clock trees).
+Figures come from run r19 (commit a592693) unless a section names another run; the power, IR drop, scan chains and open items come from run r36 (commit 2b7a583), whose figures the latest release run of this floorplan, r37 (commit 4fdfe93, a rebuild from an empty build), gave again. The pad ring and pinout of both are those of r19, and their chains hold r19's flops in another order (stitched along the clock trees).
 Run r13 (commit d9881cc) had the previous floorplan, with a 2,237.76 um die, a 1,512 um core and 19 pads on the south and west sides.
 
 Pads
