@@ -540,3 +540,56 @@ Power
 Standard-cell power is measured on four workloads of the testbench: full-load read (100 MS/s, adaptation on, host streaming), read with adaptation frozen, write, and idle.
 The budgets, as shares of full-load read, are 15% for idle, 35% for write and 75% for frozen read.
 Frozen read is the tightest, so freezing adaptation stops the LMS pipeline, the coefficient registers, level tracking and the gain and offset updates at their clock gates, and holds the LMS multipliers' inputs so that their logic does not toggle.
+
+Frozen read
+~~~~~~~~~~~
+
+The frozen-read share is still over its budget.
+Runs r31, r33 and r36 read as follows, and run r37 gave r36's figures to the microwatt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Full-load read
+     - Frozen read
+     - Idle
+     - Write
+     - Saved by freezing
+   * - r31
+     - 22.62 mW
+     - 17.26 mW (76.3%)
+     - 3.31 mW (14.6%)
+     - 18.7%
+     - 5.36 mW (23.7%)
+   * - r33
+     - 22.75 mW
+     - 17.29 mW (76.0%)
+     - 3.37 mW (14.8%)
+     - 18.6%
+     - 5.46 mW (24.0%)
+   * - r36
+     - 22.70 mW
+     - 17.25 mW (76.0%)
+     - 3.37 mW (14.8%)
+     - 4.24 mW (18.7%)
+     - 5.45 mW (24.0%)
+
+A share of 75% means that freezing must save 25% of full-load read.
+What it stops (the taps and their update, the LMS sample line, level tracking and the gain and offset loops) saves 24.0% in r36.
+The chain order and the shared SRAM ties of r33 were made for the instance count, not for power.
+
+In run r26 (full-load read 22.81 mW, frozen read 17.36 mW) the shared clock cells with their skew cells (1.68 mW) and the FIFOs, the sample FIFO and the ADC capture (about 1.7 mW) switch alike in every workload, while the read path falls to 71% in frozen read (``build/checks/power/breakdown.txt``).
+``scripts/power_cones.py`` sums the logic that feeds each group of registers.
+On r26 the equalizer's tap update draws 0.763 mW in full-load read and 0.002 mW in frozen read, while the equalizer's products (1.47 mW in frozen read), the interpolator (1.36 mW), the Viterbi detector (0.43 mW) and the timing loop (0.30 mW) serve both reads.
+None of the cones measured (taps, products, partial sums, interpolator, detector and timing loop) switches in frozen read without serving it.
+The scan data pins do not raise the share either.
+Each scan flop's scan data pin follows the flop before it in the chain in functional mode as well, and on r29's dumps its toggles times the typical Liberty's 0.02 pJ came to 0.54 mW in frozen read and 0.75 mW in full-load read, 72%.
+
+A share of 75% therefore needs about 1 mW less of the power that every workload shares.
+In r26 the clock tree's delay cells draw 0.98 mW in full-load read and 0.87 mW in frozen read, so the share would still be 75.5% without any of them.
+Three attempts have missed:
+
+- Run r13 rebuilt the tree (75.3%).
+- Run r17 used single delay cells and lighter gate buffers (75.5%).
+- The clock cell trials on r27's database took the tree buffers a size down wherever their sinks came early (record of the r27 trials with smaller clock tree buffers). In an estimate before routing this saved 1.0 mW of frozen-read power and 1.3 mW of full-load read, but both shares grew, because most of the saving lay in the read path's tree, which frozen read shares with full-load read at 69%. The change was not taken.

@@ -69,7 +69,7 @@ All other own checks pass: four-state simulation, clock-gating share, TopMetal2 
 The worst path left, ``mu_s2[5]`` to ``y[5]`` in the interpolator, carries about 6.3 ns of logic in 40 stages; its neighbour ``y[0]`` fails by 0.04 ns in sign-off's extraction before the first round (r23), and the second round found no move it could time as sign-off does that closes it (see run r25): the ``y[1]`` to ``y[7]`` clocks already arrive within 0.013 ns of the latest core_clk sink, and an earlier launch moves 152 sinks under one skew cell beyond the clock's spread.
 The path is Horner step 3 of ``rtl/farrow.sv`` (a 15 by 9 bit multiply, a 17-bit add and saturation in one cycle); placement repair with a 0.6 ns margin ends at +0.09 ns with ideal clocks (``3_3_repair``), and the tree's repair at -0.238 ns with the ``y`` endpoints at +0.06 to +0.18 ns, so the path has had no room since placement.
 
-Power: the frozen-read share stays at 76.1%. ``scripts/power_cones.py`` on r26's power tables shows what still switches in frozen read behind registers that hold; its figures are in the README's power row.
+Power: the frozen-read share stays at 76.1%. ``scripts/power_cones.py`` on r26's power tables shows what still switches in frozen read behind registers that hold; its figures are in the specification, section Power.
 
 The worst paths of every mode and corner, and the worst setup path in full, are in ``r26_worst_paths.txt``, an excerpt of sign-off's reports written by ``scripts/worst_paths.sh``.
 The layout picture is ``r26_routed.png``.

@@ -79,6 +79,10 @@ Sign-off on r31, as the release run left it, reads ``SIGNOFF FAIL``: 27 checks p
 
 All other own checks pass: four-state simulation, clock-gating share, TopMetal2 spacing, signal layers, scan shift (2,696, 388 and 156 flops), the floorplan with routed utilization, MBIST on the final netlist.
 
+The own script's VDD worst spot at 1.25 times full-load read (0.74%) is a skew cell, ``clk_skew16880``, 27 um from the core's centre in the core_clk gate field.
+There 19 ``buf_16`` and 15 clock gates stand within 76 by 40 um, midway between two VDD stacks 75.6 um apart (read from r31's database).
+No strap was added there.
+
 Then sign-off ran again on r31's build, in the same clone, with the pending rows at r31's figures: with ``--record``, which wrote ``runs/signoff.csv`` from r31's figures and read ``SIGNOFF OPEN`` (27 checks pass; routing's tool row open; record does not apply when recording), then as a plain run, which reads ``SIGNOFF OPEN`` (28 checks pass; only the top-layer tool row is open), and with ``--release``, which reads ``SIGNOFF FAIL`` (28 pass; routing fails, since the release bars allow no open item).
 
 The worst paths of every mode and corner, and the worst setup path in full, are in ``r31_worst_paths.txt``. The layout picture is ``r31_routed.png``.

@@ -82,6 +82,7 @@ Crossings passes: no chain starts or ends behind a FIFO clock switch.
      - 76.3%, 14.6%, 18.7% of 22.62 mW
      - 76.0%, 14.8%, 18.6% of 22.75 mW
 
+The own script's VDD worst spot has moved from the core_clk gate field (r31) to read-path logic, while sign-off's IR item puts its VDD worst (0.49%) at a gate buffer of that field.
 Idle stands 0.2 points from its budget, as in r32: the skew cells that every workload shares drew more than in r31 (see r32's record).
 All other own checks pass: four-state simulation, clock-gating share, TopMetal2 spacing, signal layers, scan shift (2,696, 388 and 156 flops, bit for bit through the new order), the floorplan with routed utilization, MBIST on the final netlist.
 The worst paths are in ``r33_worst_paths.txt``, the layout picture in ``r33_routed.png``.

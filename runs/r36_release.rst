@@ -1,5 +1,5 @@
 r36: the release run with the MBIST stage's chains out, the upper clock nets held at global routing, and ECO rules from r34's misses
-==================================================================================================================================
+====================================================================================================================================
 
 Run r34 took rebuffer chains out of the MBIST stage and closed global routing better than r33 (-0.620 ns against -1.067 ns after repair), but sign-off failed on one setup path, two capacitance limits and one antenna, and idle read 15.0% (record of run r34).
 This record gives the trials made on r34's databases to find the causes of those misses, run r35, which stopped at the first ECO round's extraction, and run r36, the release run of the changes.
@@ -146,4 +146,5 @@ A run of the routing item alone on r33's build with signoff 1.6d failed the top-
 What is still open from these trials:
 
 - The ECO rounds route a clock net again wherever they swap a cell on it, and global routing takes such a net round an SRAM that lies between its pins: in the trial on r34's database this cost ``host_clk`` 0.641 ns of skew. In r36 the nets came out shorter than before the rounds, so the check passed, but nothing in the rounds keeps such a route short.
-- Global routing still keeps nets off the SRAMs (record of run r34); the held clock cells keep the upper clock nets' first routes, which can themselves go round an SRAM.
+- Global routing still keeps nets off the SRAMs (record of run r34), and the held clock cells keep the upper clock nets' first routes, which can themselves go round an SRAM. The repair after global routing and the ECO rounds mend the paths that such detours slow.
+- The open-net check of each ECO stage looks only for a wire point within a micron of each pin, not at the wire's shapes.

@@ -32,6 +32,45 @@ Sign-off's report (``report.json``) has 109 figures; all but one are equal to r3
 The power check's figures are the same to the microwatt (full-load read 22.700 mW, frozen read 17.250 mW, 76.0%, write 4.236 mW, 18.7%, idle 3.367 mW, 14.8%), and so are the clock tree check's log and the IR figures.
 The worst paths (``runs/r36_worst_paths.txt``) and the layout picture (``runs/r36_routed.png``) of r36 therefore stand for r37 as well.
 
+Repeatability
+-------------
+
+Since scan stitching stopped depending on memory addresses (from run r17 on), builds have given the same figures at every stage compared where their flows are the same, in other checkouts and at 4, 6 or 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Builds compared
+     - Result
+   * - r13 and r14
+     - the same figures through the tree stages, then -0.215 ns after global routing's repair in r14 against -0.340 ns in r13; scan stitching removed the freed tie cells in the order of their handles, which are memory addresses, and now removes them in the order of their names (records of runs r13 and r15)
+   * - two checkouts of run r17's commit
+     - the same database at every stage through the tree stage (by checksum), and global routing converged in the same 18 iterations
+   * - r22 (from r19's laser-stage database) and r23 (empty build)
+     - the same cell counts and slack at every stage up to the ECO round and in the round's first steps
+   * - r24 (the ECO rounds rerun on r23's build), trial 7 of r25, and r26 (empty build)
+     - the same cell counts and slack at every step of both rounds
+   * - a rerun of r27's build at 6 threads, and r28 at 8
+     - the same sign-off figures to the picosecond
+   * - r28's build with its ECO rounds rerun at 6 threads, and r29
+     - the same sign-off slack to the picosecond and the same clock tree figures
+   * - r29 and r31 (with the grid's row-end straps)
+     - the same figures through the tree's repair; from global routing on they differ (record of run r31)
+   * - r32 and r33 (commits 7623195 and 49bd8e3, whose flows differ from the tree's repair on)
+     - the tree stage's database byte for byte
+   * - r34 at 8 threads, and its trial at 4 threads on r33's databases
+     - the same figures through global routing's repair
+   * - r34, and a rerun of its global routing stage at 4 threads
+     - the same figures
+   * - the trial of the held clock cells at 4 threads, and r35 and r36 at 8
+     - the same figures through global routing
+   * - r35 and r36
+     - the same figures through the first ECO round
+   * - r36 and r37 (commits 2b7a583 and 4fdfe93, with the same flow and inputs)
+     - every database byte for byte through the final one but global routing's, and every sign-off figure but the simulator's run time (see above)
+
+A rebuild of one commit at 8 threads is therefore expected to give the same figures.
+
 The top-layer tool row
 ----------------------
 
