@@ -54,9 +54,9 @@ A shift right is arithmetic and rounds toward minus infinity, a saturation clips
    * - tap as multiplied
      - 10
      - upper bits of the tap, 1.0 is 256
-   * - equalizer product
-     - 16
-     - output LSB / 64
+   * - equalizer product (not registered)
+     - 18
+     - output LSB / 256
    * - equalizer partial sum
      - 18
      - output LSB / 64
@@ -133,14 +133,22 @@ Equalizer
 
 The equalizer is a transposed FIR with ``EQ_TAPS`` = 11 taps and the cursor at tap 1.
 Tap 0 is the pre-cursor tap and sees the newest sample.
-Each interpolated sample ``s`` is registered once at the equalizer input, because it fans out to all eleven multipliers.
-In the next cycle the products ``p[j] = ((tap[j] >> 6) * s) >> 2`` are registered, and in the one after that the output is formed and the partial sums shift:
+Each interpolated sample ``s`` is registered once at the equalizer input, and in the next cycle it is copied into the sample operand, which fans out to all eleven multipliers.
+Each multiplier takes the sample operand and the tap operand ``tap[j] >> 6``, a 10-bit copy of its tap's upper bits.
+In the cycle after the sample operand loads, the products ``p[j] = (tap[j] >> 6) * s`` are formed and summed in one carry-save tree, the output is formed and the partial sums shift:
 
-- ``z = sat9((p[0] + r[1] + 32) >> 6)``
-- ``r[j] = r[j+1] + p[j]`` for j from 1 to 9, and ``r[10] = p[10]``
+- ``z = sat9((p[0] + 4 r[1] + 128) >> 8)``
+- ``r[j] = (4 r[j+1] + p[j]) >> 2`` for j from 1 to 9, and ``r[10] = p[10] >> 2``
 
-So the output for the sample at the cursor follows the arrival of the next sample by the input register, one product and one add.
+These are the sums of the products rounded down by 2 bits each, ``r[j+1] + (p[j] >> 2)``, because ``r + (p >> 2)`` equals ``(4r + p) >> 2`` for an integer ``r``.
+So the output for the sample at the cursor follows the arrival of the next sample by the input register, the operand copy, and one product with its add.
 The partial sums are cleared when a read starts, and the taps are kept.
+
+The tap operands must lag their taps by exactly one cycle, so that each product uses the tap of the cycle before the sum.
+They load through one clock gate in the cycle after any tap load (an LMS update or a tap write), and all eleven load in the clear cycle of every read.
+They reset to their taps' reset operands, 256 for tap 1 and 0 for the others.
+A scan shift leaves the copies and the taps unrelated, and the clear cycle of the next read makes them agree again.
+In frozen read the taps hold, so the copies load only in the clear cycle, and the multipliers' tap inputs hold still.
 
 The taps adapt by sign-error LMS toward the PR(1,1) target.
 The samples that each tap saw are kept in an 11-entry delay line ``q`` that shifts with the error of each output, so that ``q[j]`` is the sample that ``tap[j]`` weighted into that output.
@@ -215,7 +223,7 @@ The updated sample reaches the cursor when the next bit sample enters the equali
      - 1 to 3
    * - Horner steps of the next bit sample
      - 3
-   * - equalizer input, products and sum
+   * - equalizer input, operand copy, products and sum
      - 3
    * - slicer and Mueller-Muller error
      - 1

@@ -593,3 +593,58 @@ Three attempts have missed:
 - Run r13 rebuilt the tree (75.3%).
 - Run r17 used single delay cells and lighter gate buffers (75.5%).
 - The clock cell trials on r27's database took the tree buffers a size down wherever their sinks came early (record of the r27 trials with smaller clock tree buffers). In an estimate before routing this saved 1.0 mW of frozen-read power and 1.3 mW of full-load read, but both shares grew, because most of the saving lay in the read path's tree, which frozen read shares with full-load read at 69%. The change was not taken.
+
+Equalizer operands
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 registers the equalizer's eleven products (176 flops) in every sample cycle of both reads, although one operand of each, the tap, holds still in frozen read.
+Release 1.1 moves that register back to the operands (read-path note, section Equalizer).
+A sample operand (8 flops) loads at the sample's rate, like the input register before it.
+The eleven tap operands (110 flops) load through one clock gate in the cycle after any tap load and in the clear cycle of every read, so in frozen read and idle they load only when a read starts.
+In full-load read the LMS moves the taps on nearly every bit, and the copies then load at the taps' own rate.
+
+We estimate each group from release 1.0's per-instance power (run r37, mW).
+The tap registers of taps 1 and 2, which share the taps' clock gate but never change, draw as much per flop as the adapting taps (5.2 uW), so a flop's power at this rate is nearly all its clock pin's, and the copies are scaled from the taps per flop, with their leaf buffers in proportion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Full-load read
+     - Frozen read
+     - Idle
+   * - product register, removed
+     - 176
+     - -0.900
+     - -0.896
+     - 0
+   * - its 28 leaf buffers, removed
+     -
+     - -0.334
+     - -0.317
+     - 0
+   * - sample operand with its leaf buffer, as the input register
+     - 8
+     - +0.060
+     - +0.062
+     - 0
+   * - tap operands with their leaf buffers (scaled from the taps)
+     - 110
+     - +0.75
+     - 0.00
+     - 0
+   * - release 1.0 (r37)
+     -
+     - 22.70
+     - 17.25 (76.0%)
+     - 3.37 (14.8%)
+   * - release 1.1, estimate
+     -
+     - 22.27
+     - 16.10 (72.3%)
+     - 3.37 (15.1%)
+
+If the copies drew nothing in full-load read, the frozen share would be 74.8%, so most of the margin rests on their load rule (a copy that loads only when its tap's upper ten bits change would give it back).
+The estimate leaves out glitches, which the product register used to stop at its inputs, and which now run on into the partial sums in every sample cycle of both reads, so the saving is an upper bound.
+Idle does not change, and its share rises to about 15.1%, so release 1.1 must also cut idle power by at least 0.10 mW (0.16 mW for 14.7%), in the idle workload's own cells and without taking any skew past 0.6 ns.
