@@ -33,17 +33,20 @@ module equalizer #(
   localparam int SETTLE = 127;
 
   logic signed [15:0] tap [EQ_TAPS];
-  logic signed [15:0] product [EQ_TAPS];
+  logic signed [9:0]  tap_operand [EQ_TAPS];
+  logic signed [17:0] product [EQ_TAPS];      // not registered
   logic signed [17:0] partial [1:EQ_TAPS-1];
+  logic signed [17:0] partial_next [1:EQ_TAPS-1];
   logic signed [7:0]  line [EQ_TAPS];
   logic signed [7:0]  line_next [EQ_TAPS];
   logic signed [7:0]  x_input;
+  logic signed [7:0]  x_operand;
   logic               input_valid;
   logic signed [7:0]  x_product;
   logic signed [7:0]  x_sum;
   logic signed [7:0]  x_slice;
   logic               product_valid;
-  logic signed [18:0] output_sum;
+  logic signed [20:0] output_sum;
   logic signed [12:0] output_scaled;
 
   logic               armed;
@@ -55,6 +58,7 @@ module equalizer #(
   logic               error_negative;
   logic               error_zero;
   logic               lms_valid;
+  logic               tap_loaded;
 
   logic gclk_input;
   logic gclk_product;
@@ -67,6 +71,7 @@ module equalizer #(
   logic gclk_shift;
   logic gclk_sign;
   logic gclk_tap;
+  logic gclk_operand;
 
   // INPUT
   // The interpolated sample is registered once more before the products,
@@ -86,7 +91,9 @@ module equalizer #(
     end
   end
 
-  // PRODUCTS
+  // SAMPLE OPERAND
+  // The sample is copied once more where the products used to be
+  // registered, so that the sum keeps its cycle.
   clock_gate u_cg_product (
     .clk        (clk),
     .enable     (input_valid),
@@ -96,19 +103,60 @@ module equalizer #(
 
   always_ff @(posedge gclk_product or negedge rst_n) begin
     if (!rst_n) begin
+      x_operand <= '0;
+    end else begin
+      x_operand <= x_input;
+    end
+  end
+
+  // TAP OPERANDS
+  // Each copy lags its tap by one cycle, as the product register did, and
+  // loads only in the cycle after a tap load. All of them load again when a
+  // read starts, because a core reset of the taps or a scan shift can leave
+  // a copy stale.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_loaded <= 1'b0;
+    end else begin
+      tap_loaded <= lms_valid || tap_write;
+    end
+  end
+
+  clock_gate u_cg_operand (
+    .clk        (clk),
+    .enable     (tap_loaded || clear || !rst_n),  // loads the reset operands
+    .test_enable(scan_en),
+    .gated_clk  (gclk_operand)
+  );
+
+  always_ff @(posedge gclk_operand or negedge rst_n) begin
+    if (!rst_n) begin
       for (int j = 0; j < EQ_TAPS; j++) begin
-        product[j] <= '0;
+        tap_operand[j] <= (j == CURSOR) ? 10'sd256 : 10'sd0;
       end
     end else begin
       for (int j = 0; j < EQ_TAPS; j++) begin
-        product[j] <= 16'((18'(tap[j] >>> 6) * 18'(x_input)) >>> 2);
+        tap_operand[j] <= 10'(tap[j] >>> 6);
       end
     end
   end
 
-  // PARTIAL SUMS
-  assign output_sum = 19'(product[0]) + 19'(partial[1]) + 19'sd32;
-  assign output_scaled = 13'(output_sum >>> 6);
+  // PRODUCTS AND PARTIAL SUMS
+  // Each product is summed with its two low bits and the bits are dropped
+  // after the add, since r + (p >>> 2) equals (4r + p) >>> 2. Multiply and
+  // add then form one carry-save tree.
+  always_comb begin
+    for (int j = 0; j < EQ_TAPS; j++) begin
+      product[j] = 18'(tap_operand[j]) * 18'(x_operand);
+    end
+    for (int j = 1; j < EQ_TAPS - 1; j++) begin
+      partial_next[j] = 18'((20'(partial[j + 1]) * 20'sd4 + 20'(product[j])) >>> 2);
+    end
+    partial_next[EQ_TAPS - 1] = product[EQ_TAPS - 1] >>> 2;
+  end
+
+  assign output_sum = 21'(product[0]) + 21'(partial[1]) * 21'sd4 + 21'sd128;
+  assign output_scaled = 13'(output_sum >>> 8);
 
   clock_gate u_cg_sum (
     .clk        (clk),
@@ -136,10 +184,9 @@ module equalizer #(
       end else begin
         z <= 9'(output_scaled);
       end
-      for (int j = 1; j < EQ_TAPS - 1; j++) begin
-        partial[j] <= partial[j + 1] + 18'(product[j]);
+      for (int j = 1; j < EQ_TAPS; j++) begin
+        partial[j] <= partial_next[j];
       end
-      partial[EQ_TAPS - 1] <= 18'(product[EQ_TAPS - 1]);
     end
   end
 

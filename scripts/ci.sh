@@ -21,6 +21,10 @@ step() {
 # FUNCTION
 step function signoff run signoff/rdc_chip.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
+# EQUALIZER AGAINST RELEASE 1.0
+step equalizer-compare tests/unit/run_equalizer_compare.sh
+step equalizer-mutants tests/unit/equalizer_compare_mutants.sh
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make --no-print-directory ci-flow
 step early signoff run signoff/rdc_chip.toml --early build/flow/results/3_2_scan_chains.odb --out build/signoff/ci-early
