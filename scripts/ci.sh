@@ -24,6 +24,11 @@ step function signoff run signoff/rdc_chip.toml --only lock,design,bench,coverag
 # EQUALIZER AGAINST RELEASE 1.0
 step equalizer-compare tests/unit/run_equalizer_compare.sh
 step equalizer-mutants tests/unit/equalizer_compare_mutants.sh
+step equalizer-synth tests/unit/run_equalizer_synth.sh
+
+# Yosys's carry-save pass got the first revision's fused signed products wrong.
+step equalizer-synth-test sh -c 'mkdir -p build/unit && git show 5a48f3b:rtl/equalizer.sv >build/unit/equalizer_product_form.sv &&
+  tests/unit/run_equalizer_synth.sh --revision build/unit/equalizer_product_form.sv --expect-fail'
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make --no-print-directory ci-flow
