@@ -55,8 +55,8 @@ A shift right is arithmetic and rounds toward minus infinity, a saturation clips
      - 10
      - upper bits of the tap, 1.0 is 256
    * - equalizer product (not registered)
-     - 18
-     - output LSB / 256
+     - 16
+     - output LSB / 64
    * - equalizer partial sum
      - 18
      - output LSB / 64
@@ -114,6 +114,7 @@ The three Horner steps in ``mu`` are one pipeline stage each:
 - ``s = sat8((C0 + ((h1 * mu) >> 8)) >> 1)``
 
 The coefficients and ``mu`` travel with the steps, so a new window can load while the steps run.
+Each step forms its product and its sum in one carry-save tree, as ``(256 C + p) >> 8``, which equals ``C + (p >> 8)`` for an integer ``C``.
 
 The NCO holds ``frac``, the position of the next bit instant measured from ``x[n]``.
 The window is full once four samples have entered it after the start of the read.
@@ -134,13 +135,12 @@ Equalizer
 The equalizer is a transposed FIR with ``EQ_TAPS`` = 11 taps and the cursor at tap 1.
 Tap 0 is the pre-cursor tap and sees the newest sample.
 Each interpolated sample ``s`` is registered once at the equalizer input, and in the next cycle it is copied into the sample operand, which fans out to all eleven multipliers.
-Each multiplier takes the sample operand and the tap operand ``tap[j] >> 6``, a 10-bit copy of its tap's upper bits.
-In the cycle after the sample operand loads, the products ``p[j] = (tap[j] >> 6) * s`` are formed and summed in one carry-save tree, the output is formed and the partial sums shift:
+Each multiplier takes the sample operand and the tap operand ``tap[j] >> 6``, a copy of its tap's upper 10 bits.
+In the cycle after the sample operand loads, the products ``p[j] = ((tap[j] >> 6) * s) >> 2`` are formed, the output is formed and the partial sums shift:
 
-- ``z = sat9((p[0] + 4 r[1] + 128) >> 8)``
-- ``r[j] = (4 r[j+1] + p[j]) >> 2`` for j from 1 to 9, and ``r[10] = p[10] >> 2``
+- ``z = sat9((p[0] + r[1] + 32) >> 6)``
+- ``r[j] = r[j+1] + p[j]`` for j from 1 to 9, and ``r[10] = p[10]``
 
-These are the sums of the products rounded down by 2 bits each, ``r[j+1] + (p[j] >> 2)``, because ``r + (p >> 2)`` equals ``(4r + p) >> 2`` for an integer ``r``.
 So the output for the sample at the cursor follows the arrival of the next sample by the input register, the operand copy, and one product with its add.
 The partial sums are cleared when a read starts, and the taps are kept.
 

@@ -34,7 +34,7 @@ module equalizer #(
 
   logic signed [15:0] tap [EQ_TAPS];
   logic signed [9:0]  tap_operand [EQ_TAPS];
-  logic signed [17:0] product [EQ_TAPS];      // not registered
+  (* keep *) logic signed [17:0] product [EQ_TAPS];  // not registered
   logic signed [17:0] partial [1:EQ_TAPS-1];
   logic signed [17:0] partial_next [1:EQ_TAPS-1];
   logic signed [7:0]  line [EQ_TAPS];
@@ -46,7 +46,7 @@ module equalizer #(
   logic signed [7:0]  x_sum;
   logic signed [7:0]  x_slice;
   logic               product_valid;
-  logic signed [20:0] output_sum;
+  logic signed [18:0] output_sum;
   logic signed [12:0] output_scaled;
 
   logic               armed;
@@ -142,35 +142,21 @@ module equalizer #(
   end
 
   // PRODUCTS AND PARTIAL SUMS
-  // Each product is written as its rows of partial products, and each sum
-  // keeps the product's two low bits until after its add, since
-  // r + (p >>> 2) equals (4r + p) >>> 2. The rows and the partial sum then
-  // form one carry-save tree. Yosys's carry-save pass gets a signed multiply
-  // inside such a sum wrong, so the rows are spelled out.
-  function automatic logic signed [19:0] times_sample(
-    input logic signed [9:0] operand,
-    input logic signed [7:0] sample
-  );
-    logic signed [19:0] sum;
-    sum = -((20'(operand) & {20{sample[7]}}) <<< 7);
-    for (int i = 0; i < 7; i++) begin
-      sum = sum + ((20'(operand) & {20{sample[i]}}) <<< i);
-    end
-    return sum;
-  endfunction
-
+  // The products are kept apart from the sums. Yosys's carry-save pass gets
+  // a signed multiply inside a sum wrong, and the fused tree came out slower
+  // at placement than a multiplier and an add.
   always_comb begin
     for (int j = 0; j < EQ_TAPS; j++) begin
-      product[j] = 18'(times_sample(tap_operand[j], x_operand));
+      product[j] = 18'(tap_operand[j]) * 18'(x_operand);
     end
     for (int j = 1; j < EQ_TAPS - 1; j++) begin
-      partial_next[j] = 18'(((20'(partial[j + 1]) <<< 2) + times_sample(tap_operand[j], x_operand)) >>> 2);
+      partial_next[j] = partial[j + 1] + 18'(product[j] >>> 2);
     end
     partial_next[EQ_TAPS - 1] = product[EQ_TAPS - 1] >>> 2;
   end
 
-  assign output_sum = (21'(partial[1]) <<< 2) + 21'(times_sample(tap_operand[0], x_operand)) + 21'sd128;
-  assign output_scaled = 13'(output_sum >>> 8);
+  assign output_sum = 19'(product[0] >>> 2) + 19'(partial[1]) + 19'sd32;
+  assign output_scaled = 13'(output_sum >>> 6);
 
   clock_gate u_cg_sum (
     .clk        (clk),

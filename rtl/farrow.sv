@@ -34,9 +34,6 @@ module farrow (
   logic [7:0]         mu_s1, mu_s2;
   logic signed [14:0] h1;
 
-  logic signed [20:0] product3;
-  logic signed [22:0] product2;
-  logic signed [23:0] product1;
   logic signed [16:0] sum0;
 
   logic gclk_queue;
@@ -116,8 +113,24 @@ module farrow (
 
   assign window_full = (window_count == 3'd4);
 
+  // HORNER STEPS
+  // Each step adds its coefficient to the product before dropping the
+  // product's 8 low bits, since c + (p >>> 8) equals (256c + p) >>> 8, so
+  // multiply and add form one carry-save tree. Yosys's carry-save pass gets
+  // a signed multiply inside such a sum wrong, so the rows are spelled out.
+  function automatic logic signed [24:0] times_phase(
+    input logic signed [14:0] value,
+    input logic [7:0]         phase
+  );
+    logic signed [24:0] sum;
+    sum = '0;
+    for (int i = 0; i < 8; i++) begin
+      sum = sum + ((25'(value) & {25{phase[i]}}) <<< i);
+    end
+    return sum;
+  endfunction
+
   // HORNER STEP 1
-  assign product3 = c3 * $signed({1'b0, mu});
 
   clock_gate u_cg_step1 (
     .clk        (clk),
@@ -133,7 +146,7 @@ module farrow (
       c0_s1 <= '0;
       mu_s1 <= '0;
     end else begin
-      h2    <= 14'(c2) + 14'(product3 >>> 8);
+      h2    <= 14'(((25'(c2) <<< 8) + times_phase(15'(c3), mu)) >>> 8);
       c1_s1 <= c1;
       c0_s1 <= c0;
       mu_s1 <= mu;
@@ -141,7 +154,6 @@ module farrow (
   end
 
   // HORNER STEP 2
-  assign product2 = h2 * $signed({1'b0, mu_s1});
 
   clock_gate u_cg_step2 (
     .clk        (clk),
@@ -156,15 +168,14 @@ module farrow (
       c0_s2 <= '0;
       mu_s2 <= '0;
     end else begin
-      h1    <= 15'(c1_s1) + 15'(product2 >>> 8);
+      h1    <= 15'(((25'(c1_s1) <<< 8) + times_phase(15'(h2), mu_s1)) >>> 8);
       c0_s2 <= c0_s1;
       mu_s2 <= mu_s1;
     end
   end
 
   // HORNER STEP 3
-  assign product1 = h1 * $signed({1'b0, mu_s2});
-  assign sum0 = 17'(c0_s2) + 17'(product1 >>> 8);
+  assign sum0 = 17'(((25'(c0_s2) <<< 8) + times_phase(h1, mu_s2)) >>> 8);
 
   clock_gate u_cg_step3 (
     .clk        (clk),

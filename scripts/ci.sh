@@ -30,6 +30,11 @@ step equalizer-synth tests/unit/run_equalizer_synth.sh
 step equalizer-synth-test sh -c 'mkdir -p build/unit && git show 5a48f3b:rtl/equalizer.sv >build/unit/equalizer_product_form.sv &&
   tests/unit/run_equalizer_synth.sh --revision build/unit/equalizer_product_form.sv --expect-fail'
 
+# INTERPOLATOR AGAINST RELEASE 1.0
+step farrow-compare tests/unit/run_farrow_compare.sh
+step farrow-compare-test sh -c "mkdir -p build/unit && sed 's/times_phase(h1, mu_s2)) >>> 8)/times_phase(h1, mu_s2)) >>> 7)/' rtl/farrow.sv >build/unit/farrow_step3_shift.sv &&
+  ! cmp -s rtl/farrow.sv build/unit/farrow_step3_shift.sv && tests/unit/run_farrow_compare.sh --revision build/unit/farrow_step3_shift.sv --expect-fail"
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make --no-print-directory ci-flow
 step early signoff run signoff/rdc_chip.toml --early build/flow/results/3_2_scan_chains.odb --out build/signoff/ci-early
