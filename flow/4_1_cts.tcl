@@ -289,9 +289,36 @@ foreach inst [$block getInsts] {
   lappend gate_buffers [sta::sta_to_db_inst $buffer]
 }
 puts "[llength $gate_buffers] gate buffers"
+
+# EARLY SINKS
+# The registers on core_clk's far net run in every workload, idle included.
+# Built into one tree with the far net's gates they come about 1.2 ns before
+# core_clk's latest sinks, and the skew step puts a delay cell on nearly
+# every leaf. They go behind one more buffer on the far net instead, so that
+# their tree starts where the far net's tree ends and its buffer levels take
+# most of that delay.
+set direct_buffers {}
+foreach iterm [[[$core_loads findITerm X] getNet] getITerms] {
+  set far [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match clk_far* [$far getName]]} {
+    continue
+  }
+  set registers {}
+  foreach load [[[$far findITerm X] getNet] getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$load isInputSignal] && [$master getName] ne $gate_cell && ![$master isBlock]} {
+      lappend registers [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+  }
+  if {[llength $registers] > 0} {
+    lassign [$far getLocation] x y
+    lappend direct_buffers [buffer_loads $registers sg13g2_buf_16 [expr {$x / $dbu}] [expr {$y / $dbu - 8}] clk_direct]
+    puts "[llength $registers] registers of [$far getName] behind a buffer of their own"
+  }
+}
 detailed_placement
 
-foreach inst [concat $trunk_buffers $gate_buffers $root_gates [dict keys $field_gates]] {
+foreach inst [concat $trunk_buffers $gate_buffers $direct_buffers $root_gates [dict keys $field_gates]] {
   $inst setPlacementStatus FIRM
 }
 
@@ -419,6 +446,132 @@ detailed_placement
 set_propagated_clock [all_clocks]
 puts "[mark_clock_nets] clock nets"
 
+# Every register sink of a clock with its arrival, the latest arrival among
+# the sinks below each clock cell, found by walking up from each sink, and
+# the clock's latest sink.
+proc clock_arrivals {clock} {
+  set sinks {}
+  set sink_nets {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::gate_cell
+        || [llength [get_property $pin clocks]] != 1} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $arrival
+      dict set sink_nets [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set below {}
+  dict for {name arrival} $sinks {
+    set drivers [list [driver_of [dict get $sink_nets $name]]]
+    while {[llength $drivers] > 0} {
+      set drivers [lassign $drivers driver]
+      if {$driver eq "NULL" || [[$driver getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set driver_name [$driver getName]
+      if {[dict exists $below $driver_name] && [dict get $below $driver_name] >= $arrival} {
+        continue
+      }
+      dict set below $driver_name $arrival
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"
+            && !([[$driver getMaster] getName] eq $::gate_cell && [[$input getMTerm] getName] ne "CLK")} {
+          lappend drivers [driver_of [$input getNet]]
+        }
+      }
+    }
+  }
+  return [list $sinks $below [tcl::mathfunc::max {*}[dict values $sinks]]]
+}
+
+# Clock cells that no gate stops, reached from a pad through buffers alone.
+proc ungated_cells {} {
+  set cells {}
+  set seen {}
+  set queue [lmap pad {u_pad_s_core_clk u_pad_n_adc_clk u_pad_s_host_clk} {pad_output_net $pad}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master getType] ne "CORE"
+          || [$master getName] eq $::gate_cell || [$inst findITerm X] eq "NULL"} {
+        continue
+      }
+      dict set cells [$inst getName] 1
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+  return $cells
+}
+
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# CLOCK CELL SIZES
+# Buffers that no gate stops run in every workload, idle included, and those
+# whose sinks all come well before the clock's latest sink would only get
+# delay cells below. They are taken one size down, a size a round, while the
+# slew at their loads stays within the target, which saves their internal
+# power and part of that delay. The read and write paths' trees lie below
+# their root gates and keep their sizes.
+set slew_target 0.09
+set early_margin 0.3
+set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+set ungated [ungated_cells]
+set downsized 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set candidates {}
+  foreach clock {core_clk adc_clk host_clk} {
+    lassign [clock_arrivals $clock] sinks below latest
+    dict for {name arrival} $below {
+      if {$arrival <= $latest - $early_margin && [dict exists $ungated $name]
+          && [regexp {^clk_(tree|far|direct)} $name]} {
+        dict set candidates $name 1
+      }
+    }
+  }
+  set changed 0
+  foreach name [dict keys $candidates] {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {![dict exists $smaller $master]} {
+      continue
+    }
+    replace_cell $name [dict get $smaller $master]
+    if {[load_slew [$block findInst $name]] > $slew_target} {
+      replace_cell $name $master
+    } else {
+      incr changed
+    }
+  }
+  incr downsized $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "clock cell sizes: $downsized steps down on [dict size $ungated] ungated clock cells"
+detailed_placement
+
 # SKEW
 # Delay goes in as high in each tree as it can: a cell whose latest sink is
 # early by more than the window gets a delay cell at its clock input, round
@@ -452,43 +605,7 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
   set inserted 0
   foreach clock {core_clk adc_clk host_clk} {
-    # Latest sink below every clock cell, found by walking up from each sink.
-    set sinks {}
-    set sink_nets {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
-      if {[get_property [get_cells -of_objects $pin] ref_name] eq $gate_cell
-          || [llength [get_property $pin clocks]] != 1} {
-        continue
-      }
-      set arrival [get_property $pin arrival_max_rise]
-      if {[string is double -strict $arrival]} {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict set sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $arrival
-        dict set sink_nets [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getNet]
-      }
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $sinks]]
-    set below {}
-    dict for {name arrival} $sinks {
-      set drivers [list [driver_of [dict get $sink_nets $name]]]
-      while {[llength $drivers] > 0} {
-        set drivers [lassign $drivers driver]
-        if {$driver eq "NULL" || [[$driver getMaster] getType] ne "CORE"} {
-          continue
-        }
-        set driver_name [$driver getName]
-        if {[dict exists $below $driver_name] && [dict get $below $driver_name] >= $arrival} {
-          continue
-        }
-        dict set below $driver_name $arrival
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"
-              && !([[$driver getMaster] getName] eq $gate_cell && [[$input getMTerm] getName] ne "CLK")} {
-            lappend drivers [driver_of [$input getNet]]
-          }
-        }
-      }
-    }
+    lassign [clock_arrivals $clock] sinks below latest
 
     # Top-down from the pad's net.
     set pad [dict get {core_clk u_pad_s_core_clk adc_clk u_pad_n_adc_clk host_clk u_pad_s_host_clk} $clock]
@@ -549,10 +666,14 @@ for {set round 1} {$round <= 8} {incr round} {
       buffer_loads $pins $cell [expr {$x / $dbu}] [expr {$y / $dbu}] clk_skew
       incr inserted
     }
+    # A split below no gate runs in idle too, and a buf_4 drives its few
+    # nearby sinks.
+    set ungated [ungated_cells]
     foreach {net pins} $splits {
       set driver [driver_of $net]
       lassign [$driver getLocation] x y
-      buffer_loads $pins sg13g2_buf_8 [expr {$x / $dbu}] [expr {$y / $dbu}] clk_skew
+      set split_cell [expr {[dict exists $ungated [$driver getName]] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      buffer_loads $pins $split_cell [expr {$x / $dbu}] [expr {$y / $dbu}] clk_skew
       incr inserted
     }
     puts [format "skew round %d, %s: %d sinks, %.3f to %.3f ns, %d delay cells, %d splits" $round $clock \
