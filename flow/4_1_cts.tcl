@@ -513,65 +513,6 @@ proc ungated_cells {} {
   return $cells
 }
 
-proc load_slew {inst} {
-  set worst 0.0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-      if {[string is double -strict $slew]} {
-        set worst [expr {max($worst, $slew)}]
-      }
-    }
-  }
-  return $worst
-}
-
-# CLOCK CELL SIZES
-# Buffers that no gate stops run in every workload, idle included, and those
-# whose sinks all come well before the clock's latest sink would only get
-# delay cells below. They are taken one size down, a size a round, while the
-# slew at their loads stays within the target, which saves their internal
-# power and part of that delay. The read and write paths' trees lie below
-# their root gates and keep their sizes.
-set slew_target 0.09
-set early_margin 0.3
-set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
-set ungated [ungated_cells]
-set downsized 0
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack -max
-  set candidates {}
-  foreach clock {core_clk adc_clk host_clk} {
-    lassign [clock_arrivals $clock] sinks below latest
-    dict for {name arrival} $below {
-      if {$arrival <= $latest - $early_margin && [dict exists $ungated $name]
-          && [regexp {^clk_(tree|far|direct)} $name]} {
-        dict set candidates $name 1
-      }
-    }
-  }
-  set changed 0
-  foreach name [dict keys $candidates] {
-    set master [[[$block findInst $name] getMaster] getName]
-    if {![dict exists $smaller $master]} {
-      continue
-    }
-    replace_cell $name [dict get $smaller $master]
-    if {[load_slew [$block findInst $name]] > $slew_target} {
-      replace_cell $name $master
-    } else {
-      incr changed
-    }
-  }
-  incr downsized $changed
-  if {$changed == 0} {
-    break
-  }
-}
-puts "clock cell sizes: $downsized steps down on [dict size $ungated] ungated clock cells"
-detailed_placement
-
 # SKEW
 # Delay goes in as high in each tree as it can: a cell whose latest sink is
 # early by more than the window gets a delay cell at its clock input, round
