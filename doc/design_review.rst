@@ -130,3 +130,44 @@ The pinout and floorplan were revised, and the revision was reviewed again from 
      - high
      - ``rst_core_n`` moves north, and the freed south place is an IOVSS pad beside ``core_clk``. ``host_tx_data`` stands at the north end of the west side, next to the north side's I/O supply pair at its west end.
      - floorplan check of the pad order in CI and on the final layout. The integration notes give each I/O supply pad and the drivers it serves, and state that simultaneous switching was not simulated.
+
+Power revision for release 1.1
+------------------------------
+
+Release 1.0 (run r37) read frozen read at 76.0% of full-load read and idle at 14.8%.
+The revision moves the equalizer's product register back to its operands and cuts idle power in the clock tree, and it was reviewed from the requirements, the plan, the read-path note, the equalizer RTL and release 1.0's per-unit power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Fused with the partial sums, the products have no timing budget: the sample copy drives 110 multiplier inputs, then the product rows, the sum and the saturation, against about 6.1 ns at the slow corner. The interpolator's Horner step, the chip's worst path (+0.094 ns at release 1.0's placement), has no cycle to spare either.
+     - high
+     - A form is taken only if its equalizer endpoints reach the Horner step's slack at placement. The fused tree did not (+0.030 ns with the rows spelled out, -0.034 ns with Booth-coded tap copies, -0.650 ns in a third build), so the products are formed in the sum cycle as multipliers apart from the adds (+0.180 ns on the partial sums, +0.297 ns on ``z``, in func and mbist). Yosys's carry-save pass also got a fused signed multiply wrong, which the chip bench showed on the netlist.
+     - placement trials at the slow corner (record of the release 1.1 trials), and a check in CI that synthesizes the equalizer and the interpolator with the flow's options and compares each netlist with its RTL
+   * - P2
+     - Tap copies that load only when their tap changes are not set by a reset or a scan shift. Taps 1 and 2 never adapt, so a copy reset to 0 would make every output 0.
+     - high
+     - The copies reset to their taps' reset operands, their clock gate is open during reset, and all eleven load in the clear cycle of every read.
+     - unit bench comparing the equalizer with release 1.0's cycle by cycle through resets inside and between reads, tap writes in every cycle position, reads after scan shifts and a long random run (3 of 3 mutants caught), and the chip bench on RTL and netlists
+   * - P3
+     - The frozen-read margin rests on what the tap copies draw in full-load read.
+     - medium
+     - The specification gives the load rule and the per-workload estimate (frozen read 72.3%) before the RTL.
+     - the power check on the placed trial (72.3% at the laser stage with placement parasitics) and on the routed release run
+   * - P4
+     - Full-load read falls with the product register, which puts idle near 15.1%, and the delay cells above the gates hold skew.
+     - medium
+     - The clock tree cuts idle power where it is spent: the registers on ``core_clk``'s ungated branch get a buffer of their own, so tree levels replace delay cells, and the clock cells that no gate stops are taken a size down where their sinks come early.
+     - the idle share and the clock-tree check (insertion delay and skew) on the routed release run
+   * - P5
+     - The product register used to stop the multipliers' uneven arrivals, which now run into the partial sums in every sample cycle of both reads. The power check counts each net at most once a cycle.
+     - low
+     - None in the design. The figures leave glitch power out, so the saving is an upper bound.
+     - none; stated in the run record and the integration notes

@@ -648,3 +648,9 @@ The tap registers of taps 1 and 2, which share the taps' clock gate but never ch
 If the copies drew nothing in full-load read, the frozen share would be 74.8%, so most of the margin rests on their load rule (a copy that loads only when its tap's upper ten bits change would give it back).
 The estimate leaves out glitches, which the product register used to stop at its inputs, and which now run on into the partial sums in every sample cycle of both reads, so the saving is an upper bound.
 Idle does not change, and its share rises to about 15.1%, so release 1.1 must also cut idle power by at least 0.10 mW (0.16 mW for 14.7%), in the idle workload's own cells and without taking any skew past 0.6 ns.
+
+The interpolator, the Viterbi detector and the timing loop were looked through for the same pattern, a register of a product or sum with an operand that holds in frozen read.
+The interpolator's steps and the timing loop have none, since all their operands change in both reads.
+The detector registers its six branch metrics (42 flops, 0.31 mW with their leaf buffers in both reads of r37), each the distance between the equalizer output and a level that holds in frozen read.
+Moving that register back to its operands would need copies of the levels (54 flops that load only with level updates) and would put the distance and its saturation in front of the add-compare-select loop.
+It was not taken in release 1.1, because its effect on that loop's timing was not measured.
