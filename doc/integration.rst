@@ -196,7 +196,7 @@ Not checked
 - The SRAMs, pad cells and bond pads are black boxes in DRC and LVS. The 794 markers where bond pads meet their I/O cells lie inside them and are not counted.
 - Antennas on the inputs of the bond pads and the output pads, whose LEF has no gate area.
 - Parasitic corners. The kit's extraction rules are nominal, and the max and min corners scale capacitance by 1.12 and 0.88.
-- Glitch power, since the workload activity comes from a simulation without cell delays.
+- Glitch power, since the workload activity comes from a simulation without cell delays. In release 1.1 the equalizer's multipliers run into its partial sums without a register between them, so its frozen-read saving is an upper bound.
 - Scan capture. Sign-off compares the netlist with the RTL only with ``test_mode`` and ``scan_en`` at 0.
 
 Open items
@@ -207,3 +207,6 @@ These are the open items as they stand after runs r36 and r37. The chip is not s
 - Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has. The project's own signal-layer check stands in and found no signal or clock wire above Metal5.
 - Frozen-read power at 76.0% of full-load read. Setup and hold in every mode and corner, the slew and capacitance limits, clock slew, clock skew and idle power (14.8%) are met.
 - 31,747 instances against about 31,000.
+
+Release 1.1 (run r39, commit 1fc9019) moves the equalizer's product register to its operands and reads frozen read at 73.0% of full-load read, idle at 14.9% and write at 18.8%.
+It misses setup by 0.152 ns at one endpoint (the clock gate of ``u_coef_ram[1]``) and the clock tree's limits (``host_clk`` skew 1.403 ns, ``core_clk`` 0.755 ns and 3.500 ns), so the views and figures above stay those of release 1.0 for integration.

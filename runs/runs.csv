@@ -76,3 +76,7 @@ r36_release,2b7a583,5_1_global_route,-0.620,-4.519,-0.083,0,,,,31329
 r36_release,2b7a583,signoff,0.076,0.000,0.098,0,0,495823,53.5,31747
 r37_release,4fdfe93,5_1_global_route,-0.620,-4.519,-0.083,0,,,,31329
 r37_release,4fdfe93,signoff,0.076,0.000,0.098,0,0,495823,53.5,31747
+r38_release,d613b58,5_1_global_route,-1.865,-33.992,0.034,0,,,,
+r38_release,d613b58,signoff,-0.171,,-0.003,0,0,512405,54.3,33282
+r39_release,1fc9019,5_1_global_route,-0.443,-19.314,-0.056,0,,,,
+r39_release,1fc9019,signoff,-0.152,-0.152,0.053,0,0,510186,54.2,33224

@@ -5,68 +5,81 @@ On read it takes 8-bit Kerr samples from an external ADC at up to 100 MS/s, resa
 On write it turns channel bits into laser words from pulse-strategy tables.
 The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2,116.80 um die with a 1,391.04 um core.
 
-![Routed chip, run r36 (r37 gave the same database)](runs/r36_routed.png)
+![Routed chip, run r39](runs/r39_routed.png)
+
+## Release 1.1
+
+Release 1.1 cuts frozen-read power at its cause in the read path.
+The equalizer's product register is gone: its products are formed in the partial-sum cycle from a copy of the sample and copies of the taps that load only when a tap does, so in frozen read the multipliers' tap inputs hold still (specification, section Equalizer operands).
+The interpolator's Horner steps each form product and sum in one carry-save tree, and the ungated registers of `core_clk`'s far net get a clock buffer of their own (records of the release 1.1 trials and of run r38).
+Release 1.1 is commit 1fc9019 and the documentation commits after it. Run r39, `make signoff` from an empty build in a fresh clone of 1fc9019 at 8 threads, gave (record of run r39):
+
+- Sign-off reads SIGNOFF FAIL with 26 checks passing. Setup misses by 0.152 ns at one endpoint in func and mbist (the clock gate of `u_coef_ram[1]`), the record item failed because `runs/signoff.csv` then held release 1.0's figures, and the top-layer tool row is open.
+- The own checks pass but for the clock tree: `host_clk` skew 1.403 ns and `core_clk` 0.755 ns with 3.500 ns of insertion delay, against 0.6 and 3.5 ns.
+- Frozen read is 73.0% of full-load read (budget 75%), idle 14.9% and write 18.8%.
+
+Release 1.1 is not signed off: setup and the clock tree miss, besides the tool row.
+Release 1.0 (below) remains the release that meets timing.
 
 ## Release 1.0
 
-Release 1.0 is commit 0041936, whose flow and design inputs are those of 4fdfe93 (later commits change only documents and records).
-Run r37, `make signoff` from an empty build in a fresh clone of 4fdfe93, gave r36's figures (record of run r37):
-
-- `make signoff` reads SIGNOFF OPEN with 28 checks passing and only `rdc_chip:routing:top_layer` (a 'tool:' row) open. Every own check passes but the power check, which fails on the frozen-read share, and `make` exits non-zero while an own check fails.
-- `signoff run signoff/rdc_chip.toml --release` reads SIGNOFF FAIL on that routing row alone, because the release bars allow no open item.
-
-Release 1.0 is not signed off, because two items are open.
-The tool row counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring (`make signal-layers` stands in for it), and the frozen-read power share is 76.0% against 75%.
+Release 1.0 is commit 0041936, whose flow and design inputs are those of 4fdfe93, and it builds with `git checkout 0041936 && make signoff`.
+Run r37, `make signoff` from an empty build in a fresh clone of 4fdfe93, read SIGNOFF OPEN with 28 checks passing and only `rdc_chip:routing:top_layer` (a 'tool:' row) open, and every own check passed but the power check (frozen read 76.0% against 75%); `signoff run signoff/rdc_chip.toml --release` read SIGNOFF FAIL on that routing row alone (record of run r37).
+The tool row counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring (`make signal-layers` stands in for it).
 
 ## Targets and results
 
-| Target | Limit | Result | Run, commit |
-|---|---|---|---|
-| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | +0.076, +0.076, +0.442 ns | sign-off on r37, 4fdfe93 |
-| Hold, every mode and corner | 0 | +0.098 ns (slow corner, `u_host_link.req_addr[0]`), +0.101 ns at the fast corner (`u_reg_bridge.host_req_rdata[21]`); laser outputs +0.298 ns | sign-off on r37, 4fdfe93 |
-| Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | sign-off on r37, 4fdfe93 |
-| Clock slew at the typical corner | 150 ps | 96 ps at most | sign-off on r37, 4fdfe93 |
-| Placed WNS, placement parasitics, ideal clocks | | +0.13 ns | r37, 4fdfe93 |
-| Instances, routed, without fill and pad ring | about 31,000 | 31,747 (open) | sign-off on r37, 4fdfe93 |
-| Equalizer taps | 10 to 16 | 11 | r37, 4fdfe93 |
-| Cells at synthesis (with ABC buffers) | | 30,427 | sign-off on r37, 4fdfe93 |
-| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | sign-off on r37, 4fdfe93 |
-| Core utilization, routed | 52% | 53.5% | `make floorplan-final` on r37, 4fdfe93 |
-| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | sign-off on r37, 4fdfe93 |
-| Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
-| Flops behind clock gates | 90% | 92.9% | `make clock-gating` on r37, 4fdfe93 |
-| Idle power, share of full-load read | 15% | 14.8% | `make power` on r37, 4fdfe93 |
-| Write power, share of full-load read | 35% | 18.7% | `make power` on r37, 4fdfe93 |
-| Frozen-read power, share of full-load read | 75% | 76.0% (open) | `make power` on r37, 4fdfe93 |
-| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off on r37, 4fdfe93 |
-| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.141 ns | `make clock-tree` on r37, 4fdfe93 |
-| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.462 ns, 0.324 ns, 0.512 ns | `make clock-tree` on r37, 4fdfe93 |
-| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.49%, VSS 0.37% | sign-off on r37, 4fdfe93 |
-| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.59% (VDD), 0.50% (VSS) | `make ir` on r37, 4fdfe93 |
-| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | | no signal wire above Metal5 | `make signal-layers` on r37, 4fdfe93 |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | `make tm2-spacing` on r37, 4fdfe93 |
-| LVS | no error | 24 of 24 items pass | sign-off on r37, 4fdfe93 |
-| DRC with seal ring and fill | no marker | none | sign-off on r37, 4fdfe93 |
-| Antennas | ratio 200 | pass | sign-off on r37, 4fdfe93 |
-| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | sign-off on r37, 4fdfe93 |
-| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` on r37, 4fdfe93 |
-| Scan chains | shift through every chain | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` on r37, 4fdfe93 |
+| Target | Limit | Release 1.1 (r39, 1fc9019) | Release 1.0 (r37, 4fdfe93) | From |
+|---|---|---|---|---|
+| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | -0.152, -0.152, +0.582 ns (open; one endpoint) | +0.076, +0.076, +0.442 ns | sign-off |
+| Hold, every mode and corner | 0 | +0.053 ns (fast corner) | +0.098 ns (slow corner, `u_host_link.req_addr[0]`), +0.101 ns at the fast corner (`u_reg_bridge.host_req_rdata[21]`); laser outputs +0.298 ns | sign-off |
+| Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | none over | sign-off |
+| Clock slew at the typical corner | 150 ps | 132 ps at most | 96 ps at most | sign-off |
+| Placed WNS, placement parasitics, ideal clocks |  | -0.02 ns | +0.13 ns | `3_place_timing.rpt` |
+| Instances, routed, without fill and pad ring | about 31,000 | 33,224 (open) | 31,747 (open) | sign-off |
+| Equalizer taps | 10 to 16 | 11 | 11 | RTL |
+| Cells at synthesis (with ABC buffers) |  | 30,337 | 30,427 | sign-off |
+| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | 2,116.80 um square (4,480,842 um2), 68 | sign-off |
+| Core utilization, routed | 52% | 54.2% | 53.5% | `make floorplan-final` |
+| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | 100.0 | sign-off |
+| Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
+| Flops behind clock gates | 90% | 92.7% | 92.9% | `make clock-gating` |
+| Idle power, share of full-load read | 15% | 14.9% | 14.8% | `make power` |
+| Write power, share of full-load read | 35% | 18.8% | 18.7% | `make power` |
+| Frozen-read power, share of full-load read | 75% | 73.0% | 76.0% (open) | `make power` |
+| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off |
+| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.500 ns (open) | 3.141 ns | `make clock-tree` |
+| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.755 ns, 0.339 ns, 1.403 ns (open) | 0.462 ns, 0.324 ns, 0.512 ns | `make clock-tree` |
+| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.46%, VSS 0.39% | VDD 0.49%, VSS 0.37% | sign-off |
+| Static IR drop at 1.25 times full-load read, every workload | 2% | IR_125 | 0.59% (VDD), 0.50% (VSS) | `make ir` |
+| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 |  | no signal wire above Metal5 | no signal wire above Metal5 | `make signal-layers` |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | 0 | `make tm2-spacing` |
+| LVS | no error | 24 of 24 items pass | 24 of 24 items pass | sign-off |
+| DRC with seal ring and fill | no marker | none | none | sign-off |
+| Antennas | ratio 200 | pass | pass | sign-off |
+| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off |
+| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` |
+| Scan chains | shift through every chain | 2,639, 388 and 156 flops, bit for bit | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` |
 
-Power is that of the testbench's workloads on the extracted final netlist at the typical corner, with SRAM power estimated.
+Power is that of the testbench's workloads on the extracted final netlist at the typical corner, with SRAM power estimated. Glitch power is left out, so release 1.1's frozen-read saving is an upper bound.
 
 ## Status
 
 Closed:
-- Specification and notes, read-path and write models, and RTL of every unit, frozen since commit cc38caf but for the pad ring of the revised pinout.
+- Specification and notes, read-path and write models, and RTL of every unit. The RTL was frozen at commit cc38caf but for the pad ring, and release 1.1 changes the equalizer and the interpolator for power, with unit benches that compare each with release 1.0 cycle by cycle, on RTL and on its netlist (design review, cases P1 and P2).
 - Testbench `rdc_chip_tb` (eleven runs), unit benches, MBIST tests, and constraints for the three modes.
 - Flow to the GDS with seal ring and fill: an ECO round in all three modes, a laser stage at the fast corner alone, and a second round from sign-off's extraction of the first round's layout.
-- Setup, hold, electrical limits, clock slew and skew in every mode and corner, DRC, LVS, antennas, IR drop, idle power, utilization and the die goal (run r37).
+- Release 1.0 (run r37): setup, hold, electrical limits, clock slew and skew in every mode and corner, DRC, LVS, antennas, IR drop, idle power, utilization and the die goal.
+- Release 1.1 (run r39): frozen read at 73.0% of full-load read, and idle, write, hold, electrical limits, DRC, LVS, antennas, IR drop, utilization and the die goal.
 - Repeatable builds (record of run r37, section Repeatability).
 
-Open in `signoff/pending`:
-- The top-layer tool row, which fails the same way with signoff 1.6d in twelve runs from r13 to r37 (record of run r37).
-- Frozen-read power at 76.0% of full-load read in r36 and r37, after three failed attempts (r13, r17, and the clock cell trials on r27's database; specification, section Power).
-- 31,747 instances in r36 and r37 against about 31,000 (record of run r33).
+Open:
+- Release 1.1 setup: -0.152 ns at the clock gate of `u_coef_ram[1]`, from an address flop that drives 222 fF (record of run r39, section Setup; `signoff/pending`).
+- Release 1.1 clock tree: `host_clk` skew 1.403 ns at the receive FIFO's port A registers, and `core_clk` 3.500 ns and 0.755 ns after the second ECO round lengthened clock cells towards the FIFO SRAM's port A pin, which it counts as a `core_clk` sink (record of run r39, section Clock tree).
+- Release 1.1 idle cut: idle 14.9% against 15% and an aim of 14.7%; the far net's own clock buffer saved no idle power once routed (record of run r39).
+- The top-layer tool row, which fails the same way with signoff 1.6d in every run from r13 to r39 (record of run r37).
+- Instances: 33,224 in r39 and 31,747 in r37, against about 31,000 (records of runs r33 and r39).
+- Reset nets reach their flops through `buf_1` chains (up to 1.43 ns of slew at a reset pin in r37); a tree builder is kept as a patch with its trial (record of the release 1.1 trials).
 
 Weaknesses within the limits:
 - The VDD worst spot of IR drop lay in the core_clk gate field, which got no strap, in r31 (0.74% at 1.25 times full-load read) and for sign-off's IR item in r33 (records of runs r31 and r33).
@@ -74,6 +87,7 @@ Weaknesses within the limits:
 - An ECO stage's routing can leave a net open (r35). The stage now routes it again, but its check looks at wire points only (record of run r36).
 - Global routing keeps nets off the SRAMs (in r33, 285 nets ran over 300 um past their half-perimeter, record of run r34).
 - Mutants 0 and 28 survive, and no test at the pins can show them (verification document, section Mutants).
+- Yosys's carry-save pass (`-arith_tree`) made a wrong netlist of a signed multiply fused into a sum; the unit checks in CI guard the two units that use such sums (record of the release 1.1 trials).
 
 ## Running
 
