@@ -57,6 +57,9 @@ Results
    * - Sign-off IR drop (VDD)
      - 0.49%
      - 0.46%
+   * - IR drop at 1.25 times full-load read, VDD and VSS (``make ir``)
+     - 0.59%, 0.50%
+     - 0.62%, 0.52%
    * - Clock slew, typical corner
      - 96 ps
      - 132 ps

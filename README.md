@@ -51,7 +51,7 @@ The tool row counts the 54 signal ports on the bond pads' TopMetal2 openings as 
 | Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.500 ns (open) | 3.141 ns | `make clock-tree` |
 | Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.755 ns, 0.339 ns, 1.403 ns (open) | 0.462 ns, 0.324 ns, 0.512 ns | `make clock-tree` |
 | Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.46%, VSS 0.39% | VDD 0.49%, VSS 0.37% | sign-off |
-| Static IR drop at 1.25 times full-load read, every workload | 2% | IR_125 | 0.59% (VDD), 0.50% (VSS) | `make ir` |
+| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.62% (VDD), 0.52% (VSS) | 0.59% (VDD), 0.50% (VSS) | `make ir` |
 | Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 |  | no signal wire above Metal5 | no signal wire above Metal5 | `make signal-layers` |
 | TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | 0 | `make tm2-spacing` |
 | LVS | no error | 24 of 24 items pass | 24 of 24 items pass | sign-off |
