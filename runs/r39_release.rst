@@ -99,7 +99,7 @@ Leaving the dual-port SRAMs' port A pins out of ``core_clk``'s sinks, in the tre
 Not checked
 -----------
 
-- ``signoff run --release`` was not run on this build.
+- ``signoff run --release`` was not run on this build. ``signoff run --record`` on it read SIGNOFF FAIL with 26 checks passing, slack failing and the tool row open, and ``runs/signoff.csv`` now holds r39's figures (release 1.0's are in commit 0041936).
 - Sign-off's equivalence item passes with a note: 39 of 11,410 compare points, the interpolator's ``h1`` register among them, rest on 20,000 random cycles and not on a proof. The interpolator's unit check compares its netlist with release 1.0's RTL over 60,000 cycles.
 - The reset trees (``r38_reset_tree.patch``) are not in this run.
 - The worst paths are in ``r39_worst_paths.txt`` and the layout picture in ``r39_routed.png``.

@@ -14,7 +14,7 @@ The equalizer's product register is gone: its products are formed in the partial
 The interpolator's Horner steps each form product and sum in one carry-save tree, and the ungated registers of `core_clk`'s far net get a clock buffer of their own (records of the release 1.1 trials and of run r38).
 Release 1.1 is commit 1fc9019 and the documentation commits after it. Run r39, `make signoff` from an empty build in a fresh clone of 1fc9019 at 8 threads, gave (record of run r39):
 
-- Sign-off reads SIGNOFF FAIL with 26 checks passing. Setup misses by 0.152 ns at one endpoint in func and mbist (the clock gate of `u_coef_ram[1]`), the record item failed because `runs/signoff.csv` then held release 1.0's figures, and the top-layer tool row is open.
+- Sign-off reads SIGNOFF FAIL with 26 checks passing. Setup misses by 0.152 ns at one endpoint in func and mbist (the clock gate of `u_coef_ram[1]`), the record item failed because `runs/signoff.csv` then held release 1.0's figures (it holds r39's now), and the top-layer tool row is open.
 - The own checks pass but for the clock tree: `host_clk` skew 1.403 ns and `core_clk` 0.755 ns with 3.500 ns of insertion delay, against 0.6 and 3.5 ns.
 - Frozen read is 73.0% of full-load read (budget 75%), idle 14.9% and write 18.8%.
 
