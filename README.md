@@ -75,7 +75,7 @@ Closed:
 
 Open:
 - Release 1.1 setup: -0.152 ns at the clock gate of `u_coef_ram[1]`, from an address flop that drives 222 fF (record of run r39, section Setup; `signoff/pending`).
-- Release 1.1 clock tree: `host_clk` skew 1.403 ns at the receive FIFO's port A registers, and `core_clk` 3.500 ns and 0.755 ns after the second ECO round lengthened clock cells towards the FIFO SRAM's port A pin, which it counts as a `core_clk` sink (record of run r39, section Clock tree).
+- Release 1.1 clock tree: `host_clk` skew 1.403 ns at the receive FIFO's port A registers, and `core_clk` 3.500 ns and 0.755 ns after the second ECO round lengthened clock cells towards the FIFO SRAM's port A pin, which it counts as a `core_clk` sink. Release 1.0's clock tree script gives the same with release 1.1's RTL (run r40), so the cause lies in release 1.1's netlist and placement and was not found (records of runs r39 and r40).
 - Release 1.1 idle cut: idle 14.9% against 15% and an aim of 14.7%; the far net's own clock buffer saved no idle power once routed (record of run r39).
 - The top-layer tool row, which fails the same way with signoff 1.6d in every run from r13 to r39 (record of run r37).
 - Instances: 33,224 in r39 and 31,747 in r37, against about 31,000 (records of runs r33 and r39).
