@@ -88,11 +88,11 @@ The next step is an ECO stage on this database that gives the gate's enable path
 Clock tree
 ----------
 
-``host_clk``'s latest sinks are the receive FIFO's port A read-data registers (``u_rx_fifo.u_rx_fifo_ram.a_rdata``), behind the FIFO's clock switch, at 4.263 ns against 2.859 ns at the earliest (r37: 2.81 ns latest).
+``host_clk``'s latest sinks are the receive FIFO's port A read-data registers (``u_rx_fifo.u_rx_fifo_ram.a_rdata``), behind the FIFO's clock switch, at 4.263 ns against 2.859 ns at the earliest (r37: 3.01 ns latest).
 The receive FIFO SRAM's port A clock pin arrives with them, at 4.254 ns, and ``all_registers -clock core_clk -clock_pins`` counts it among ``core_clk``'s sinks, because both clocks reach the switch.
 The second ECO round lengthens a useful-skew cell only where no sink then arrives after the clock's latest sink, and with that pin as the latest sink it took the clock of the equalizer's outputs (``u_equalizer.z``) to 3.500 ns, which sets ``core_clk``'s insertion delay and its skew of 0.755 ns.
 r38, with the size-down step, read the same ``host_clk`` figures (4.270 ns, 1.404 ns), so that step was not their cause.
-Nor is the far net's own buffer: run r40, with release 1.0's clock tree script and release 1.1's RTL, read ``host_clk`` at 4.407 ns with 1.491 ns of skew at the same registers (record of run r40), where r37 read 2.81 ns with no receive FIFO register among the latest.
+Nor is the far net's own buffer: run r40, with release 1.0's clock tree script and release 1.1's RTL, read ``host_clk`` at 4.407 ns with 1.491 ns of skew at the same registers (record of run r40), where r37 read 3.01 ns with no receive FIFO register among the latest.
 So the late port A branch comes with release 1.1's netlist and placement, and why routing makes it 1.4 ns late was not found.
 Leaving the dual-port SRAMs' port A pins out of ``core_clk``'s sinks, in the tree stage and in the ECO rounds, and balancing the switch's port A branch against ``host_clk``'s other sinks are the fixes to try next.
 

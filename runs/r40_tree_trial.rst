@@ -28,7 +28,7 @@ Run r40 is ``make signoff`` at 8 threads from an empty build in a clone of commi
      - -0.298 ns
      - -1.115 ns
    * - ``host_clk`` latest sink, skew (final database, flow's extraction)
-     - 2.81 ns, 0.512 ns
+     - 3.01 ns, 0.512 ns
      - 4.263 ns, 1.403 ns
      - 4.407 ns, 1.491 ns
    * - ``core_clk`` insertion delay, skew
