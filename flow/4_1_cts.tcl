@@ -382,6 +382,19 @@ proc build_tree {net} {
       }
       set items [list $items]
       set last 1
+      # A logic cell (the OR of a FIFO clock switch) is too weak for that
+      # wire: its buffer goes beside it instead. In run r39 the receive FIFO's
+      # switch drove a buffer 300 um away, at 1.12 ns of slew and 0.88 ns of
+      # delay once routed, and its port A sinks arrived 1.4 ns after
+      # host_clk's earliest.
+      set driver [driver_of $net]
+      if {![regexp {^sg13g2_(buf|dlygate|inv|slgcp|IOPad)} [[$driver getMaster] getName]]} {
+        buffer_loads [lmap item [lindex $items 0] {
+          set iterm [lindex $item 0]
+          get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }] sg13g2_buf_16 [expr {$driver_x / $::dbu + 6}] [expr {$driver_y / $::dbu}] clk_tree_$level
+        return [expr {$level + 1}]
+      }
     } else {
       set items [bisect $items 8 [expr {$level == 0 ? 200 : 1e9}]]
     }

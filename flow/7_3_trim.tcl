@@ -129,18 +129,6 @@ report_tns -digits 3
 # over the three modes, which for a register is never earlier than in the
 # function mode that the check times.
 set delay_order {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set latest [dict create]
-foreach clock_name {core_clk host_clk adc_clk} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins -clock $clock_name] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && [get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"} {
-      lappend arrivals $arrival
-    }
-  }
-  dict set latest $clock_name [tcl::mathfunc::max {*}$arrivals]
-}
-
 # The register and macro clock pins that a clock cell's output reaches
 # through buffers, delay cells, inverters and clock gates.
 proc clock_sinks {inst} {
@@ -171,6 +159,52 @@ proc clock_sinks {inst} {
   }
   return $sinks
 }
+
+# The FIFO SRAMs' port A sinks, below each clock switch's output, run on
+# host_clk in the function mode that the clock tree check times and on
+# core_clk in mbist mode alone. This session reads them as core_clk's, so
+# they bound neither clock's latest sink: in run r39 the receive FIFO's
+# port A pin, late on host_clk, counted as core_clk's latest sink and let
+# the lengthening below take core_clk to 3.500 ns.
+set port_a_sinks {}
+foreach fifo {rx tx} {
+  set queue [list [[[$block findInst u_core.u_${fifo}_fifo.u_clock_switch.u_host_gate.u_cell] findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate|inv|slgcp|or2)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        dict set port_a_sinks [$load getName]/[[$iterm getMTerm] getName] 1
+      }
+    }
+  }
+}
+if {[dict size $port_a_sinks] < 2} {
+  error "trim: the FIFO SRAMs' port A sinks were not found"
+}
+puts "trim: [dict size $port_a_sinks] port A sinks left out of the latest sinks"
+set latest [dict create]
+foreach clock_name {core_clk host_clk adc_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && [get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"
+        && ![dict exists $port_a_sinks [[[sta::sta_to_db_pin $pin] getInst] getName]/[get_property $pin lib_pin_name]]} {
+      lappend arrivals $arrival
+    }
+  }
+  dict set latest $clock_name [tcl::mathfunc::max {*}$arrivals]
+}
+
 
 set advanced 0
 set tried {}
