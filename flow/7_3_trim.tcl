@@ -331,6 +331,110 @@ puts "trim: $delayed clock cells lengthened"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+# EARLY BRANCHES
+# After the moves above, the clock tree check still read 0.676 ns of skew on
+# core_clk and 0.647 ns on host_clk in run r41 (limit 0.6 ns): the branches
+# that the tree stage balanced with placement parasitics came out up to
+# 0.7 ns apart once routed (core_clk 2.77 to 3.49 ns and host_clk 2.95 to
+# 3.65 ns on this round's parasitics, where the transmit FIFO's port A
+# branch, the latest, holds no delay cell). Each sink that arrives more than
+# the window before its clock's latest sink has the nearest skew or clock
+# delay cell above it swapped for the next longer one, earliest sinks first,
+# where every sink below the cell still arrives 0.05 ns before the latest
+# sink, neither the worst setup slack (beyond the setup margin) nor the
+# total negative slack falls, and hold keeps its margin. host_clk's latest
+# sink counts port A's sinks, which run on host_clk in the function mode
+# that the check times. The window leaves 0.08 ns of the check's 0.6 ns for
+# the difference between this round's parasitics and the final extraction,
+# which read the host_clk branches 0.075 ns and core_clk's 0.035 ns earlier
+# in run r41.
+set early_window 0.52
+set bounds [dict create {*}$latest]
+dict for {name unused} $port_a_sinks {
+  set pin [sta::find_pin $name]
+  if {$pin ne "" && $pin ne "NULL"} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict set bounds host_clk [expr {max([dict get $bounds host_clk], $arrival)}]
+    }
+  }
+}
+set early_lengthened 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set kept 0
+  foreach clock_name {core_clk host_clk adc_clk} {
+    set bound [dict get $bounds $clock_name]
+    set early {}
+    foreach pin [all_registers -clock_pins -clock $clock_name] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $arrival < $bound - $early_window
+          && [get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"
+          && [llength [get_property $pin clocks]] == 1
+          && ![dict exists $port_a_sinks [[[sta::sta_to_db_pin $pin] getInst] getName]/[get_property $pin lib_pin_name]]} {
+        lappend early [list $pin $arrival]
+      }
+    }
+    set tried {}
+    foreach entry [lsort -real -index 1 $early] {
+      set pin [lindex $entry 0]
+      if {[get_property $pin arrival_max_rise] >= $bound - $early_window} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq {} || [[$driver getMaster] getType] ne "CORE"} {
+          break
+        }
+        set name [$driver getName]
+        set master [[$driver getMaster] getName]
+        set place [lsearch -exact $delay_order $master]
+        if {[regexp {^clk_(skew|late|eco_late)} $name] && $place >= 0 && $place < [llength $delay_order] - 1
+            && [lsearch -exact $tried $name] < 0} {
+          lappend tried $name
+          set sinks [clock_sinks $driver]
+          set before_state [timing_state]
+          set longer_cell [lindex $delay_order [expr {$place + 1}]]
+          replace_cell $name $longer_cell
+          set last_after [tcl::mathfunc::max {*}[lmap sink $sinks {
+            set arrival [get_property $sink arrival_max_rise]
+            expr {[string is double -strict $arrival] ? $arrival : [continue]}}]]
+          lassign $before_state wns tns whs
+          lassign [timing_state] new_wns new_tns new_whs
+          if {$last_after <= $bound - 0.05 && $new_wns >= min($wns, $setup_margin) - 0.0005
+              && $new_tns >= $tns - 0.0005 && $new_whs >= min($whs, $hold_margin) - 0.0005} {
+            puts [format "trim: early branch: clock cell %s %s to %s for %d sinks, %s at %.3f ns, %s's latest sink %.3f ns" \
+              $name $master $longer_cell [llength $sinks] [get_full_name $pin] [lindex $entry 1] $clock_name $bound]
+            incr kept
+            incr early_lengthened
+            break
+          }
+          replace_cell $name $master
+        }
+        set input {}
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set input [$iterm getNet]
+          }
+        }
+        set net [expr {$input eq {} ? "NULL" : $input}]
+      }
+    }
+  }
+  if {$kept == 0} {
+    break
+  }
+}
+puts "trim: $early_lengthened clock cells lengthened above early branches"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
 # Combinational cells by kind and size, for the moves below.
 set sizes [dict create]
 foreach lib_cell [get_lib_cells */sg13g2_*] {
