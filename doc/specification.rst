@@ -514,6 +514,7 @@ A net of 200 sinks needs three levels, where the tree builder's binary tree took
 Each buffer is the weakest that drives its group's span (``buf_4`` for leaves under 80 um, ``buf_8`` above them under 150 um), since the tree takes most of the power that every workload shares.
 A gate buffer whose loads all lie within 250 um is a ``buf_8`` as well.
 SRAM clock pins join the register tree like any other sink.
+A net that a logic cell drives (the OR of a FIFO clock switch) and whose loads lie 100 um or more away gets its buffer beside the driver, a ``buf_16``, and not among the loads: in run r39 the receive FIFO's switch drove a buffer 300 um away at 1.12 ns of slew once routed, and its port A sinks arrived 1.4 ns after ``host_clk``'s earliest sink.
 The tree's nets are typed as clock nets, so that the placement estimate gives them the resistance of Metal4 and Metal5, where they are routed, and not the signal wire estimate, which is four times higher.
 Global routing's legalizations after each repair hold the cells on the tree's upper nets (trunk, feeds, far buffers and the top two levels of each tree) in place, so that those nets keep their first global routes: in run r34 one level-1 net of ``core_clk`` was routed again after a legalization, over 2,257 um against 676 um in run r33, and idle power rose by 0.04 mW.
 
@@ -525,6 +526,9 @@ The register bridge's gated groups in both domains sit far from their gates, and
 The ECO round therefore sizes up the tree buffers above a sink that arrives more than 0.55 ns after its clock's earliest sink, where setup and hold allow, gives a clock leaf over 0.19 ns of slew at the slow corner a buffer amid its registers, and keeps its own clock delays within 0.45 ns of the earliest sink.
 A second ECO round, from sign-off's extraction of the first round's layout, swaps a clock delay cell above the capture register of a failing path for a longer one, or a skew cell above its launch register for a shorter one, only where no sink below the cell then arrives after the clock's latest sink, or more than 0.57 ns before it.
 Port A's registers behind each FIFO clock switch, which both clocks reach, are left out of the skew step, and the first ECO round's session reads them as ``core_clk`` sinks (the MBIST mode's clock); in run r28 the receive FIFO's arrived last of all ``host_clk`` sinks, 0.656 ns after the earliest. The round therefore also sizes up the tree buffers on the ``host_clk`` side above each switch's host gate by the same rule.
+The second round leaves port A's sinks out of ``core_clk``'s latest sink, since they run on ``host_clk`` in the function mode that the clock tree check times (in run r39 they counted, and the round took ``core_clk`` to 3.500 ns).
+Last, the second round lengthens early branches: a sink that arrives more than 0.52 ns before its clock's latest sink (port A's sinks counted for ``host_clk``) has the nearest skew or clock delay cell above it swapped for the next longer one, where every sink below the cell stays 0.05 ns before the latest sink, the worst setup slack and the total negative slack do not fall and hold keeps its margin.
+Branches balanced on placement parasitics came out up to 0.7 ns apart once routed in run r41 (skew 0.676 ns on ``core_clk`` and 0.647 ns on ``host_clk`` without this step), and the 0.08 ns left under the 0.6 ns limit covers the difference between the round's parasitics and the final extraction.
 Run r36 reads ``core_clk`` up to 3.141 ns with 0.462 ns of skew, ``host_clk`` 0.512 ns and ``adc_clk`` 0.324 ns (run r33: 3.137, 0.454, 0.519 and 0.339 ns); run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
 
 Power

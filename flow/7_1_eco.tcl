@@ -142,7 +142,9 @@ puts "eco: [dict size $late_groups] clock delay cells for [llength [concat {*}[d
 # first, each tree buffer above a sink that arrives more than 0.55 ns after
 # its clock's earliest sink is swapped for sg13g2_buf_16, where all the
 # sinks below it arrive late enough to stay after the earliest one, setup
-# into them keeps 0.15 ns and hold out of them 0.1 ns.
+# into them keeps 0.15 ns and hold out of them 0.1 ns, and the buffer sits
+# below a clock gate; a skew cell above such a sink is swapped for the next
+# shorter one.
 
 # The clock pins that a clock cell's output reaches through buffers, delay
 # cells, inverters and clock gates, or through the cells given.
@@ -180,7 +182,34 @@ proc sink_arrival {pin} {
   return [expr {[string is double -strict $arrival] ? $arrival : {}}]
 }
 
+# A buffer that no clock gate stops switches in every workload, idle too,
+# and a buf_16 there takes about 0.015 mW more than a buf_4: in run r41 the
+# trim sized up 16 leaves of core_clk's far net, and idle rose from 14.9%
+# to 15.9% of full-load read (budget 15%). Such buffers keep their size;
+# their branches get the shorter skew cells below, and the second round
+# lengthens the early branches instead.
+set always_on {}
+set queue [lmap pad {u_pad_s_core_clk u_pad_n_adc_clk u_pad_s_host_clk} {[[$block findInst $pad] findITerm p2c] getNet}]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE"
+        && [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]] && ![dict exists $always_on [$inst getName]]} {
+      dict set always_on [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "eco: [dict size $always_on] clock cells that no gate stops"
 set trimmed 0
+set shortened 0
+set shorter_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 foreach clock_name {core_clk host_clk adc_clk} {
   set sinks {}
   foreach pin [all_registers -clock_pins -clock $clock_name] {
@@ -212,7 +241,8 @@ foreach clock_name {core_clk host_clk adc_clk} {
         break
       }
       set master [[$driver getMaster] getName]
-      if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master] && [lsearch -exact $tried [$driver getName]] < 0} {
+      if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master] && [lsearch -exact $tried [$driver getName]] < 0
+          && ![dict exists $always_on [$driver getName]]} {
         lappend tried [$driver getName]
         set cone [clock_sinks $driver]
         set room [expr {[tcl::mathfunc::min {*}[lmap sink $cone {sink_arrival $sink}]] - $earliest - 0.3}]
@@ -233,6 +263,41 @@ foreach clock_name {core_clk host_clk adc_clk} {
           replace_cell [$driver getName] sg13g2_buf_16
           incr trimmed
         }
+      } elseif {[dict exists $shorter_delay $master] && [lsearch -exact $tried [$driver getName]] < 0} {
+        # A skew cell that the tree stage put above a branch whose wires
+        # came out longer than the placement estimate: in run r41 the
+        # registers of core_clk's far net arrived 0.6 ns after core_clk's
+        # earliest sink behind a dlygate4sd2 above their branch. The cell is
+        # swapped for the next shorter one and kept where, timed after the
+        # swap, no sink below it arrives before the clock's earliest sink,
+        # setup into the sinks keeps 0.15 ns and hold out of them 0.1 ns,
+        # and neither the worst setup slack nor the worst hold slack falls.
+        lappend tried [$driver getName]
+        set cone [clock_sinks $driver]
+        set before_setup [sta::worst_slack -max]
+        set before_hold [sta::worst_slack -min]
+        replace_cell [$driver getName] [dict get $shorter_delay $master]
+        set kept [expr {[tcl::mathfunc::min {*}[lmap sink $cone {sink_arrival $sink}]] >= $earliest
+                        && [sta::worst_slack -max] >= $before_setup - 0.0005
+                        && [sta::worst_slack -min] >= min($before_hold, 0.1) - 0.0005}]
+        foreach sink $cone {
+          set cell [get_full_name [get_cells -of_objects $sink]]
+          foreach {pin_name property margin} {D slack_max 0.15 Q slack_min 0.1} {
+            set data [get_pins -quiet $cell/$pin_name]
+            if {[llength $data] == 1} {
+              set slack [get_property $data $property]
+              if {[string is double -strict $slack] && $slack < $margin} {
+                set kept 0
+              }
+            }
+          }
+        }
+        if {$kept} {
+          puts "eco: [$driver getName] $master to [dict get $shorter_delay $master] for [llength $cone] $clock_name sinks"
+          incr shortened
+        } else {
+          replace_cell [$driver getName] $master
+        }
       }
       set input {}
       foreach iterm [$driver getITerms] {
@@ -244,7 +309,7 @@ foreach clock_name {core_clk host_clk adc_clk} {
     }
   }
 }
-puts "eco: $trimmed clock buffers sized up"
+puts "eco: $trimmed clock buffers sized up, $shortened skew cells shortened"
 
 # PORT A BRANCHES
 # Port A of each FIFO SRAM takes its clock through a clock switch that both
