@@ -524,7 +524,7 @@ A ``core_clk`` register whose data path is within 0.2 ns of failing at placement
 ``adc_clk`` and ``host_clk`` each get a buffer halfway from their pad to the hub and one at it.
 The register bridge's gated groups in both domains sit far from their gates, and their branches arrive last once routed: in run r19 the final layout read ``core_clk`` up to 3.264 ns from the pad with 0.701 ns of skew at the slow corner, over the 0.6 ns limit, and a trial without the ECO round's clock delays read the same.
 The ECO round therefore sizes up the tree buffers above a sink that arrives more than 0.55 ns after its clock's earliest sink, where setup and hold allow, gives a clock leaf over 0.19 ns of slew at the slow corner a buffer amid its registers, and keeps its own clock delays within 0.45 ns of the earliest sink.
-A second ECO round, from sign-off's extraction of the first round's layout, swaps a clock delay cell above the capture register of a failing path for a longer one, or a skew cell above its launch register for a shorter one, only where no sink below the cell then arrives after the clock's latest sink, or more than 0.57 ns before it.
+A second ECO round, from sign-off's extraction of the first round's layout, swaps a clock delay cell above the capture register of a failing path for a longer one, or a skew cell above its launch register for a shorter one, only where no sink below the cell then arrives after the clock's latest sink, or more than 0.57 ns before it; a capture register whose slack is already at the setup margin keeps its clock (in run r44 one such swap made ``u_equalizer.z[2]`` the latest sink, 0.615 ns after the earliest).
 Port A's registers behind each FIFO clock switch, which both clocks reach, are left out of the skew step, and the first ECO round's session reads them as ``core_clk`` sinks (the MBIST mode's clock); in run r28 the receive FIFO's arrived last of all ``host_clk`` sinks, 0.656 ns after the earliest. The round therefore also sizes up the tree buffers on the ``host_clk`` side above each switch's host gate by the same rule.
 The second round leaves port A's sinks out of ``core_clk``'s latest sink, since they run on ``host_clk`` in the function mode that the clock tree check times (in run r39 they counted, and the round took ``core_clk`` to 3.500 ns).
 Last, the second round lengthens early branches: a sink that arrives more than 0.52 ns before its clock's latest sink (port A's sinks counted for ``host_clk``) has the nearest skew or clock delay cell above it swapped for the next longer one, where every sink below the cell stays 0.05 ns before the latest sink, the worst setup slack and the total negative slack do not fall and hold keeps its margin.

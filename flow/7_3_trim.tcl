@@ -272,10 +272,18 @@ report_tns -digits 3
 # first driver above its clock pin that is one of the list) is swapped for
 # the next longer one, if the move helps by the rule above and none of the
 # sinks below the cell then arrives after the clock's latest sink did: the
-# skew between the clock's sinks cannot grow.
+# skew between the clock's sinks cannot grow. An endpoint whose slack is
+# already at the margin is left alone: the paths that the search returns
+# reach past it, and in run r44 a delay cell above u_equalizer.z[2] went from
+# buf_2 to dlygate4sd2 while its slack rose from 0.153 to 0.328 ns, and that
+# register became core_clk's latest sink, alone, 0.615 ns after the
+# earliest.
 set delayed 0
 foreach path [failing_paths $setup_margin] {
   set endpoint [lindex $path 0]
+  if {[get_property [get_pins $endpoint] slack_max] >= $setup_margin} {
+    continue
+  }
   set capture [[sta::sta_to_db_pin [get_pins $endpoint]] getInst]
   set clock_pin [$capture findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
