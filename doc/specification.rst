@@ -530,6 +530,7 @@ The second round leaves port A's sinks out of ``core_clk``'s latest sink, since 
 Last, the second round lengthens early branches: a sink that arrives more than 0.52 ns before its clock's latest sink (port A's sinks counted for ``host_clk``) has the nearest skew or clock delay cell above it swapped for the next longer one, where every sink below the cell stays 0.05 ns before the latest sink, the worst setup slack and the total negative slack do not fall and hold keeps its margin.
 Branches balanced on placement parasitics came out up to 0.7 ns apart once routed in run r41 (skew 0.676 ns on ``core_clk`` and 0.647 ns on ``host_clk`` without this step), and the 0.08 ns left under the 0.6 ns limit covers the difference between the round's parasitics and the final extraction.
 Run r36 reads ``core_clk`` up to 3.141 ns with 0.462 ns of skew, ``host_clk`` 0.512 ns and ``adc_clk`` 0.324 ns (run r33: 3.137, 0.454, 0.519 and 0.339 ns); run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
+Release 1.1's run r47 reads ``core_clk`` up to 3.331 ns with 0.586 ns of skew, ``host_clk`` 0.555 ns and ``adc_clk`` 0.317 ns on the flow's extraction; sign-off's extraction of the same views reads 3.412 ns with 0.622 ns, and 0.607 ns on ``host_clk`` (record of runs r41 to r47).
 
 Power
 -----

@@ -94,7 +94,7 @@ The second ECO round lengthens a useful-skew cell only where no sink then arrive
 r38, with the size-down step, read the same ``host_clk`` figures (4.270 ns, 1.404 ns), so that step was not their cause.
 Nor is the far net's own buffer: run r40, with release 1.0's clock tree script and release 1.1's RTL, read ``host_clk`` at 4.407 ns with 1.491 ns of skew at the same registers (record of run r40), where r37 read 3.01 ns with no receive FIFO register among the latest.
 So the late port A branch comes with release 1.1's netlist and placement, and why routing makes it 1.4 ns late was not found.
-Read later on this final database (runs r41 to r45, section Cause of the late port A branch): the tree stage had put the branch's only buffer among its loads, 300 um from the switch's ``or2_1``, which then drove 178 fF at 1.12 ns of slew once routed; in r37 the OR sat beside port A's gate.
+Read later on this final database (runs r41 to r47, section Cause of the late port A branch): the tree stage had put the branch's only buffer among its loads, 300 um from the switch's ``or2_1``, which then drove 178 fF at 1.12 ns of slew once routed; in r37 the OR sat beside port A's gate.
 Leaving the dual-port SRAMs' port A pins out of ``core_clk``'s sinks, in the tree stage and in the ECO rounds, and balancing the switch's port A branch against ``host_clk``'s other sinks are the fixes to try next.
 
 Not checked

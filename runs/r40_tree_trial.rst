@@ -39,4 +39,4 @@ Run r40 is ``make signoff`` at 8 threads from an empty build in a clone of commi
 The late ``host_clk`` sinks are the same in r39 and r40, the receive FIFO's port A read-data registers behind its clock switch, so the clock tree script was not their cause, and the tree of commit d613b58 was kept.
 r40 also starts the ECO rounds further from closure than r39.
 Its sign-off was not waited for, and no other figure of it was kept.
-The cause was found afterwards on r39's final database: the tree stage put the port A branch's only buffer among its loads, 300 um from the switch's ``or2_1`` (record of runs r41 to r45).
+The cause was found afterwards on r39's final database: the tree stage put the port A branch's only buffer among its loads, 300 um from the switch's ``or2_1`` (record of runs r41 to r47).

@@ -1,4 +1,4 @@
-Runs r41 to r45: release 1.1's clock tree and setup
+Runs r41 to r47: release 1.1's clock tree and setup
 ===================================================
 
 Run r39 (release 1.1's first run, commit 1fc9019) missed setup by 0.152 ns at one endpoint and failed the clock tree check: ``host_clk`` skew 1.403 ns, ``core_clk`` 0.755 ns with 3.500 ns of insertion delay (record of run r39).
@@ -62,6 +62,13 @@ Runs
      - 3.374, 0.648 ns
      - 0.467 ns
      - 15.1%
+   * - r47
+     - r44's first round, then the second round of 5aaa6d4 (later capture only below the margin), 4 threads
+     - +0.047 ns
+     - +0.048 ns
+     - 3.331, 0.586 ns
+     - 0.555 ns
+     - 14.99%
 
 r41
 ~~~
@@ -111,3 +118,19 @@ r45 is r44's first round with a second round that may also take a tree buffer ab
 It changed 161 buffers and 8 delay cells, and sign-off read SIGNOFF OPEN as for r44.
 ``host_clk`` fell to 0.467 ns of skew, but ``core_clk`` read 0.648 ns (``u_mbist.mismatch_q[9]`` at 2.726 ns below a leaf the round had already taken to ``buf_2``, against ``u_equalizer.z[2]`` at 3.374 ns), and the smaller buffers cut full-load read (22.36 mW) by more than idle (3.372 mW), so idle read 15.1% of full-load read and failed its budget.
 The patch is not in the flow.
+
+r47
+~~~
+
+In r44 the second round's later capture had taken the clock delay cell above ``u_equalizer.z[2]`` from ``buf_2`` to ``dlygate4sd2`` while that endpoint's slack went from 0.153 to 0.328 ns: the path search returns paths past the setup margin.
+Commit 5aaa6d4 lets later capture act only on endpoints below the margin.
+r47 runs that second round at 4 threads on a copy of r44's build after its first round (8 threads), then sign-off with ``--record`` and the own checks.
+Sign-off read SIGNOFF OPEN with 27 checks passing and only the top-layer tool row open, and every own check passed.
+
+- Setup +0.047 ns in func and mbist (``u_farrow.mu_s2[4]`` to ``u_farrow.y[4]``), +0.506 ns in shift; hold +0.048 ns at the fast corner; clock slew 125 ps at the typical corner (``r47_worst_paths.txt``).
+- Clock tree check: ``core_clk`` 2.744 to 3.331 ns (0.586 ns of skew), ``host_clk`` 0.555 ns, ``adc_clk`` 0.317 ns. On sign-off's extraction of the same views the check reads ``core_clk`` 0.622 ns with 3.412 ns of insertion delay and ``host_clk`` 0.607 ns, over the limit; the check reads the flow's extraction.
+- Power check: full-load read 22.69 mW, frozen read 16.55 mW (72.9%), write 4.31 mW (19.0%), idle 3.402 mW (14.99%). Its tables by workload, kind and unit are ``r47_power.rst``, release 1.0's ``r37_power.rst``; they read 16.561 and 3.408 mW for frozen read and idle. Against release 1.0, frozen read's registers fell from 6.766 to 5.931 mW and its clock from 6.031 to 5.673 mW, while its logic rose from 4.449 to 4.949 mW (the products now formed in the sum cycle); idle's clock is 2.311 mW against 2.290 mW, its registers 1.032 against 1.031 mW.
+- IR drop at 1.25 times full-load read: VDD 0.65%, VSS 0.87%; sign-off's IR item VDD 0.47%, VSS 0.38%. Routed utilization 54.2%, 33,128 instances.
+- Layout picture: ``r47_routed.png``.
+
+Run r46, ``make signoff`` at 8 threads from an empty build in a fresh clone of commit 799f791, was fast-forwarded to 5aaa6d4 during its first ECO round, before the second round, the one stage that 5aaa6d4 changes.

@@ -80,3 +80,7 @@ r38_release,d613b58,5_1_global_route,-1.865,-33.992,0.034,0,,,,
 r38_release,d613b58,signoff,-0.171,,-0.003,0,0,512405,54.3,33282
 r39_release,1fc9019,5_1_global_route,-0.443,-19.314,-0.056,0,,,,
 r39_release,1fc9019,signoff,-0.152,-0.152,0.053,0,0,510186,54.2,33224
+r41_release,c1c74f8,5_1_global_route,-1.433,-13.088,0.001,0,,,,
+r41_release,c1c74f8,signoff,0.076,,0.077,0,0,509990,54.2,33145
+r44_eco_rounds,c582e81,signoff,0.046,,0.048,0,0,509444,54.2,33128
+r47_eco_rounds,5aaa6d4,signoff,0.047,,0.048,0,0,509424,54.2,33128
