@@ -125,7 +125,7 @@ r47
 In r44 the second round's later capture had taken the clock delay cell above ``u_equalizer.z[2]`` from ``buf_2`` to ``dlygate4sd2`` while that endpoint's slack went from 0.153 to 0.328 ns: the path search returns paths past the setup margin.
 Commit 5aaa6d4 lets later capture act only on endpoints below the margin.
 r47 runs that second round at 4 threads on a copy of r44's build after its first round (8 threads), then sign-off with ``--record`` and the own checks.
-Sign-off read SIGNOFF OPEN with 27 checks passing and only the top-layer tool row open, and every own check passed.
+Sign-off read SIGNOFF OPEN with 27 checks passing and only the top-layer tool row open, and every own check passed; ``signoff run --release`` on the same build read SIGNOFF FAIL on the routing row alone, with 28 checks passing.
 
 - Setup +0.047 ns in func and mbist (``u_farrow.mu_s2[4]`` to ``u_farrow.y[4]``), +0.506 ns in shift; hold +0.048 ns at the fast corner; clock slew 125 ps at the typical corner (``r47_worst_paths.txt``).
 - Clock tree check: ``core_clk`` 2.744 to 3.331 ns (0.586 ns of skew), ``host_clk`` 0.555 ns, ``adc_clk`` 0.317 ns. On sign-off's extraction of the same views the check reads ``core_clk`` 0.622 ns with 3.412 ns of insertion delay and ``host_clk`` 0.607 ns, over the limit; the check reads the flow's extraction.
@@ -134,3 +134,5 @@ Sign-off read SIGNOFF OPEN with 27 checks passing and only the top-layer tool ro
 - Layout picture: ``r47_routed.png``.
 
 Run r46, ``make signoff`` at 8 threads from an empty build in a fresh clone of commit 799f791, was fast-forwarded to 5aaa6d4 during its first ECO round, before the second round, the one stage that 5aaa6d4 changes.
+Its final DEF is byte for byte r47's, and so are its figures: sign-off read SIGNOFF OPEN with 28 checks passing (``runs/signoff.csv`` then held r44's figures, within the record item's 2%) and only the top-layer tool row open, and every own check passed (clock tree ``core_clk`` 0.586 ns, ``host_clk`` 0.555 ns; frozen read 72.9%, idle 14.99%, write 19.0%).
+r47's second round at 4 threads and r46's at 8 printed the same moves.

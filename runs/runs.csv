@@ -84,3 +84,4 @@ r41_release,c1c74f8,5_1_global_route,-1.433,-13.088,0.001,0,,,,
 r41_release,c1c74f8,signoff,0.076,,0.077,0,0,509990,54.2,33145
 r44_eco_rounds,c582e81,signoff,0.046,,0.048,0,0,509444,54.2,33128
 r47_eco_rounds,5aaa6d4,signoff,0.047,,0.048,0,0,509424,54.2,33128
+r46_release,5aaa6d4 (from 799f791),signoff,0.047,,0.048,0,0,509424,54.2,33128

@@ -17,11 +17,11 @@ Its flow closes timing and the clock tree again after run r39 (record of runs r4
 Release 1.1 is commit 5aaa6d4 and the documentation commits after it.
 Run r47 is built in pieces whose inputs are those of 5aaa6d4: run r41's stages up to the filled database and its first extraction (`make signoff` from an empty build of c1c74f8 at 8 threads), run r44's first ECO round (commit c582e81, 8 threads), then 5aaa6d4's second round at 4 threads, sign-off with `--record` and the own checks. It gave (record of runs r41 to r47, section r47):
 
-- SIGNOFF OPEN with 27 checks passing and only `rdc_chip:routing:top_layer` (a 'tool:' row) open. Setup +0.047 ns in func and mbist and +0.506 ns in shift, hold +0.048 ns.
+- SIGNOFF OPEN with 27 checks passing and only `rdc_chip:routing:top_layer` (a 'tool:' row) open; `signoff run signoff/rdc_chip.toml --release` on the same build read SIGNOFF FAIL on that routing row alone, with 28 checks passing. Setup +0.047 ns in func and mbist and +0.506 ns in shift, hold +0.048 ns.
 - Every own check passes, the clock tree among them: `core_clk` 3.331 ns from its pad with 0.586 ns of skew, `host_clk` 0.555 ns, `adc_clk` 0.317 ns.
 - Frozen read is 72.9% of full-load read (16.55 of 22.69 mW, budget 75%), idle 14.99% (3.402 mW, budget 15%) and write 19.0%.
 
-Run r46, `make signoff` from an empty build in a fresh clone at 8 threads, was started from commit 799f791 and fast-forwarded to 5aaa6d4 during its first ECO round, before the second round, the only stage that 5aaa6d4 changes; it had not finished when this page was written.
+Run r46, `make signoff` from an empty build in a fresh clone at 8 threads, was started from commit 799f791 and fast-forwarded to 5aaa6d4 during its first ECO round, before the second round, the one stage that 5aaa6d4 changes. Its final layout is byte for byte r47's, sign-off read SIGNOFF OPEN with 28 checks passing (the record item too) and only the tool row open, and every own check passed with r47's figures (clock tree, frozen read 72.9%, idle 14.99%, write 19.0%, IR, scan shift, MBIST, floorplan). It took 122 minutes, with the ECO stages sharing the machine with trials.
 Release 1.1 is not signed off: the top-layer tool row stays open, and idle power does not fall by the 0.10 mW that the power revision asked for (3.402 mW against release 1.0's 3.371 mW).
 
 ## Release 1.0
@@ -77,14 +77,13 @@ Closed:
 - Repeatable builds (record of run r37, section Repeatability).
 
 Open:
-- Release 1.1 from an empty build of its commit: run r46 had not finished when this page was written.
+- Release 1.1 has no run from an empty build of its own commit: run r46 was started from 799f791 and fast-forwarded to it before its second ECO round.
 - The clock tree check reads the flow's extraction of the final views and passes on r47 (`core_clk` 0.586 ns, `host_clk` 0.555 ns of skew). The same check on sign-off's extraction of those views reads `core_clk` 0.622 ns with 3.412 ns of insertion delay and `host_clk` 0.607 ns, over the 0.6 ns limit (r44: 0.635 and 0.607 ns); sign-off's own clock items pass.
 - Release 1.1 idle cut: idle 3.402 mW (14.99% of full-load read) against 3.371 mW in release 1.0, where the power revision asked for 0.10 mW less and an aim of 14.7%. The far net's own clock buffer saved no idle power once routed (record of run r39), and smaller tree buffers above early branches (run r45) cut full-load read by more than idle. Idle stays within its budget by 0.007 points.
 - The top-layer tool row, which fails the same way with signoff 1.6d in every run from r13 to r47 and in a run of the item alone on r39's build (record of run r37).
 - Instances: 33,128 in r47 and 31,747 in r37, against about 31,000 (records of runs r33 and r39).
 - Reset nets reach their flops through `buf_1` chains (up to 1.43 ns of slew at a reset pin in r37). The tree builder is kept as a patch: on release 1.1's database global routing stopped in its repair with it (GRT-0232, run r42).
 - The Viterbi detector's branch-metric register has the product register's pattern (0.31 mW in both reads) and was not changed, since its timing in the add-compare-select loop was not measured.
-- `signoff run --release` was not run on release 1.1.
 
 Weaknesses within the limits:
 - The VDD worst spot of IR drop lay in the core_clk gate field, which got no strap, in r31 (0.74% at 1.25 times full-load read) and for sign-off's IR item in r33 (records of runs r31 and r33).
