@@ -331,6 +331,7 @@ foreach pin [all_registers -clock_pins -clock host_clk] {
 }
 set host_earliest [tcl::mathfunc::min {*}[lmap pin $host_sinks {sink_arrival $pin}]]
 set port_a_trimmed 0
+set port_a_sized [dict create]
 foreach gate_name {u_core.u_rx_fifo.u_clock_switch.u_host_gate.u_cell u_core.u_tx_fifo.u_clock_switch.u_host_gate.u_cell} {
   set gate [$block findInst $gate_name]
   if {$gate eq "NULL"} {
@@ -367,6 +368,7 @@ foreach gate_name {u_core.u_rx_fifo.u_clock_switch.u_host_gate.u_cell u_core.u_t
       if {$room > 0} {
         puts "eco: [$driver getName] $master to sg13g2_buf_16 above $gate_name for [llength $cone] sinks"
         replace_cell [$driver getName] sg13g2_buf_16
+        dict set port_a_sized [$driver getName] 1
         incr port_a_trimmed
       } else {
         puts [format "eco: %s %s kept above %s, %.3f ns of room" [$driver getName] $master $gate_name $room]
@@ -382,6 +384,143 @@ foreach gate_name {u_core.u_rx_fifo.u_clock_switch.u_host_gate.u_cell u_core.u_t
   }
 }
 puts "eco: $port_a_trimmed clock buffers sized up above the FIFO clock switches"
+
+# ALWAYS-ON SIZES
+# A buffer that no clock gate stops switches in every workload, and its
+# internal power at core_clk's rate hardly depends on its load: in run r47
+# the 38 buf_16 of the tree above the root gates took about 20 uW each in
+# idle, a buf_8 there 10 uW and a buf_4 5 uW, and the cells that no gate
+# stops drew 2.10 mW of idle's 3.40 mW (budget 15% of full-load read). Many
+# of them drive a few loads nearby: clk_adc_clk_feed_119463 (buf_16) 10 fF,
+# twelve buf_8 leaves 27 to 47 fF. So each such buffer whose cone holds at
+# most 400 sinks, the largest first, takes the next smaller size (down to
+# buf_2), again while it holds. A size is kept where, timed after the
+# swap, every sink below it keeps its clock slew under the clock slew bound
+# below (0.19 ns at the slow corner), no sink of any clock arrives before
+# that clock's earliest sink or after its latest one (the FIFO SRAMs' port
+# A sinks, which run on host_clk in the function mode and which this
+# session reads as core_clk's, left out), the setup slack of a register
+# below stays above 0.15 ns or does not fall, its hold slack out stays above
+# 0.1 ns or does not fall, and neither the worst setup slack, the total
+# negative setup slack nor the worst hold slack gets worse. Buffers that
+# the steps above sized up are left as they are.
+set port_a_sinks {}
+foreach fifo {rx tx} {
+  set queue [list [[[$block findInst u_core.u_${fifo}_fifo.u_clock_switch.u_host_gate.u_cell] findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate|inv|slgcp|or2)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        dict set port_a_sinks [$load getName]/[[$iterm getMTerm] getName] 1
+      }
+    }
+  }
+}
+if {[dict size $port_a_sinks] < 2} {
+  error "eco: the FIFO SRAMs' port A sinks were not found"
+}
+set ::clock_sinks_of [dict create]
+foreach clock_name {core_clk host_clk adc_clk} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"
+        && [llength [get_property $pin clocks]] == 1 && [sink_arrival $pin] ne {}
+        && ![dict exists $port_a_sinks [[[sta::sta_to_db_pin $pin] getInst] getName]/[get_property $pin lib_pin_name]]} {
+      lappend sinks $pin
+    }
+  }
+  dict set ::clock_sinks_of $clock_name $sinks
+}
+proc sink_bounds {} {
+  set bounds {}
+  dict for {clock_name sinks} $::clock_sinks_of {
+    set arrivals [lmap pin $sinks {sink_arrival $pin}]
+    lappend bounds [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+  }
+  return $bounds
+}
+proc sink_slacks {cone} {
+  set slacks {}
+  foreach sink $cone {
+    set cell [get_full_name [get_cells -of_objects $sink]]
+    foreach {pin_name property} {D slack_max Q slack_min} {
+      set data [get_pins -quiet $cell/$pin_name]
+      set slack [expr {[llength $data] == 1 ? [get_property $data $property] : {}}]
+      lappend slacks [expr {[string is double -strict $slack] ? $slack : {}}]
+    }
+  }
+  return $slacks
+}
+set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+set sized_down 0
+set candidates {}
+dict for {name unused} $always_on {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict exists $smaller [[$inst getMaster] getName]] && ![dict exists $port_a_sized $name]} {
+    lappend candidates [list $name [lsearch -exact {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} [[$inst getMaster] getName]]]
+  }
+}
+set bounds [sink_bounds]
+foreach entry [lsort -integer -index 1 [lsort -index 0 $candidates]] {
+  set name [lindex $entry 0]
+  set cone [clock_sinks [$block findInst $name]]
+  if {[llength $cone] == 0 || [llength $cone] > 400} {
+    continue
+  }
+  set from [[[$block findInst $name] getMaster] getName]
+  while {[dict exists $smaller [[[$block findInst $name] getMaster] getName]]} {
+    set master [[[$block findInst $name] getMaster] getName]
+    set before_state [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+    set before_slacks [sink_slacks $cone]
+    replace_cell $name [dict get $smaller $master]
+    lassign $before_state wns tns whs
+    set kept [expr {[sta::worst_slack -max] >= $wns - 0.0005 && [sta::total_negative_slack -max] >= $tns - 0.0005
+                    && [sta::worst_slack -min] >= min($whs, 0.1) - 0.0005}]
+    if {$kept} {
+      foreach sink $cone {
+        if {max([get_property $sink slew_max_rise], [get_property $sink slew_max_fall]) > 0.19} {
+          set kept 0
+          break
+        }
+      }
+    }
+    if {$kept} {
+      foreach {first last} $bounds {first_after last_after} [sink_bounds] {
+        if {$first_after < $first - 0.0005 || $last_after > $last + 0.0005} {
+          set kept 0
+        }
+      }
+    }
+    if {$kept} {
+      foreach before $before_slacks after [sink_slacks $cone] margin [lrepeat [llength $cone] 0.15 0.1] {
+        if {$before ne {} && $after ne {} && $after < $margin && $after < $before - 0.0005} {
+          set kept 0
+          break
+        }
+      }
+    }
+    if {!$kept} {
+      replace_cell $name $master
+      break
+    }
+  }
+  set to [[[$block findInst $name] getMaster] getName]
+  if {$to ne $from} {
+    puts "eco: $name $from to $to for [llength $cone] sinks"
+    incr sized_down
+  }
+}
+puts "eco: $sized_down clock buffers that no gate stops sized down"
 
 # CLOCK SLEW
 # A clock gate (sg13g2_slgcp_1, the only size) or a delay cell that drives
