@@ -19,6 +19,47 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst 
 write_verilog -remove_cells $physical_only $results/6_final.v
 
 # PARASITICS
+# The platform's RC settings, which the constraints read, give the vias a
+# tenth of the resistance that the kit's technology LEF gives them (Via1 to
+# Via4 2 ohm against 20, TopVia1 0.4 against 4, TopVia2 0.22 against 2.2),
+# and set_layer_rc writes them into the database. The extraction took the
+# vias at those values: in trial r49 the clock tree check read core_clk's
+# skew at 0.598 ns on it and at 0.635 ns on sign-off's extraction of the
+# same views, which takes the LEF's values. So the cut layers take the
+# LEF's values back here, for the extraction alone: the placement and
+# routing estimates before it keep the platform's.
+proc lef_cut_resistances {file} {
+  set values [dict create]
+  set layer ""
+  set cut 0
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+      dict set values $layer $value
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $handle
+  return $values
+}
+set cut_resistances [lef_cut_resistances $platform_dir/lef/sg13g2_tech.lef]
+foreach layer {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+  if {![dict exists $cut_resistances $layer]} {
+    error "final: no resistance for $layer in the technology LEF"
+  }
+}
+dict for {layer value} $cut_resistances {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  puts "final: $layer [format %.3f [$tech_layer getResistance]] to $value ohm for extraction"
+  $tech_layer setResistance $value
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/6_final.spef

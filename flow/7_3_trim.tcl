@@ -367,6 +367,62 @@ dict for {name unused} $port_a_sinks {
     }
   }
 }
+# Where no delay cell above an early sink can take a longer one (its cone
+# also holds late sinks), the tree buffer above the sink takes the next
+# smaller size, nearest first: in run r47's layout with the always-on sizes
+# of the first round (trial r49), the front end's product registers arrived
+# at 2.789 ns on sign-off's extraction, 0.635 ns before core_clk's latest
+# sink, below a dlygate4sd2 whose cone reached the latest sinks. A smaller
+# buffer is kept by the same rule, and where the clock slew at every sink
+# below it stays under 0.19 ns at the slow corner and no sink of its clock
+# then arrives before the clock's earliest sink: its lighter input speeds
+# up the branches beside it (in run r45, smaller buffers without that
+# bound took u_mbist.mismatch_q[9] to 2.726 ns, the earliest sink).
+set smaller_buffer {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+set early_sinks_of [dict create]
+foreach clock_name {core_clk host_clk adc_clk} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    if {[string is double -strict [get_property $pin arrival_max_rise]]
+        && [get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"
+        && [llength [get_property $pin clocks]] == 1
+        && ![dict exists $port_a_sinks [[[sta::sta_to_db_pin $pin] getInst] getName]/[get_property $pin lib_pin_name]]} {
+      lappend pins $pin
+    }
+  }
+  dict set early_sinks_of $clock_name $pins
+}
+proc first_arrival {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    expr {[string is double -strict $arrival] ? $arrival : [continue]}}]]
+}
+# Setup slack out of each sink (its Q pin), which a later clock takes: the
+# worst setup slack in this session is an artefact path (about -13.7 ns), so
+# the guard on it does not hold a launch path that still has slack. In trial
+# r49 the lengthened clk_skew20388 (220 sinks) launched
+# u_reg_bridge.core_addr[4] later into u_coef_ram[1]'s clock gate, which the
+# session read at a few ps and sign-off at -0.080 ns. A launch path below the
+# launch margin must not lose slack.
+set launch_margin 0.15
+proc launch_slacks {sinks} {
+  set slacks {}
+  foreach sink $sinks {
+    set output [get_pins -quiet [get_full_name [get_cells -of_objects $sink]]/Q]
+    set slack [expr {[llength $output] == 1 ? [get_property $output slack_max] : {}}]
+    lappend slacks [expr {[string is double -strict $slack] ? $slack : {}}]
+  }
+  return $slacks
+}
+proc launch_kept {before after} {
+  foreach old $before new $after {
+    if {$old ne {} && $new ne {} && $new < $::launch_margin && $new < $old - 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+set early_resized 0
 set early_lengthened 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set kept 0
@@ -407,6 +463,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
           lappend tried $name
           set sinks [clock_sinks $driver]
           set before_state [timing_state]
+          set before_launch [launch_slacks $sinks]
           set longer_cell [lindex $delay_order [expr {$place + 1}]]
           replace_cell $name $longer_cell
           set last_after [tcl::mathfunc::max {*}[lmap sink $sinks {
@@ -415,11 +472,46 @@ for {set pass 1} {$pass <= 3} {incr pass} {
           lassign $before_state wns tns whs
           lassign [timing_state] new_wns new_tns new_whs
           if {$last_after <= $bound - 0.05 && $new_wns >= min($wns, $setup_margin) - 0.0005
-              && $new_tns >= $tns - 0.0005 && $new_whs >= min($whs, $hold_margin) - 0.0005} {
+              && $new_tns >= $tns - 0.0005 && $new_whs >= min($whs, $hold_margin) - 0.0005
+              && [launch_kept $before_launch [launch_slacks $sinks]]} {
             puts [format "trim: early branch: clock cell %s %s to %s for %d sinks, %s at %.3f ns, %s's latest sink %.3f ns" \
               $name $master $longer_cell [llength $sinks] [get_full_name $pin] [lindex $entry 1] $clock_name $bound]
             incr kept
             incr early_lengthened
+            break
+          }
+          replace_cell $name $master
+        } elseif {[regexp {^clk_} $name] && [dict exists $smaller_buffer $master] && [lsearch -exact $tried $name] < 0} {
+          lappend tried $name
+          set sinks [clock_sinks $driver]
+          set clock_pins [dict get $early_sinks_of $clock_name]
+          set first_before [first_arrival $clock_pins]
+          set before_state [timing_state]
+          set before_launch [launch_slacks $sinks]
+          set smaller_cell [dict get $smaller_buffer $master]
+          replace_cell $name $smaller_cell
+          set last_after [tcl::mathfunc::max {*}[lmap sink $sinks {
+            set arrival [get_property $sink arrival_max_rise]
+            expr {[string is double -strict $arrival] ? $arrival : [continue]}}]]
+          set slew_after 0.0
+          foreach sink $sinks {
+            foreach property {slew_max_rise slew_max_fall} {
+              set slew [get_property $sink $property]
+              if {[string is double -strict $slew]} {
+                set slew_after [expr {max($slew_after, $slew)}]
+              }
+            }
+          }
+          lassign $before_state wns tns whs
+          lassign [timing_state] new_wns new_tns new_whs
+          if {$last_after <= $bound - 0.05 && $slew_after <= 0.19 && [first_arrival $clock_pins] >= $first_before - 0.0005
+              && $new_wns >= min($wns, $setup_margin) - 0.0005
+              && $new_tns >= $tns - 0.0005 && $new_whs >= min($whs, $hold_margin) - 0.0005
+              && [launch_kept $before_launch [launch_slacks $sinks]]} {
+            puts [format "trim: early branch: tree buffer %s %s to %s for %d sinks, %s at %.3f ns, %s's latest sink %.3f ns" \
+              $name $master $smaller_cell [llength $sinks] [get_full_name $pin] [lindex $entry 1] $clock_name $bound]
+            incr kept
+            incr early_resized
             break
           }
           replace_cell $name $master
@@ -438,7 +530,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
-puts "trim: $early_lengthened clock cells lengthened above early branches"
+puts "trim: $early_lengthened clock cells lengthened and $early_resized tree buffers sized down above early branches"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
