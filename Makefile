@@ -122,6 +122,9 @@ CHECK_SPEF ?=
 CHECK_GRID ?= $(RESULTS)/2_4_pdn.odb
 FINAL_DB ?= $(RESULTS)/6_final.odb
 FINAL_SPEF ?= $(RESULTS)/6_final.spef
+# The clock tree check times the slow corner, on sign-off's slow-corner
+# capacitance (flow/6_2_final.tcl).
+CLOCK_SPEF ?= $(RESULTS)/6_final_slow.spef
 OWN_OPENROAD = openroad -no_init -exit -threads 3
 QUIET = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^OpenROAD' -e '^Features' -e 'license'
 
@@ -165,7 +168,7 @@ floorplan-final:
 
 clock-tree:
 	@mkdir -p $(CHECKS)
-	CHECK_INPUT=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) $(OWN_OPENROAD) scripts/clock_tree_check.tcl \
+	CHECK_INPUT=$(FINAL_DB) CHECK_SPEF=$(CLOCK_SPEF) $(OWN_OPENROAD) scripts/clock_tree_check.tcl \
 	  >$(CHECKS)/clock_tree.log 2>&1; status=$$?; $(QUIET) $(CHECKS)/clock_tree.log | tail -12; exit $$status
 
 # The synthesized netlist has no chains, so the shift runs on the final
@@ -185,14 +188,18 @@ check-tests:
 # it, and the laser stage after it: make gds, then make eco-parasitics, then
 # make ECO=1 gds. With ECO=2 a second round follows, which starts from
 # sign-off's extraction of the first round's views: make ECO=1
-# trim-parasitics, then make ECO=2 gds. make signoff runs all of these, and
-# the extractions each time, so run it on a build whose ECO rounds have not
-# run yet (an empty one for a release).
+# trim-parasitics, then make ECO=2 gds. With ECO=3 a third round follows,
+# the second round's script again, from the flow's own final extraction of
+# the second round's views at sign-off's corners: make ECO=2
+# retrim-parasitics, then make ECO=3 gds. make signoff runs all of these,
+# and the extractions each time, so run it on a build whose ECO rounds have
+# not run yet (an empty one for a release).
 ECO ?= 0
-FINAL_INPUT = $(if $(filter 2,$(ECO)),7_3_trim,$(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill))
+FINAL_INPUT = $(if $(filter 3,$(ECO)),7_4_retrim,$(if $(filter 2,$(ECO)),7_3_trim,$(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill)))
 ECO_PARASITICS = $(abspath $(BUILD))/eco/parasitics
 TRIM_PARASITICS = $(abspath $(BUILD))/trim/parasitics
-export FINAL_INPUT ECO_PARASITICS TRIM_PARASITICS
+RETRIM_PARASITICS = $(abspath $(BUILD))/retrim/parasitics
+export FINAL_INPUT ECO_PARASITICS TRIM_PARASITICS RETRIM_PARASITICS
 
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_4_detail_place.odb,))
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb,flow/scan_reorder.tcl))
@@ -206,6 +213,8 @@ $(eval $(call stage,7_1_eco,$(RESULTS)/6_1_fill.odb,flow/eco.tcl constraints/shi
 $(eval $(call stage,7_2_laser_hold,$(RESULTS)/7_1_eco.odb,flow/eco.tcl $(ECO_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,7_3_trim,$(RESULTS)/7_2_laser_hold.odb,flow/eco.tcl constraints/shift.sdc constraints/mbist.sdc \
   $(TRIM_PARASITICS)/slow_1p08V_125C.spef $(TRIM_PARASITICS)/fast_1p32V_m40C.spef))
+$(eval $(call stage,7_4_retrim,$(RESULTS)/7_3_trim.odb,flow/7_3_trim.tcl flow/eco.tcl constraints/shift.sdc \
+  constraints/mbist.sdc $(RETRIM_PARASITICS)/slow_1p08V_125C.spef $(RETRIM_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,6_2_final,$(RESULTS)/$(FINAL_INPUT).odb,))
 
 .PHONY: cts route final gds signoff
@@ -265,7 +274,8 @@ $(FINAL)/rdc_chip.gds: $(STAMPS)/gds.sha
 # Sign-off as a whole, then the own checks on the final views. Every verdict
 # is printed at the end, and the target fails if any of them failed.
 SIGNOFF_CHECKS = CHECK_NETLIST=$(FINAL)/rdc_chip.v CHECK_SPEF=$(RESULTS)/6_final.spef \
-  CHECK_GRID=$(FINAL)/rdc_chip.odb FINAL_DB=$(FINAL)/rdc_chip.odb FINAL_SPEF=$(RESULTS)/6_final.spef
+  CHECK_GRID=$(FINAL)/rdc_chip.odb FINAL_DB=$(FINAL)/rdc_chip.odb FINAL_SPEF=$(RESULTS)/6_final.spef \
+  CLOCK_SPEF=$(RESULTS)/6_final_slow.spef
 
 # The parasitics come from sign-off's extraction of the views without the
 # ECO round.
@@ -282,11 +292,20 @@ trim-parasitics: $(FINAL)/rdc_chip.gds
 	  >$(LOGS)/trim_parasitics.log 2>&1 || (tail -20 $(LOGS)/trim_parasitics.log; exit 1)
 	@test -s $(TRIM_PARASITICS)/slow_1p08V_125C.spef && test -s $(TRIM_PARASITICS)/fast_1p32V_m40C.spef
 
-# The whole chip with its two ECO rounds, then sign-off and the own checks.
+# The final extraction of the second round's views at sign-off's corners,
+# for the third round. It needs no GDS: the flow's extraction is sign-off's.
+.PHONY: retrim-parasitics
+retrim-parasitics: $(RESULTS)/6_2_final.odb
+	@mkdir -p $(RETRIM_PARASITICS)
+	cp $(RESULTS)/6_final_slow.spef $(RETRIM_PARASITICS)/slow_1p08V_125C.spef
+	cp $(RESULTS)/6_final_fast.spef $(RETRIM_PARASITICS)/fast_1p32V_m40C.spef
+
+# The whole chip with its three ECO rounds, then sign-off and the own checks.
 signoff:
 	$(MAKE) --no-print-directory ECO=0 eco-parasitics
 	$(MAKE) --no-print-directory ECO=1 trim-parasitics
-	$(MAKE) --no-print-directory ECO=2 $(FINAL)/rdc_chip.gds
+	$(MAKE) --no-print-directory ECO=2 retrim-parasitics
+	$(MAKE) --no-print-directory ECO=3 $(FINAL)/rdc_chip.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
 	signoff run signoff/rdc_chip.toml -D build=$(BUILD) >$(LOGS)/signoff.log 2>&1 || status=1; \

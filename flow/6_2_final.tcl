@@ -65,6 +65,35 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
 
+# CORNER PARASITICS
+# With the LEF's vias this extraction equals sign-off's nominal one line for
+# line (trial r50). Sign-off takes the slow corner's wires at that
+# capacitance times 1.12 and the fast corner's at 0.88, through the SPEF's
+# capacitance unit (its corners note: the rules are nominal only), and in
+# trial r50 the clock tree check read core_clk's skew 0.626 ns on the
+# nominal extraction and 0.663 ns on sign-off's slow one. The corner copies
+# serve the clock tree check, which times the slow corner, and the third ECO
+# round.
+proc write_corner_spef {nominal corner_file scale} {
+  set in [open $nominal]
+  set out [open $corner_file w]
+  set done 0
+  while {[gets $in line] >= 0} {
+    if {!$done && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+      set line "*C_UNIT $scale PF"
+      set done 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$done} {
+    error "final: no *C_UNIT 1 PF line in $nominal"
+  }
+}
+write_corner_spef $results/6_final.spef $results/6_final_slow.spef 1.12
+write_corner_spef $results/6_final.spef $results/6_final_fast.spef 0.88
+
 # REPORTS
 set timing_report $reports/6_final_timing.rpt
 report_worst_slack -max -digits 3 > $timing_report

@@ -1,7 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco.tcl]
 set ::clock_tree_built 1
-read_db $results/7_2_laser_hold.odb
+# The third round (flow/7_4_retrim.tcl) runs this script again on this
+# round's database, with its own names for input, output and parasitics.
+if {![info exists ::trim_stage]} {
+  set ::trim_stage 7_3
+  set ::trim_input 7_2_laser_hold
+  set ::trim_output 7_3_trim
+  set ::trim_parasitics $::env(TRIM_PARASITICS)
+}
+read_db $results/$::trim_input.odb
 
 # SECOND ROUND
 # The first round's repairs are timed on nets that the resizer has stripped
@@ -21,7 +29,7 @@ read_db $results/7_2_laser_hold.odb
 # swaps read +0.100 and +0.177 ns on the farrow paths, which sign-off then
 # read at -0.015 and -0.074 ns, while sizing alone read -0.024 ns both in
 # the round and at sign-off.
-eco_scenes $::env(TRIM_PARASITICS)
+eco_scenes $::trim_parasitics
 set block [ord::get_db_block]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -356,7 +364,7 @@ report_tns -digits 3
 # the difference between this round's parasitics and the final extraction,
 # which read the host_clk branches 0.075 ns and core_clk's 0.035 ns earlier
 # in run r41.
-set early_window 0.52
+set early_window [expr {[info exists ::trim_early_window] ? $::trim_early_window : 0.52}]
 set bounds [dict create {*}$latest]
 dict for {name unused} $port_a_sinks {
   set pin [sta::find_pin $name]
@@ -719,7 +727,7 @@ puts "trim: $cap_sized drivers over their capacitance limit sized, $cap_kept kep
 # setup margin, so that a hold cell of this round cannot take the room that
 # the moves above gave.
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.3 -max_utilization 70 -max_buffer_percent 2
-eco_end 7_3
+eco_end $::trim_stage
 
 # REPORTS
 estimate_parasitics -global_routing
@@ -728,4 +736,4 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
 
-save_stage 7_3_trim
+save_stage $::trim_output
