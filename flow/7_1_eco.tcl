@@ -835,6 +835,72 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
 }
 puts "eco: [dict size $split] slow long nets"
 
+# LONG CLOCK NETS
+# In trial r52 core_clk's latest sinks were u_pulse_ram[1]'s branch, 3.44 ns
+# from the pad at the slow corner against 2.82 ns for the earliest (skew
+# 0.618 ns, limit 0.6 ns): its gate buffer clk_gate_buffer19506 (buf_16)
+# drives a single load 414 fF away at the SRAM's corner, with 0.22 ns of
+# wire delay and 0.47 ns of slew at that load, which then takes 0.27 ns. A
+# clock net with one load whose slew there exceeds 0.4 ns at the slow corner,
+# and below which a sink arrives more than 0.55 ns after its clock's earliest
+# sink, gets a buf_16 halfway along its routed wire, off the macros.
+set clock_first [dict create]
+foreach clock_name {core_clk host_clk adc_clk} {first last} [sink_bounds] {
+  dict set clock_first $clock_name $first
+}
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || $driver eq {} || [[$driver getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+  if {$pin eq "" || $pin eq "NULL"} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 0.4} {
+    continue
+  }
+  set cone [clock_sinks $driver]
+  set late 0
+  foreach sink $cone {
+    set arrival [sink_arrival $sink]
+    set clocks [get_property $sink clocks]
+    if {$arrival ne {} && [llength $clocks] == 1 && [dict exists $clock_first [get_name $clocks]]
+        && $arrival > [dict get $clock_first [get_name $clocks]] + 0.55} {
+      set late 1
+      break
+    }
+  }
+  if {!$late} {
+    continue
+  }
+  set point [halfway_point [$net getWire]]
+  if {$point eq {}} {
+    continue
+  }
+  lassign $point x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name clk_eco_repeater -net_name clk_eco_repeater_net]
+  [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  puts "eco: clock repeater on [$net getName] at ([format %.1f [expr {$x / $dbu}]], [format %.1f [expr {$y / $dbu}]]), [format %.3f $slew] ns at its load"
+  incr repeaters
+}
+puts "eco: $repeaters clock repeaters"
+
 # The unbuffer move crashes the resizer on this database (a segmentation
 # fault in stitchTrees), so the round leaves buffers in place. Rebuffering
 # builds its trees from global routes, which a detailed-routed database does
