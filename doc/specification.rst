@@ -532,6 +532,21 @@ Branches balanced on placement parasitics came out up to 0.7 ns apart once route
 Run r36 reads ``core_clk`` up to 3.141 ns with 0.462 ns of skew, ``host_clk`` 0.512 ns and ``adc_clk`` 0.324 ns (run r33: 3.137, 0.454, 0.519 and 0.339 ns); run r13 read 2.41 to 2.79 ns and 0.39 ns on the previous floorplan.
 Release 1.1's run r47 reads ``core_clk`` up to 3.331 ns with 0.586 ns of skew, ``host_clk`` 0.555 ns and ``adc_clk`` 0.317 ns on the flow's extraction; sign-off's extraction of the same views reads 3.412 ns with 0.622 ns, and 0.607 ns on ``host_clk`` (record of runs r41 to r47).
 
+The two extractions differed in two ways, both now taken as sign-off takes them.
+The platform's RC settings, which every stage reads with the constraints, give the vias a tenth of the resistance of the kit's technology LEF (2 ohm against 20 on Via1 to Via4), and write it into the database; the final extraction now takes the LEF's values, and its SPEF then equals sign-off's nominal one line for line (trial r50).
+Sign-off times the slow corner at that nominal capacitance times 1.12 and the fast corner at 0.88; the final stage writes both copies, and the clock tree check reads the slow one.
+On that footing the final views of run r47 read ``core_clk``'s skew at about 0.62 ns.
+
+The second round's early-branch step also takes the tree buffer above an early sink one size smaller, nearest first, where no delay cell above it can take a longer one; the rules for a delay cell hold, and in addition the clock slew at every sink below stays under 0.19 ns, no sink of the clock comes before its earliest sink, and a launch path out of a sink below that has less than 0.15 ns of setup slack does not lose any (the round's worst setup slack is an artefact path, so the bound on it holds nothing: in trial r49 a lengthened skew cell above ``u_reg_bridge.core_addr[4]`` left its path into ``u_coef_ram[1]``'s clock gate at -0.080 ns at sign-off).
+Its routing moves the branches it changes again: in trial r50, with 179 buffers smaller, a leaf buffer taken from ``buf_4`` to ``buf_2`` above ``u_mbist.addr_3[3]`` left its parent net to be routed again at 123 fF against 290 fF, and that register arrived 0.128 ns earlier than the round had timed it (``core_clk`` 0.663 ns at the slow corner).
+A third round therefore runs the second round's script again, on the final extraction of the second round's views at both corners, with an early window of 0.45 ns.
+Trial r52 (third round with the second round's 0.52 ns window) read ``core_clk`` 2.825 to 3.443 ns, 0.618 ns of skew, ``host_clk`` 0.529 ns and ``adc_clk`` 0.422 ns; trial r53 (0.45 ns, 265 moves) read 0.623 ns.
+What remains is one early and one late group.
+The earliest sinks are the equalizer's eight sample-operand registers (2.82 ns), whose launch paths into the partial sums hold the round's worst setup slack, so no move above them passes the launch bound.
+The latest are ``u_pulse_ram[1]``'s branch (3.44 ns), behind a gate buffer that drives 414 fF to the SRAM's corner, with 0.22 ns of wire delay and 0.47 ns of slew at the next buffer.
+The first ECO round therefore gives a clock net with one load whose slew there exceeds 0.4 ns at the slow corner, above a sink more than 0.55 ns after its clock's earliest, a ``buf_16`` halfway along its routed wire; on release 1.1's database it puts one, on that net.
+With it, trial r55 read ``core_clk`` at 2.845 to 3.357 ns (0.512 ns) after the second round and 2.798 to 3.352 ns (0.555 ns) after the third, ``host_clk`` 0.546 ns and ``adc_clk`` 0.409 ns, and run r56, ``make signoff`` from an empty build, made the same layout byte for byte (record of runs r48 to r56).
+
 Power
 -----
 
@@ -659,3 +674,12 @@ The interpolator's steps and the timing loop have none, since all their operands
 The detector registers its six branch metrics (42 flops, 0.31 mW with their leaf buffers in both reads of r37), each the distance between the equalizer output and a level that holds in frozen read.
 Moving that register back to its operands would need copies of the levels (54 flops that load only with level updates) and would put the distance and its saturation in front of the add-compare-select loop.
 It was not taken in release 1.1, because its effect on that loop's timing was not measured.
+
+Idle
+~~~~
+
+Idle's standard-cell power is nearly all clock: in run r47 (3.402 mW) the cells of the tree that no clock gate stops drew 2.10 mW, their registers (mostly the FIFO pointer synchronizers, which must run) about 1.0 mW, and logic 0.06 mW.
+A clock buffer's internal power at ``core_clk``'s rate hardly depends on its load: about 20 uW for a ``buf_16``, 10 uW for a ``buf_8`` and 5 uW for a ``buf_4`` in r47's idle workload, where 38 ``buf_16`` stood above the root gates, some of them driving 10 to 50 fF.
+The first ECO round therefore takes each buffer that no gate stops (its cone of at most 400 sinks) the next size down, and again while the rule holds: every sink below it keeps its clock slew under 0.19 ns at the slow corner, no sink of any clock leaves that clock's span from earliest to latest sink (the FIFO SRAMs' port A sinks left out), setup into a register below stays above 0.15 ns or does not fall, hold out of it stays above 0.1 ns or does not fall, and the worst setup slack, the total negative slack and the worst hold slack do not get worse.
+Trial r49 (run r47's inputs to the first round) took 77 buffers smaller (five ``buf_16``, sixteen ``buf_8``, the rest ``buf_4``), and idle fell from 3.402 to 3.122 mW, 0.28 mW, at 13.9% of full-load read (22.420 mW); frozen read read 72.6% and write 18.0%.
+The second and third rounds' smaller tree buffers above early branches (section Clock tree) cut full-load read further, to 21.98 mW in run r56, where idle reads 3.112 mW, 14.2%, 0.290 mW below run r47 and 0.259 mW below release 1.0 (3.371 mW); frozen read reads 72.9% and write 18.2%.

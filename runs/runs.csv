@@ -85,3 +85,10 @@ r41_release,c1c74f8,signoff,0.076,,0.077,0,0,509990,54.2,33145
 r44_eco_rounds,c582e81,signoff,0.046,,0.048,0,0,509444,54.2,33128
 r47_eco_rounds,5aaa6d4,signoff,0.047,,0.048,0,0,509424,54.2,33128
 r46_release,5aaa6d4 (from 799f791),signoff,0.047,,0.048,0,0,509424,54.2,33128
+r48_release,9c6d8dd (5aaa6d4 flow),signoff,0.047,,0.048,0,0,509424,54.2,33128
+r49_eco_rounds,928902a,signoff,-0.080,,0.059,0,0,508507,54.1,33118
+r50_eco_rounds,8ab3b14,signoff,0.084,,0.023,0,0,506620,54.0,33122
+r52_eco_rounds,8ab3b14 with a third round at 0.52 ns,signoff,0.083,,0.063,0,0,506522,54.0,33123
+r53_eco_rounds,f026b0d,signoff,0.071,,0.063,0,0,504342,53.9,33125
+r55_eco_rounds,ee93933,signoff,0.040,,0.038,0,0,506238,54.0,33087
+r56_release,ee93933 (dfba05a record),signoff,0.040,,0.038,0,0,506238,54.0,33087
