@@ -673,7 +673,8 @@ The interpolator, the Viterbi detector and the timing loop were looked through f
 The interpolator's steps and the timing loop have none, since all their operands change in both reads.
 The detector registers its six branch metrics (42 flops, 0.31 mW with their leaf buffers in both reads of r37), each the distance between the equalizer output and a level that holds in frozen read.
 Moving that register back to its operands would need copies of the levels (54 flops that load only with level updates) and would put the distance and its saturation in front of the add-compare-select loop.
-It was not taken in release 1.1, because its effect on that loop's timing was not measured.
+It was not taken in release 1.1. ``scripts/viterbi_paths.tcl`` on run r56's sign-off layout and extraction at the slow corner, with the clock tree propagated, reads the add-compare-select step at 4.68 ns from clock to ``path_metric`` (1.89 ns of slack) and the distance and saturation at 5.47 ns from clock to ``metric`` (1.08 ns of slack), in a 7.30 ns cycle.
+Fused, one cycle would carry about 4.8 ns of distance logic after its operand registers (1.3 ns of it buffers on the sample's wire) and 4.1 ns of add-compare-select, against about 6.1 ns left after clock-to-output, setup and uncertainty, so the register stays where it is.
 
 Idle
 ~~~~

@@ -78,12 +78,12 @@ Closed:
 - Release 1.1 (run r56, `make signoff` from an empty build): setup, hold, electrical limits, clock slew, the clock tree's insertion delay and skew at the slow corner with sign-off's capacitance, frozen read at 72.9% of full-load read, idle at 14.2% (0.290 mW below run r47's, where 0.10 mW was asked) and write at 18.2%, DRC, LVS, antennas, IR drop, utilization and the die goal; sign-off reads SIGNOFF OPEN with only the tool row open.
 - The flow's final extraction equals sign-off's (the LEF's via resistances, and sign-off's corner capacitances in the copies that the clock tree check and the third ECO round read).
 - Repeatable builds (record of run r37, section Repeatability).
+- The interpolator, the Viterbi detector and the timing loop were looked through for the product register's pattern. Only the detector's branch-metric register has it (0.31 mW in both reads of r37), and it stays: on r56's layout at the slow corner (`scripts/viterbi_paths.tcl`, `runs/r56_viterbi_paths.txt`) its distance logic and the add-compare-select step each take over 4 ns of the 7.30 ns cycle, so they cannot share one (specification, section Equalizer operands).
 
 Open:
 - The top-layer tool row, which fails the same way with signoff 1.6d in every run from r13 to r56 and in runs of the item alone on r39's and r47's builds (record of run r37).
 - Instances: 33,087 in r56 and 31,747 in r37, against about 31,000 (records of runs r33 and r39).
 - Reset nets reach their flops through `buf_1` chains (up to 1.43 ns of slew at a reset pin in r37). The tree builder is kept as a patch: on release 1.1's database global routing stopped in its repair with it (GRT-0232, run r42), and it was not tried again on this release's flow.
-- The Viterbi detector's branch-metric register has the product register's pattern (0.31 mW in both reads) and was not changed, since its timing in the add-compare-select loop was not measured.
 
 Weaknesses within the limits:
 - The VDD worst spot of IR drop lay in the core_clk gate field, which got no strap, in r31 (0.74% at 1.25 times full-load read) and for sign-off's IR item in r33 (records of runs r31 and r33).
