@@ -63,7 +63,7 @@ $(eval $(call stage,2_3_scan,$(RESULTS)/2_2_macros.odb,))
 $(eval $(call stage,2_4_pdn,$(RESULTS)/2_3_scan.odb,flow/row_end_straps.tcl))
 $(eval $(call stage,3_1_global_place,$(RESULTS)/2_4_pdn.odb,))
 $(eval $(call stage,3_2_scan_chains,$(RESULTS)/3_1_global_place.odb,))
-$(eval $(call stage,3_3_repair,$(RESULTS)/3_2_scan_chains.odb,flow/reset_tree.tcl))
+$(eval $(call stage,3_3_repair,$(RESULTS)/3_2_scan_chains.odb,))
 $(eval $(call stage,3_4_detail_place,$(RESULTS)/3_3_repair.odb,))
 
 floorplan: $(RESULTS)/2_4_pdn.odb
@@ -191,19 +191,15 @@ check-tests:
 # trim-parasitics, then make ECO=2 gds. With ECO=3 a third round follows,
 # the second round's script again, from the flow's own final extraction of
 # the second round's views at sign-off's corners: make ECO=2
-# retrim-parasitics, then make ECO=3 gds. With ECO=4 a fourth round follows,
-# the same script again, from the flow's final extraction of the third
-# round's views: make ECO=3 final-trim-parasitics, then make ECO=4 gds.
-# make signoff runs all of these,
+# retrim-parasitics, then make ECO=3 gds. make signoff runs all of these,
 # and the extractions each time, so run it on a build whose ECO rounds have
 # not run yet (an empty one for a release).
 ECO ?= 0
-FINAL_INPUT = $(if $(filter 4,$(ECO)),7_5_final_trim,$(if $(filter 3,$(ECO)),7_4_retrim,$(if $(filter 2,$(ECO)),7_3_trim,$(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill))))
+FINAL_INPUT = $(if $(filter 3,$(ECO)),7_4_retrim,$(if $(filter 2,$(ECO)),7_3_trim,$(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill)))
 ECO_PARASITICS = $(abspath $(BUILD))/eco/parasitics
 TRIM_PARASITICS = $(abspath $(BUILD))/trim/parasitics
 RETRIM_PARASITICS = $(abspath $(BUILD))/retrim/parasitics
-FINAL_TRIM_PARASITICS = $(abspath $(BUILD))/final_trim/parasitics
-export FINAL_INPUT ECO_PARASITICS TRIM_PARASITICS RETRIM_PARASITICS FINAL_TRIM_PARASITICS
+export FINAL_INPUT ECO_PARASITICS TRIM_PARASITICS RETRIM_PARASITICS
 
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_4_detail_place.odb,))
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb,flow/scan_reorder.tcl))
@@ -219,8 +215,6 @@ $(eval $(call stage,7_3_trim,$(RESULTS)/7_2_laser_hold.odb,flow/eco.tcl constrai
   $(TRIM_PARASITICS)/slow_1p08V_125C.spef $(TRIM_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,7_4_retrim,$(RESULTS)/7_3_trim.odb,flow/7_3_trim.tcl flow/eco.tcl constraints/shift.sdc \
   constraints/mbist.sdc $(RETRIM_PARASITICS)/slow_1p08V_125C.spef $(RETRIM_PARASITICS)/fast_1p32V_m40C.spef))
-$(eval $(call stage,7_5_final_trim,$(RESULTS)/7_4_retrim.odb,flow/7_3_trim.tcl flow/eco.tcl constraints/shift.sdc \
-  constraints/mbist.sdc $(FINAL_TRIM_PARASITICS)/slow_1p08V_125C.spef $(FINAL_TRIM_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,6_2_final,$(RESULTS)/$(FINAL_INPUT).odb,))
 
 .PHONY: cts route final gds signoff
@@ -306,20 +300,12 @@ retrim-parasitics: $(RESULTS)/6_2_final.odb
 	cp $(RESULTS)/6_final_slow.spef $(RETRIM_PARASITICS)/slow_1p08V_125C.spef
 	cp $(RESULTS)/6_final_fast.spef $(RETRIM_PARASITICS)/fast_1p32V_m40C.spef
 
-# The same of the third round's views, for the fourth round.
-.PHONY: final-trim-parasitics
-final-trim-parasitics: $(RESULTS)/6_2_final.odb
-	@mkdir -p $(FINAL_TRIM_PARASITICS)
-	cp $(RESULTS)/6_final_slow.spef $(FINAL_TRIM_PARASITICS)/slow_1p08V_125C.spef
-	cp $(RESULTS)/6_final_fast.spef $(FINAL_TRIM_PARASITICS)/fast_1p32V_m40C.spef
-
-# The whole chip with its four ECO rounds, then sign-off and the own checks.
+# The whole chip with its three ECO rounds, then sign-off and the own checks.
 signoff:
 	$(MAKE) --no-print-directory ECO=0 eco-parasitics
 	$(MAKE) --no-print-directory ECO=1 trim-parasitics
 	$(MAKE) --no-print-directory ECO=2 retrim-parasitics
-	$(MAKE) --no-print-directory ECO=3 final-trim-parasitics
-	$(MAKE) --no-print-directory ECO=4 $(FINAL)/rdc_chip.gds
+	$(MAKE) --no-print-directory ECO=3 $(FINAL)/rdc_chip.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
 	signoff run signoff/rdc_chip.toml -D build=$(BUILD) >$(LOGS)/signoff.log 2>&1 || status=1; \

@@ -206,6 +206,7 @@ These are the open items as they stand after run r56 (release 1.1, commit dfba05
 
 - Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has. The project's own signal-layer check stands in and found no signal or clock wire above Metal5.
 - 33,087 instances against about 31,000.
+- Reset pins see up to 1.790 ns of slew at the slow corner (2,217 of 3,183 over 0.3 ns), behind the placement's buffer chains; recovery and removal are met (+2.02 ns and +1.15 ns).
 - Setup and hold in every mode and corner (setup +0.040 ns, hold +0.038 ns), the slew and capacitance limits, clock slew (123 ps), the clock tree at the slow corner with sign-off's capacitance (``core_clk`` 3.352 ns from its pad, skew 0.555 ns; ``host_clk`` 0.546 ns; ``adc_clk`` 0.409 ns), frozen read (72.9%), idle (14.2%) and write (18.2%) are met.
 
 Release 1.0 (run r37, commit 4fdfe93) missed only frozen-read power among the targets (76.0% of full-load read); its clock tree figures were read on the flow's extraction of that time, whose vias took a tenth of their resistance.

@@ -547,6 +547,13 @@ The latest are ``u_pulse_ram[1]``'s branch (3.44 ns), behind a gate buffer that 
 The first ECO round therefore gives a clock net with one load whose slew there exceeds 0.4 ns at the slow corner, above a sink more than 0.55 ns after its clock's earliest, a ``buf_16`` halfway along its routed wire; on release 1.1's database it puts one, on that net.
 With it, trial r55 read ``core_clk`` at 2.845 to 3.357 ns (0.512 ns) after the second round and 2.798 to 3.352 ns (0.555 ns) after the third, ``host_clk`` 0.546 ns and ``adc_clk`` 0.409 ns, and run r56, ``make signoff`` from an empty build, made the same layout byte for byte (record of runs r48 to r56).
 
+
+Reset nets
+~~~~~~~~~~
+
+The reset nets take the buffers that timing-driven global placement adds for the fanout limit, mostly ``buf_1`` in chains: on run r56's final layout the 3,183 reset and set pins of the flops read up to 1.790 ns of slew at the slow corner, 2,217 of them over 0.3 ns, behind up to nine buffers, with recovery at +2.02 ns and removal at +1.15 ns (``scripts/reset_slews.tcl``).
+A tree builder in the repair stage, which groups the loads by eight, parts them at the SRAMs and sizes the trees to 0.24 ns and 0.18 pF, took the worst pin to 0.425 ns in run r61, but the placement it led to left ``core_clk``'s skew at 0.603 ns and a setup miss of 0.040 ns after the ECO rounds, so the flow does not use it (``runs/r61_reset_trees.patch``, record of runs r57 to r62).
+
 Power
 -----
 

@@ -1,6 +1,8 @@
 # Probe of the reset-tree guard in flow/3_3_repair.tcl (its limits and its
 # last block, read from that file and run as written) on any database whose
-# reset nets are to be judged, for the record of runs r57 to r59:
+# reset nets are to be judged, for the record of runs r57 to r62. The guard
+# and flow/reset_tree.tcl are in the flow only with runs/r61_reset_trees.patch
+# applied (git apply runs/r61_reset_trees.patch):
 #   mkdir -p /tmp/guard && ln -sf DATABASE.odb /tmp/guard/probe.odb
 #   NUM_CORES=1 FLOW_RESULTS=/tmp/guard FLOW_REPORTS=/tmp/guard PROJECT_ROOT=$PWD \
 #     openroad -no_init -exit -threads 1 runs/r57_reset_guard.tcl

@@ -15,7 +15,7 @@ The interpolator's Horner steps each form product and sum in one carry-save tree
 Idle is cut at its cause, the clock buffers that no gate stops: the first ECO round takes them a size down where skew, slew and slack allow (specification, section Idle).
 The clock tree check now times the slow corner on sign-off's footing: the final extraction takes the technology LEF's via resistances, and the check reads its copy at sign-off's slow-corner capacitance. A repeater on the one long late clock net in the first ECO round, smaller tree buffers above early branches in the second, and a third round from the final extraction of the second round's views bring `core_clk`'s skew within the limit on that footing (records of runs r41 to r47 and of runs r48 to r56).
 
-Release 1.1 is commit dfba05a and the documentation commits after it; its flow and design inputs are those of ee93933, and dfba05a adds sign-off's record of them (`runs/signoff.csv`).
+Release 1.1 is commit dfba05a and the commits after it, which change only documents, run records and report scripts: the flow and design inputs of every commit since are those of ee93933 (the reset-tree trials of runs r57 to r62 changed the flow for a time and were taken out again, record of runs r57 to r62), and dfba05a adds sign-off's record of them (`runs/signoff.csv`).
 Run r56 is `make signoff` from an empty build in a fresh clone of ee93933 at 8 threads; the clone was moved on to dfba05a, which changes only `runs/signoff.csv`, during its third ECO round, before its sign-off step. Its final layout is byte for byte that of trial r55 (ee93933's three ECO rounds on run r47's inputs to the first round, 4 threads), whose `signoff run --record` wrote that file. It gave (record of runs r48 to r56):
 
 - SIGNOFF OPEN with 28 checks passing and only `rdc_chip:routing:top_layer` (a 'tool:' row) open; `signoff run signoff/rdc_chip.toml --release` on the same build read SIGNOFF FAIL on that routing row alone, with 28 checks passing. Setup +0.040 ns in func and mbist and +0.557 ns in shift; hold +0.038 ns at the slow corner and +0.058 ns at the fast one.
@@ -81,9 +81,9 @@ Closed:
 - The interpolator, the Viterbi detector and the timing loop were looked through for the product register's pattern. Only the detector's branch-metric register has it (0.31 mW in both reads of r37), and it stays: on r56's layout at the slow corner (`scripts/viterbi_paths.tcl`, `runs/r56_viterbi_paths.txt`) its distance logic and the add-compare-select step each take over 4 ns of the 7.30 ns cycle, so they cannot share one (specification, section Equalizer operands).
 
 Open:
-- The top-layer tool row, which fails the same way with signoff 1.6d in every run from r13 to r56 and in runs of the item alone on r39's and r47's builds (record of run r37).
+- The top-layer tool row, which fails the same way with signoff 1.6d in every sign-off from r13 to r61 and in runs of the item alone on r39's, r47's and r56's builds (records of runs r37 and r57 to r62).
 - Instances: 33,087 in r56 and 31,747 in r37, against about 31,000 (records of runs r33 and r39).
-- Reset nets reach their flops through `buf_1` chains (up to 1.43 ns of slew at a reset pin in r37). The tree builder is kept as a patch: on release 1.1's database global routing stopped in its repair with it (GRT-0232, run r42), and it was not tried again on this release's flow.
+- Reset nets reach their flops through the buffer chains of placement: on r56's final layout the 3,183 reset and set pins read up to 1.790 ns of slew, 2,217 of them over 0.3 ns, behind up to nine buffers (`scripts/reset_slews.tcl`; recovery +2.02 ns, removal +1.15 ns). A tree builder parted at the SRAMs routed cleanly and took the worst pin to 0.425 ns (6 over 0.3 ns) in run r61, `make signoff` from an empty build, but r61 missed setup by 0.040 ns on `u_reg_bridge.core_addr[0]` into `u_coef_ram[1]`'s clock gate and left `core_clk`'s skew at 0.603 ns, and a fourth ECO round on its build read 0.600 ns (run r62), so the trees and the ECO changes made for them are kept as `runs/r61_reset_trees.patch` (record of runs r57 to r62).
 
 Weaknesses within the limits:
 - The VDD worst spot of IR drop lay in the core_clk gate field, which got no strap, in r31 (0.74% at 1.25 times full-load read) and for sign-off's IR item in r33 (records of runs r31 and r33).
@@ -95,7 +95,7 @@ Weaknesses within the limits:
 - The ECO rounds' estimates for nets that they add or route again use the platform's RC file, whose vias take a tenth of the LEF's resistance; only the final extraction and the rounds' starting parasitics take the LEF's.
 - Each ECO round routes again the nets whose cells it changes, and the new routes can differ much from the ones it timed: in trial r50 a parent net came out at 123 fF against 290 fF, and its branch arrived 0.128 ns earlier. The third round corrects what the second round's routing moved, and nothing corrects what its own routing moves: in trial r55, whose final layout r56's is, it took `core_clk`'s skew from 0.512 ns after the second round to 0.555 ns (record of runs r48 to r56).
 - `core_clk`'s skew has 0.045 ns of margin in r56; its earliest sinks are the equalizer's sample-operand registers, whose launch paths hold the worst setup slack, so no clock move above them is allowed.
-- The VSS worst spot of `make ir` at (1341.6, 960.1) um rose from 0.52% (r39) to 0.87% (r41, r44, r47) at 1.25 times full-load read, and reads 0.80% in r56 (0.50% in idle); its cause was not looked into.
+- The VSS worst spot of `make ir` at (1341.6, 960.1) um rose from 0.52% (r39) to 0.87% (r41, r44, r47) at 1.25 times full-load read, and reads 0.80% in r56 (0.50% in idle). It lies on a 28.2 um Metal1 rail stub between the receive FIFO SRAM's halo and the row's first VSS stack, under the 30 um from which the row-end straps add a strap, with a shared-tree `buf_16` at its far end; no change was tried (record of runs r57 to r62).
 
 ## Running
 
@@ -111,7 +111,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the flow thr
 
 `make signoff` runs the flow, sign-off and the own checks at 8 threads (`NUM_CORES=8`), at which the figures here were taken.
 From an empty build it took 106 minutes for run r48 and 108 minutes for run r56, with its third round, on the build machine, each sharing it with trials, and longer on slower machines.
-Other targets are its steps (`make place`, `make gds`, `make eco-parasitics`, `make ECO=1 gds`, `make ECO=1 trim-parasitics`, `make ECO=2 gds`, `make ECO=2 retrim-parasitics`, `make ECO=3 gds`, `make ECO=3 final-trim-parasitics`, `make ECO=4 gds`), `make check`, `make own-checks`, `make clock-tree`, `make power`, `make ir` (after `make power`), `make mbist-faults` and `make check-tests`.
+Other targets are its steps (`make place`, `make gds`, `make eco-parasitics`, `make ECO=1 gds`, `make ECO=1 trim-parasitics`, `make ECO=2 gds`, `make ECO=2 retrim-parasitics`, `make ECO=3 gds`), `make check`, `make own-checks`, `make clock-tree`, `make power`, `make ir` (after `make power`), `make mbist-faults` and `make check-tests`.
 
 ## Hand-off views
 
