@@ -58,7 +58,8 @@ r62: a fourth ECO round
 Commit 61f2323 adds a fourth round, the second round's script once more from the flow's final extraction of the third round's views, with the second round's 0.52 ns window; it ran on a copy of r61's build at 8 threads.
 It made one move: its session timed ``u_mbist``'s registers at 2.92 ns and later, where the clock tree check reads ``u_mbist.mismatch_q[9]`` at 2.840 ns on the same extraction.
 The rounds read each sink's latest arrival over all the modes and corners of their session, and the check reads the func mode alone; that the gap comes from the mbist mode's clocking of these registers is likely but was not traced.
-``core_clk`` then read 2.840 to 3.440 ns, 0.600 ns, which the check fails, and the setup miss stayed.
+``core_clk`` then read 2.840 to 3.440 ns, 0.600 ns, which the check fails, and the setup miss on the same path grew to -0.071 ns (sign-off, func and mbist at the slow corner; ``signoff run --record`` on this build, run in its clone, so the record item was not judged).
+Hold +0.051 ns; every other own check passed, with 33,206 instances, full-load read 21.970 mW, frozen read 72.7%, write 18.3% and idle 3.075 mW (14.0%).
 
 On r56's build
 --------------

@@ -83,7 +83,7 @@ Closed:
 Open:
 - The top-layer tool row, which fails the same way with signoff 1.6d in every sign-off from r13 to r61 and in runs of the item alone on r39's, r47's and r56's builds (records of runs r37 and r57 to r62).
 - Instances: 33,087 in r56 and 31,747 in r37, against about 31,000 (records of runs r33 and r39).
-- Reset nets reach their flops through the buffer chains of placement: on r56's final layout the 3,183 reset and set pins read up to 1.790 ns of slew, 2,217 of them over 0.3 ns, behind up to nine buffers (`scripts/reset_slews.tcl`; recovery +2.02 ns, removal +1.15 ns). A tree builder parted at the SRAMs routed cleanly and took the worst pin to 0.425 ns (6 over 0.3 ns) in run r61, `make signoff` from an empty build, but r61 missed setup by 0.040 ns on `u_reg_bridge.core_addr[0]` into `u_coef_ram[1]`'s clock gate and left `core_clk`'s skew at 0.603 ns, and a fourth ECO round on its build read 0.600 ns (run r62), so the trees and the ECO changes made for them are kept as `runs/r61_reset_trees.patch` (record of runs r57 to r62).
+- Reset nets reach their flops through the buffer chains of placement: on r56's final layout the 3,183 reset and set pins read up to 1.790 ns of slew, 2,217 of them over 0.3 ns, behind up to nine buffers (`scripts/reset_slews.tcl`; recovery +2.02 ns, removal +1.15 ns). A tree builder parted at the SRAMs routed cleanly and took the worst pin to 0.425 ns (6 over 0.3 ns) in run r61, `make signoff` from an empty build, but r61 missed setup by 0.040 ns on `u_reg_bridge.core_addr[0]` into `u_coef_ram[1]`'s clock gate and left `core_clk`'s skew at 0.603 ns, and a fourth ECO round on its build read 0.600 ns with setup at -0.071 ns (run r62), so the trees and the ECO changes made for them are kept as `runs/r61_reset_trees.patch` (record of runs r57 to r62).
 
 Weaknesses within the limits:
 - The VDD worst spot of IR drop lay in the core_clk gate field, which got no strap, in r31 (0.74% at 1.25 times full-load read) and for sign-off's IR item in r33 (records of runs r31 and r33).
