@@ -63,7 +63,7 @@ $(eval $(call stage,2_3_scan,$(RESULTS)/2_2_macros.odb,))
 $(eval $(call stage,2_4_pdn,$(RESULTS)/2_3_scan.odb,flow/row_end_straps.tcl))
 $(eval $(call stage,3_1_global_place,$(RESULTS)/2_4_pdn.odb,))
 $(eval $(call stage,3_2_scan_chains,$(RESULTS)/3_1_global_place.odb,))
-$(eval $(call stage,3_3_repair,$(RESULTS)/3_2_scan_chains.odb,))
+$(eval $(call stage,3_3_repair,$(RESULTS)/3_2_scan_chains.odb,flow/reset_tree.tcl))
 $(eval $(call stage,3_4_detail_place,$(RESULTS)/3_3_repair.odb,))
 
 floorplan: $(RESULTS)/2_4_pdn.odb

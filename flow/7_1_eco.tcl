@@ -399,11 +399,13 @@ puts "eco: $port_a_trimmed clock buffers sized up above the FIFO clock switches"
 # below (0.19 ns at the slow corner), no sink of any clock arrives before
 # that clock's earliest sink or after its latest one (the FIFO SRAMs' port
 # A sinks, which run on host_clk in the function mode and which this
-# session reads as core_clk's, left out), the setup slack of a register
-# below stays above 0.15 ns or does not fall, its hold slack out stays above
-# 0.1 ns or does not fall, and neither the worst setup slack, the total
-# negative setup slack nor the worst hold slack gets worse. Buffers that
-# the steps above sized up are left as they are.
+# session reads as core_clk's, left out), no sink below it ends more than
+# 0.55 ns after its clock's earliest sink or, if it already did, later than
+# it was (the sizing itself, after the clock repeaters, says why), the
+# setup slack of a register below stays above 0.15 ns or does not fall, its
+# hold slack out stays above 0.1 ns or does not fall, and neither the worst
+# setup slack, the total negative setup slack nor the worst hold slack gets
+# worse. Buffers that the steps above sized up are left as they are.
 set port_a_sinks {}
 foreach fifo {rx tx} {
   set queue [list [[[$block findInst u_core.u_${fifo}_fifo.u_clock_switch.u_host_gate.u_cell] findITerm GCLK] getNet]]
@@ -461,66 +463,6 @@ proc sink_slacks {cone} {
   }
   return $slacks
 }
-set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
-set sized_down 0
-set candidates {}
-dict for {name unused} $always_on {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [dict exists $smaller [[$inst getMaster] getName]] && ![dict exists $port_a_sized $name]} {
-    lappend candidates [list $name [lsearch -exact {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} [[$inst getMaster] getName]]]
-  }
-}
-set bounds [sink_bounds]
-foreach entry [lsort -integer -index 1 [lsort -index 0 $candidates]] {
-  set name [lindex $entry 0]
-  set cone [clock_sinks [$block findInst $name]]
-  if {[llength $cone] == 0 || [llength $cone] > 400} {
-    continue
-  }
-  set from [[[$block findInst $name] getMaster] getName]
-  while {[dict exists $smaller [[[$block findInst $name] getMaster] getName]]} {
-    set master [[[$block findInst $name] getMaster] getName]
-    set before_state [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-    set before_slacks [sink_slacks $cone]
-    replace_cell $name [dict get $smaller $master]
-    lassign $before_state wns tns whs
-    set kept [expr {[sta::worst_slack -max] >= $wns - 0.0005 && [sta::total_negative_slack -max] >= $tns - 0.0005
-                    && [sta::worst_slack -min] >= min($whs, 0.1) - 0.0005}]
-    if {$kept} {
-      foreach sink $cone {
-        if {max([get_property $sink slew_max_rise], [get_property $sink slew_max_fall]) > 0.19} {
-          set kept 0
-          break
-        }
-      }
-    }
-    if {$kept} {
-      foreach {first last} $bounds {first_after last_after} [sink_bounds] {
-        if {$first_after < $first - 0.0005 || $last_after > $last + 0.0005} {
-          set kept 0
-        }
-      }
-    }
-    if {$kept} {
-      foreach before $before_slacks after [sink_slacks $cone] margin [lrepeat [llength $cone] 0.15 0.1] {
-        if {$before ne {} && $after ne {} && $after < $margin && $after < $before - 0.0005} {
-          set kept 0
-          break
-        }
-      }
-    }
-    if {!$kept} {
-      replace_cell $name $master
-      break
-    }
-  }
-  set to [[[$block findInst $name] getMaster] getName]
-  if {$to ne $from} {
-    puts "eco: $name $from to $to for [llength $cone] sinks"
-    incr sized_down
-  }
-}
-puts "eco: $sized_down clock buffers that no gate stops sized down"
 
 # CLOCK SLEW
 # A clock gate (sg13g2_slgcp_1, the only size) or a delay cell that drives
@@ -835,6 +777,55 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
 }
 puts "eco: [dict size $split] slow long nets"
 
+# SLOW DRIVERS WITH NO LARGER SIZE
+# The search above reaches the paths within the margin at this round's
+# start, and a path with room here can lose it in the rounds after: in run
+# r61 the register u_reg_bridge.core_addr[0] (sg13g2_sdfrbpq_2, the largest
+# size of its kind) drove 307 fF with 1.03 ns of slew at this round's start,
+# off every path that the search returned, and the later rounds could only
+# list it as a slow driver that no size helps; its path into u_coef_ram[1]'s
+# clock gate missed setup by 0.040 ns at sign-off. So every signal net whose
+# driver has no larger size of its kind, whose edge at the slow corner is
+# slower than 0.6 ns and whose driver pin has less than 0.3 ns of setup
+# slack gets a buffer beside the driver that takes over all its loads. Delay
+# cells, which are slow by purpose, keep their nets.
+set weak_slack 0.3
+set weak 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
+      || [dict exists $split [$net getName]] || [dict exists $long_nets [$net getName]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"
+      || [regexp {^sg13g2_dlygate} [[[$driver getInst] getMaster] getName]] || ![unsizable $driver]} {
+    continue
+  }
+  set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "eco: no timing pin for [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  }
+  set slew [get_property $pin slew_max]
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slew] || $slew <= $slow_slew
+      || ![string is double -strict $slack] || $slack >= $weak_slack} {
+    continue
+  }
+  set point [split_point $net]
+  if {$point eq {}} {
+    puts "eco: slow driver kept, no place off the macros: [get_full_name $pin]"
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  lassign $point x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name weak_driver -net_name weak_driver_net
+  puts "eco: buffer beside [get_full_name $pin] ([get_property [get_cells -of_objects $pin] ref_name],\
+    [format %.3f $slew] ns, slack [format %.3f $slack] ns) at ([format %.1f [expr {$x / $dbu}]], [format %.1f [expr {$y / $dbu}]]) for [llength $loads] loads"
+  incr weak
+}
+puts "eco: $weak slow drivers with no larger size buffered"
+
 # LONG CLOCK NETS
 # In trial r52 core_clk's latest sinks were u_pulse_ram[1]'s branch, 3.44 ns
 # from the pad at the slow corner against 2.82 ns for the earliest (skew
@@ -900,6 +891,102 @@ foreach net [$block getNets] {
   incr repeaters
 }
 puts "eco: $repeaters clock repeaters"
+
+# ALWAYS-ON SIZES, the sizing itself
+# It comes after the clock repeaters, so that the latest sink it keeps to is
+# the one left once a long clock net has its repeater. In trial r58 it ran
+# before them: core_clk's latest sinks then lay below clk_far_net, which had
+# 0.52 ns of slew at its load (u_read_path.clear at 3.69 ns on sign-off's
+# extraction of the first round's input), the sizing took 73 always-on
+# buffers smaller up to that bound, clk_tree_120182 from buf_16 to buf_2
+# among them, and once the repeater had brought that sink forward (3.14 ns)
+# the branches below clk_tree_120182 were the latest, at 3.53 ns, and
+# core_clk's skew 0.71 ns. In trial r60, with the sizing after the
+# repeater, the session still timed the repeated net on the extraction from
+# before its repeater, so the bound stayed there, clk_tree_120182 again went
+# to buf_2, and core_clk read 2.826 to 3.518 ns after the round. So a size
+# is also kept only where no sink below the buffer ends later than its
+# clock's earliest sink plus 0.55 ns, or later than it was, if it already
+# arrived after that: the same 0.55 ns after which the clock trim and the
+# repeaters take a sink as late.
+set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+set sized_down 0
+set candidates {}
+dict for {name unused} $always_on {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict exists $smaller [[$inst getMaster] getName]] && ![dict exists $port_a_sized $name]} {
+    lappend candidates [list $name [lsearch -exact {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} [[$inst getMaster] getName]]]
+  }
+}
+set bounds [sink_bounds]
+set caps [dict create]
+foreach clock_name [dict keys $::clock_sinks_of] {first last} $bounds {
+  dict set caps $clock_name [expr {min($last, $first + 0.55)}]
+}
+foreach entry [lsort -integer -index 1 [lsort -index 0 $candidates]] {
+  set name [lindex $entry 0]
+  set cone [clock_sinks [$block findInst $name]]
+  if {[llength $cone] == 0 || [llength $cone] > 400} {
+    continue
+  }
+  set from [[[$block findInst $name] getMaster] getName]
+  while {[dict exists $smaller [[[$block findInst $name] getMaster] getName]]} {
+    set master [[[$block findInst $name] getMaster] getName]
+    set before_state [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+    set before_slacks [sink_slacks $cone]
+    set before_arrivals [lmap sink $cone {sink_arrival $sink}]
+    replace_cell $name [dict get $smaller $master]
+    lassign $before_state wns tns whs
+    set kept [expr {[sta::worst_slack -max] >= $wns - 0.0005 && [sta::total_negative_slack -max] >= $tns - 0.0005
+                    && [sta::worst_slack -min] >= min($whs, 0.1) - 0.0005}]
+    if {$kept} {
+      foreach sink $cone {
+        if {max([get_property $sink slew_max_rise], [get_property $sink slew_max_fall]) > 0.19} {
+          set kept 0
+          break
+        }
+      }
+    }
+    if {$kept} {
+      foreach {first last} $bounds {first_after last_after} [sink_bounds] {
+        if {$first_after < $first - 0.0005 || $last_after > $last + 0.0005} {
+          set kept 0
+        }
+      }
+    }
+    if {$kept} {
+      foreach sink $cone before $before_arrivals {
+        set after [sink_arrival $sink]
+        set clocks [get_property $sink clocks]
+        if {$before eq {} || $after eq {} || [llength $clocks] != 1 || ![dict exists $caps [get_name $clocks]]} {
+          continue
+        }
+        if {$after > max($before, [dict get $caps [get_name $clocks]]) + 0.0005} {
+          set kept 0
+          break
+        }
+      }
+    }
+    if {$kept} {
+      foreach before $before_slacks after [sink_slacks $cone] margin [lrepeat [llength $cone] 0.15 0.1] {
+        if {$before ne {} && $after ne {} && $after < $margin && $after < $before - 0.0005} {
+          set kept 0
+          break
+        }
+      }
+    }
+    if {!$kept} {
+      replace_cell $name $master
+      break
+    }
+  }
+  set to [[[$block findInst $name] getMaster] getName]
+  if {$to ne $from} {
+    puts "eco: $name $from to $to for [llength $cone] sinks"
+    incr sized_down
+  }
+}
+puts "eco: $sized_down clock buffers that no gate stops sized down"
 
 # The unbuffer move crashes the resizer on this database (a segmentation
 # fault in stitchTrees), so the round leaves buffers in place. Rebuffering

@@ -347,6 +347,163 @@ puts "trim: $delayed clock cells lengthened"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+# LATE SINKS
+# The early-branch moves below reroute the nets of the buffers they size,
+# and that moves the branches beside them: in run r61 the third round read
+# core_clk at 2.831 to 3.443 ns on its input's extraction and sized four
+# leaf buffers of u_mbist's branches, whose neighbours then arrived up to
+# 0.24 ns earlier than the round had timed them, and the final layout read
+# 2.840 to 3.442 ns (0.603 ns, limit 0.6 ns). Its latest sinks,
+# u_farrow.y[0] to y[6], sat below clk_late21170, a clock delay cell that
+# the first round had given them for a setup miss, and kept 0.24 to
+# 0.31 ns of setup slack. So, before those moves, each clock whose latest
+# sink ends more than 0.55 ns after its earliest one has the nearest skew or
+# clock delay cell above its latest sinks swapped for the next shorter one,
+# latest sinks first, again while the clock's sinks still span more than
+# that, where every sink below the cell stays no earlier than the clock's
+# earliest sink, setup into each register below keeps 0.1 ns or does not
+# fall, hold out of each keeps the hold margin or does not fall, and
+# neither the worst setup slack (beyond the setup margin), the total
+# negative slack nor the worst hold slack (beyond the hold margin) gets
+# worse. The latest sinks that the move leaves then bound the early-branch
+# moves.
+set late_window 0.55
+set capture_floor 0.1
+# The clock pins of a clock that the clock tree check counts: registers and
+# SRAMs with one clock, without the clock gates and the FIFO SRAMs' port A.
+proc skew_pins {clock_name} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    if {[string is double -strict [get_property $pin arrival_max_rise]]
+        && [get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"
+        && [llength [get_property $pin clocks]] == 1
+        && ![dict exists $::port_a_sinks [[[sta::sta_to_db_pin $pin] getInst] getName]/[get_property $pin lib_pin_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+# Slack of a pin of each sink's cell (D for setup into it, Q for hold out
+# of it), or an empty element where it has none.
+proc sink_pin_slacks {sinks pin_name property} {
+  set slacks {}
+  foreach sink $sinks {
+    set pin [get_pins -quiet [get_full_name [get_cells -of_objects $sink]]/$pin_name]
+    set slack [expr {[llength $pin] == 1 ? [get_property $pin $property] : {}}]
+    lappend slacks [expr {[string is double -strict $slack] ? $slack : {}}]
+  }
+  return $slacks
+}
+proc slacks_kept {before after floor} {
+  foreach old $before new $after {
+    if {$old ne {} && $new ne {} && $new < $floor && $new < $old - 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+set late_shortened 0
+foreach clock_name {core_clk host_clk adc_clk} {
+  set pins [skew_pins $clock_name]
+  if {[llength $pins] == 0} {
+    error "trim: no clock pins of $clock_name"
+  }
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    if {$last - $first <= $late_window} {
+      break
+    }
+    set late {}
+    foreach pin $pins arrival $arrivals {
+      if {$arrival > $first + $late_window} {
+        lappend late [list $pin $arrival]
+      }
+    }
+    set moved 0
+    set tried {}
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+      set pin [lindex $entry 0]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq {} || [[$driver getMaster] getType] ne "CORE"} {
+          break
+        }
+        set name [$driver getName]
+        set master [[$driver getMaster] getName]
+        set place [lsearch -exact $delay_order $master]
+        if {[regexp {^clk_(skew|late|eco_late)} $name] && $place > 0} {
+          if {[lsearch -exact $tried $name] >= 0} {
+            break
+          }
+          lappend tried $name
+          set sinks [clock_sinks $driver]
+          set before_state [timing_state]
+          set before_capture [sink_pin_slacks $sinks D slack_max]
+          set before_hold [sink_pin_slacks $sinks Q slack_min]
+          set shorter_cell [lindex $delay_order [expr {$place - 1}]]
+          replace_cell $name $shorter_cell
+          set first_after [tcl::mathfunc::min {*}[lmap sink $sinks {
+            set arrival [get_property $sink arrival_max_rise]
+            expr {[string is double -strict $arrival] ? $arrival : [continue]}}]]
+          lassign $before_state wns tns whs
+          lassign [timing_state] new_wns new_tns new_whs
+          if {$first_after >= $first && $new_wns >= min($wns, $setup_margin) - 0.0005
+              && $new_tns >= $tns - 0.0005 && $new_whs >= min($whs, $hold_margin) - 0.0005
+              && [slacks_kept $before_capture [sink_pin_slacks $sinks D slack_max] $capture_floor]
+              && [slacks_kept $before_hold [sink_pin_slacks $sinks Q slack_min] $hold_margin]} {
+            puts [format "trim: late sinks: clock cell %s %s to %s for %d sinks, %s at %.3f ns, %s's earliest sink %.3f ns" \
+              $name $master $shorter_cell [llength $sinks] [get_full_name $pin] [lindex $entry 1] $clock_name $first]
+            incr moved
+            incr late_shortened
+          } else {
+            replace_cell $name $master
+          }
+          break
+        }
+        set input {}
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set input [$iterm getNet]
+          }
+        }
+        set net [expr {$input eq {} ? "NULL" : $input}]
+      }
+      if {$moved > 0} {
+        break
+      }
+    }
+    if {$moved == 0} {
+      break
+    }
+  }
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  puts [format "trim: %s %.3f to %.3f ns after the late-sink moves" $clock_name \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts "trim: $late_shortened clock cells shortened above late sinks"
+# The latest sinks again, for the moves below.
+foreach clock_name {core_clk host_clk adc_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && [get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"
+        && ![dict exists $port_a_sinks [[[sta::sta_to_db_pin $pin] getInst] getName]/[get_property $pin lib_pin_name]]} {
+      lappend arrivals $arrival
+    }
+  }
+  dict set latest $clock_name [tcl::mathfunc::max {*}$arrivals]
+}
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
 # EARLY BRANCHES
 # After the moves above, the clock tree check still read 0.676 ns of skew on
 # core_clk and 0.647 ns on host_clk in run r41 (limit 0.6 ns): the branches
