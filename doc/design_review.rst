@@ -165,7 +165,7 @@ The revision moves the equalizer's product register back to its operands and cut
      - Full-load read falls with the product register, which puts idle near 15.1%, and the delay cells above the gates hold skew.
      - medium
      - The clock tree cuts idle power where it is spent: the registers on ``core_clk``'s ungated branch get a buffer of their own, so tree levels replace delay cells, and splits below no gate are ``buf_4``. Taking the ungated clock cells a size down as well was tried in run r38 and taken out, since routed it broke skew (1.404 ns on ``host_clk``) and raised idle power.
-     - the idle share and the clock-tree check (insertion delay and skew) on the routed release run: run r41 read idle at 15.9%, after the first ECO round had sized up 16 of the far net's leaves, and the round now keeps buffers that no gate stops at their size; run r47 read idle at 14.99% (3.402 mW). The first ECO round now takes those buffers a size down where skew, slew and slack allow: trial r49 cut idle by 0.280 mW, and run r56 (``make signoff`` from an empty build) reads idle at 3.112 mW (14.2%), frozen read 72.9%, and the clock tree within its limits at the slow corner with sign-off's capacitance (``core_clk`` 0.555 ns, record of runs r48 to r56)
+     - the idle share and the clock-tree check (insertion delay and skew) on the routed release run: run r41 read idle at 15.9%, after the first ECO round had sized up 16 of the far net's leaves, and the round now keeps buffers that no gate stops at their size; run r47 read idle at 14.99% (3.402 mW). The first ECO round now takes those buffers a size down where skew, slew and slack allow: trial r49 cut idle by 0.280 mW, and run r56 (``make signoff`` from an empty build) reads idle at 3.112 mW (14.2%), frozen read 72.9%, and the clock tree within its limits at the slow corner with sign-off's capacitance (``core_clk`` 0.555 ns, record of runs r48 to r56); run r64, release 1.1 with the reset trees, reads idle at 3.064 mW (13.7%), frozen read 72.6% and ``core_clk`` 0.520 ns (record of runs r63 and r64)
    * - P5
      - The product register used to stop the multipliers' uneven arrivals, which now run into the partial sums in every sample cycle of both reads. The power check counts each net at most once a cycle.
      - low

@@ -5,7 +5,7 @@ Sangjuro-RDC is a PRML read/write channel chip in IHP SG13G2, on a 2,116.80 um s
 Inputs use the kit's ``sg13g2_IOPadIn`` and outputs its ``sg13g2_IOPadOut16mA``, each with a 70 um square bond pad on TopMetal2.
 The core is 1,391.04 um square at the centre of the die.
 
-Figures come from run r19 (commit a592693) unless a section names another run; the scan chains come from run r36 (commit 2b7a583), whose figures release 1.0's run r37 (commit 4fdfe93, a rebuild from an empty build) gave again, and the power, IR drop and open items from release 1.1's run r56 (commit dfba05a, a rebuild from an empty build). The pad ring and pinout of both are those of r19, and their chains hold r19's flops in another order (stitched along the clock trees).
+Figures come from run r19 (commit a592693) unless a section names another run; the scan chains come from run r36 (commit 2b7a583), whose figures release 1.0's run r37 (commit 4fdfe93, a rebuild from an empty build) gave again, and the power, IR drop and open items from release 1.1's run r64 (commit 69a407c, a rebuild from an empty build). The pad ring and pinout of both are those of r19, and their chains hold r19's flops in another order (stitched along the clock trees).
 Run r13 (commit d9881cc) had the previous floorplan, with a 2,237.76 um die, a 1,512 um core and 19 pads on the south and west sides.
 
 Pads
@@ -123,19 +123,19 @@ Power and IR drop
 
 Standard-cell power is measured on four workloads of the chip's testbench at the typical corner, on the final netlist with its extracted parasitics.
 The IR drop is static, with the supply at the core pads, and its limit is 1.6% per rail at full-load read power (2% at 1.25 times).
-The figures come from the per-workload power and IR reports of run r56, release 1.1 (``make power`` and ``make ir``), fed from the eight core supply pads; release 1.0's run r36 read 22.70, 17.25, 4.24 and 3.37 mW.
+The figures come from the per-workload power and IR reports of run r64, release 1.1 (``make power`` and ``make ir``), fed from the eight core supply pads; release 1.0's run r36 read 22.70, 17.25, 4.24 and 3.37 mW.
 
 ==============  ===================  =======================  ============  ============
 Workload        Standard-cell power  Share of full-load read  IR drop, VDD  IR drop, VSS
 ==============  ===================  =======================  ============  ============
-full-load read  21.98 mW             100%                     0.52%         0.64%
-frozen read     16.02 mW             72.9% (budget 75%)       0.39%         0.60%
-write           4.01 mW              18.2% (budget 35%)       0.23%         0.52%
-idle            3.11 mW              14.2% (budget 15%)       0.20%         0.50%
+full-load read  22.40 mW             100%                     0.46%         0.45%
+frozen read     16.26 mW             72.6% (budget 75%)       0.39%         0.42%
+write           4.01 mW              17.9% (budget 35%)       0.23%         0.33%
+idle            3.06 mW              13.7% (budget 15%)       0.21%         0.32%
 ==============  ===================  =======================  ============  ============
 
-At 1.25 times full-load read the project's IR script reads 0.65% on VDD and 0.80% on VSS, against 2%, and every other workload lies below full-load read. The VSS worst spot, at (1341.6, 960.1) um in every workload, read 0.50% in release 1.0; its cause was not looked into. Run r29 read 1.80% on VSS, at a clock buffer in rows west of the interior SRAM pair whose VSS rails were fed from one side over 66 um; the grid now adds a strap with stacks near such rail ends (specification, section Power).
-It counts the pads' Liberty power on the core rails, which is conservative; sign-off's own IR item, which leaves the pads' current out, reads 0.45% on VDD and 0.37% on VSS at full-load read in r56.
+At 1.25 times full-load read the project's IR script reads 0.57% on VDD and 0.57% on VSS, against 2%, and every other workload lies below full-load read. The VSS worst spot, at (1331.5, 960.1) um in every workload (at (1341.6, 960.1) um and 0.80% in run r56, 0.50% in release 1.0), lies on a 28.2 um Metal1 rail stub beside the receive FIFO SRAM's halo (record of runs r57 to r62). Run r29 read 1.80% on VSS, at a clock buffer in rows west of the interior SRAM pair whose VSS rails were fed from one side over 66 um; the grid now adds a strap with stacks near such rail ends (specification, section Power).
+It counts the pads' Liberty power on the core rails, which is conservative; sign-off's own IR item, which leaves the pads' current out, reads 0.46% on VDD and 0.37% on VSS at full-load read in r64.
 The kit's SRAM Liberty gives the nine SRAMs a few microwatts, so their real draw is not in these figures, and they are estimates.
 
 Test
@@ -202,12 +202,12 @@ Not checked
 Open items
 ----------
 
-These are the open items as they stand after run r56 (release 1.1, commit dfba05a, ``make signoff`` from an empty build). The chip is not signed off.
+These are the open items as they stand after run r64 (release 1.1, commit 69a407c, ``make signoff`` from an empty build). The chip is not signed off.
 
 - Sign-off's top-layer item counts the 54 signal ports on the bond pads' TopMetal2 openings as signal wiring, which every padded chip has. The project's own signal-layer check stands in and found no signal or clock wire above Metal5.
-- 33,087 instances against about 31,000.
-- Reset pins see up to 1.790 ns of slew at the slow corner (2,217 of 3,183 over 0.3 ns), behind the placement's buffer chains; recovery and removal are met (+2.02 ns and +1.15 ns).
-- Setup and hold in every mode and corner (setup +0.040 ns, hold +0.038 ns), the slew and capacitance limits, clock slew (123 ps), the clock tree at the slow corner with sign-off's capacitance (``core_clk`` 3.352 ns from its pad, skew 0.555 ns; ``host_clk`` 0.546 ns; ``adc_clk`` 0.409 ns), frozen read (72.9%), idle (14.2%) and write (18.2%) are met.
+- 33,226 instances against about 31,000.
+- The reset nets are trees: the 3,183 reset and set pins read up to 0.425 ns of slew at the slow corner, 6 of them over 0.3 ns, all on nets that a reset pad drives straight; recovery and removal are met (+3.85 ns and +1.08 ns).
+- Setup and hold in every mode and corner (setup +0.052 ns, hold +0.051 ns), the slew and capacitance limits, clock slew (121 ps), the clock tree at the slow corner with sign-off's capacitance (``core_clk`` 3.349 ns from its pad, skew 0.520 ns; ``host_clk`` 0.508 ns; ``adc_clk`` 0.373 ns), frozen read (72.6%), idle (13.7%) and write (17.9%) are met.
 
 Release 1.0 (run r37, commit 4fdfe93) missed only frozen-read power among the targets (76.0% of full-load read); its clock tree figures were read on the flow's extraction of that time, whose vias took a tenth of their resistance.
-The views that ``make views`` writes are those of the build it runs on; for release 1.1 that is ``make signoff`` of commit dfba05a.
+The views that ``make views`` writes are those of the build it runs on; for release 1.1 that is ``make signoff`` of commit 69a407c.

@@ -551,143 +551,24 @@ With it, trial r55 read ``core_clk`` at 2.845 to 3.357 ns (0.512 ns) after the s
 Reset nets
 ~~~~~~~~~~
 
-The reset nets take the buffers that timing-driven global placement adds for the fanout limit, mostly ``buf_1`` in chains: on run r56's final layout the 3,183 reset and set pins of the flops read up to 1.790 ns of slew at the slow corner, 2,217 of them over 0.3 ns, behind up to nine buffers, with recovery at +2.02 ns and removal at +1.15 ns (``scripts/reset_slews.tcl``).
-A tree builder in the repair stage, which groups the loads by eight, parts them at the SRAMs and sizes the trees to 0.24 ns and 0.18 pF, took the worst pin to 0.425 ns in run r61, but the placement it led to left ``core_clk``'s skew at 0.603 ns and a setup miss of 0.040 ns after the ECO rounds, so the flow does not use it (``runs/r61_reset_trees.patch``, record of runs r57 to r62).
+Timing-driven global placement meets the library's fanout limit of 8 on the reset nets with buffers, mostly ``buf_1`` in chains: on run r56's final layout, whose flow left the resets to them, the 3,183 reset and set pins of the flops read up to 1.790 ns of slew at the slow corner, 2,217 of them over 0.3 ns, behind up to nine buffers, with recovery at +2.02 ns and removal at +1.15 ns (``scripts/reset_slews.tcl``).
+The repair stage therefore takes those buffers out of each reset net and builds the net again as a tree (``flow/reset_tree.tcl``): it groups the loads by eight, parts a group at any SRAM that lies between its loads before it halves it, moves a buffer that would stand in an SRAM or its halo to the nearest edge, and sizes the tree to 0.24 ns of slew and 0.18 pF at placement; the stage stops if a tree exceeds either.
+A reset net that a pad drives straight keeps its buffers.
+Runs r63 and r64 read 3,183 pins, the worst at 0.425 ns (``u_rst_host.stages[1]``, on its pad's net), 6 over 0.3 ns, at most seven buffers deep, with recovery at +3.85 ns and removal at +1.08 ns (records of runs r57 to r62 and of runs r63 and r64).
 
-Power
------
-
-- A core ring and straps on TopMetal1 (vertical) and TopMetal2 (horizontal) feed Metal1 rails.
-- Where rows end at a macro's halo more than 30 um past the last stack of a rail's net, a TopMetal1 strap 3 to 20 um inside the row ends carries a stack onto each such rail (a copy of the grid's own stack) and joins the net's TopMetal2 straps. Without it a rail could feed the cells at its end from one side only, over up to 66 um of Metal1 (run r29: VSS drop 1.80% at 1.25 times full-load read, west of the interior SRAM pair). The grid stage adds 8 such straps.
-- Horizontal SRAMs get Metal5 straps across their vertical Metal4 supply bars. Upright SRAMs have horizontal bars, which Metal5 cannot cross, so their bars join TopMetal1 straps through stacked vias. The grid chooses by orientation.
-- One VDD and one VSS pad on each side feed the ring.
-- TopMetal2 lines wider than 5 um that run side by side for over 50 um keep 5 um apart.
-- Static IR drop must stay within 2% per rail at 1.25 times full-load read power. Drop scales with current, so the limit at full-load read power is 2% / 1.25 = 1.6%.
-
-Standard-cell power is measured on four workloads of the testbench: full-load read (100 MS/s, adaptation on, host streaming), read with adaptation frozen, write, and idle.
-The budgets, as shares of full-load read, are 15% for idle, 35% for write and 75% for frozen read.
-Frozen read is the tightest, so freezing adaptation stops the LMS pipeline, the coefficient registers, level tracking and the gain and offset updates at their clock gates, and holds the LMS multipliers' inputs so that their logic does not toggle.
-
-Frozen read
-~~~~~~~~~~~
-
-The frozen-read share is still over its budget.
-Runs r31, r33 and r36 read as follows, and run r37 gave r36's figures to the microwatt.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Full-load read
-     - Frozen read
-     - Idle
-     - Write
-     - Saved by freezing
-   * - r31
-     - 22.62 mW
-     - 17.26 mW (76.3%)
-     - 3.31 mW (14.6%)
-     - 18.7%
-     - 5.36 mW (23.7%)
-   * - r33
-     - 22.75 mW
-     - 17.29 mW (76.0%)
-     - 3.37 mW (14.8%)
-     - 18.6%
-     - 5.46 mW (24.0%)
-   * - r36
-     - 22.70 mW
-     - 17.25 mW (76.0%)
-     - 3.37 mW (14.8%)
-     - 4.24 mW (18.7%)
-     - 5.45 mW (24.0%)
-
-A share of 75% means that freezing must save 25% of full-load read.
-What it stops (the taps and their update, the LMS sample line, level tracking and the gain and offset loops) saves 24.0% in r36.
-The chain order and the shared SRAM ties of r33 were made for the instance count, not for power.
-
-In run r26 (full-load read 22.81 mW, frozen read 17.36 mW) the shared clock cells with their skew cells (1.68 mW) and the FIFOs, the sample FIFO and the ADC capture (about 1.7 mW) switch alike in every workload, while the read path falls to 71% in frozen read (``build/checks/power/breakdown.txt``).
-``scripts/power_cones.py`` sums the logic that feeds each group of registers.
-On r26 the equalizer's tap update draws 0.763 mW in full-load read and 0.002 mW in frozen read, while the equalizer's products (1.47 mW in frozen read), the interpolator (1.36 mW), the Viterbi detector (0.43 mW) and the timing loop (0.30 mW) serve both reads.
-None of the cones measured (taps, products, partial sums, interpolator, detector and timing loop) switches in frozen read without serving it.
-The scan data pins do not raise the share either.
-Each scan flop's scan data pin follows the flop before it in the chain in functional mode as well, and on r29's dumps its toggles times the typical Liberty's 0.02 pJ came to 0.54 mW in frozen read and 0.75 mW in full-load read, 72%.
-
-A share of 75% therefore needs about 1 mW less of the power that every workload shares.
-In r26 the clock tree's delay cells draw 0.98 mW in full-load read and 0.87 mW in frozen read, so the share would still be 75.5% without any of them.
-Three attempts have missed:
-
-- Run r13 rebuilt the tree (75.3%).
-- Run r17 used single delay cells and lighter gate buffers (75.5%).
-- The clock cell trials on r27's database took the tree buffers a size down wherever their sinks came early (record of the r27 trials with smaller clock tree buffers). In an estimate before routing this saved 1.0 mW of frozen-read power and 1.3 mW of full-load read, but both shares grew, because most of the saving lay in the read path's tree, which frozen read shares with full-load read at 69%. The change was not taken.
-
-Equalizer operands
-~~~~~~~~~~~~~~~~~~
-
-Release 1.0 registers the equalizer's eleven products (176 flops) in every sample cycle of both reads, although one operand of each, the tap, holds still in frozen read.
-Release 1.1 moves that register back to the operands (read-path note, section Equalizer).
-A sample operand (8 flops) loads at the sample's rate, like the input register before it.
-The eleven tap operands (110 flops) load through one clock gate in the cycle after any tap load and in the clear cycle of every read, so in frozen read and idle they load only when a read starts.
-In full-load read the LMS moves the taps on nearly every bit, and the copies then load at the taps' own rate.
-
-We estimate each group from release 1.0's per-instance power (run r37, mW).
-The tap registers of taps 1 and 2, which share the taps' clock gate but never change, draw as much per flop as the adapting taps (5.2 uW), so a flop's power at this rate is nearly all its clock pin's, and the copies are scaled from the taps per flop, with their leaf buffers in proportion.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Flops
-     - Full-load read
-     - Frozen read
-     - Idle
-   * - product register, removed
-     - 176
-     - -0.900
-     - -0.896
-     - 0
-   * - its 28 leaf buffers, removed
-     -
-     - -0.334
-     - -0.317
-     - 0
-   * - sample operand with its leaf buffer, as the input register
-     - 8
-     - +0.060
-     - +0.062
-     - 0
-   * - tap operands with their leaf buffers (scaled from the taps)
-     - 110
-     - +0.75
-     - 0.00
-     - 0
-   * - release 1.0 (r37)
-     -
-     - 22.70
-     - 17.25 (76.0%)
-     - 3.37 (14.8%)
-   * - release 1.1, estimate
-     -
-     - 22.27
-     - 16.10 (72.3%)
-     - 3.37 (15.1%)
-
-If the copies drew nothing in full-load read, the frozen share would be 74.8%, so most of the margin rests on their load rule (a copy that loads only when its tap's upper ten bits change would give it back).
-The estimate leaves out glitches, which the product register used to stop at its inputs, and which now run on into the partial sums in every sample cycle of both reads, so the saving is an upper bound.
-Idle does not change, and its share rises to about 15.1%, so release 1.1 must also cut idle power by at least 0.10 mW (0.16 mW for 14.7%), in the idle workload's own cells and without taking any skew past 0.6 ns.
-
-The interpolator, the Viterbi detector and the timing loop were looked through for the same pattern, a register of a product or sum with an operand that holds in frozen read.
-The interpolator's steps and the timing loop have none, since all their operands change in both reads.
-The detector registers its six branch metrics (42 flops, 0.31 mW with their leaf buffers in both reads of r37), each the distance between the equalizer output and a level that holds in frozen read.
-Moving that register back to its operands would need copies of the levels (54 flops that load only with level updates) and would put the distance and its saturation in front of the add-compare-select loop.
-It was not taken in release 1.1. ``scripts/viterbi_paths.tcl`` on run r56's sign-off layout and extraction at the slow corner, with the clock tree propagated, reads the add-compare-select step at 4.68 ns from clock to ``path_metric`` (1.89 ns of slack) and the distance and saturation at 5.47 ns from clock to ``metric`` (1.08 ns of slack), in a 7.30 ns cycle.
-Fused, one cycle would carry about 4.8 ns of distance logic after its operand registers (1.3 ns of it buffers on the sample's wire) and 4.1 ns of add-compare-select, against about 6.1 ns left after clock-to-output, setup and uncertainty, so the register stays where it is.
+The placement that follows from the trees showed two flaws in the ECO rounds (run r61, record of runs r57 to r62).
+First, a register of the largest size of its kind, ``u_reg_bridge.core_addr[0]``, drove 307 fF to its far loads with 0.81 ns of slew and missed setup into ``u_coef_ram[1]``'s clock gate by 0.040 ns: the first round had not reached its path, and the later rounds can only size cells.
+The first round therefore gives every signal net whose driver has no larger size, whose edge at the slow corner is slower than 0.6 ns and whose driver pin has less than 0.3 ns of setup slack a ``buf_8`` beside the driver that takes over its loads (17 nets in run r63).
+Second, ``core_clk`` came out at 0.603 ns: its latest sinks sat below a clock delay cell that the first round's useful-skew step had given them, with 0.24 ns of setup slack left, while the third round's early-branch moves, once routed again, took branches beside them up to 0.24 ns earlier than it had timed them.
+Before the early-branch moves, the second and third rounds therefore take the delay cell nearest above a clock's latest sinks one step shorter while the clock spans more than 0.55 ns, where every sink below stays no earlier than the clock's earliest sink, setup into each register below keeps 0.1 ns or does not fall and hold out of each keeps the round's margin or does not fall; the early-branch moves then count from the latest sink that is left.
+In run r63 the second round took ``clk_late21170`` above ``u_farrow.y[0]`` to ``y[6]`` from ``dlygate4sd1_1`` to ``buf_2`` (``core_clk``'s latest sink 3.423 to 3.363 ns in its session), the early-branch steps made 96 moves against r61's 289, and the final layout read ``core_clk`` at 2.829 to 3.349 ns (0.520 ns).
 
 Idle
 ~~~~
 
 Idle's standard-cell power is nearly all clock: in run r47 (3.402 mW) the cells of the tree that no clock gate stops drew 2.10 mW, their registers (mostly the FIFO pointer synchronizers, which must run) about 1.0 mW, and logic 0.06 mW.
 A clock buffer's internal power at ``core_clk``'s rate hardly depends on its load: about 20 uW for a ``buf_16``, 10 uW for a ``buf_8`` and 5 uW for a ``buf_4`` in r47's idle workload, where 38 ``buf_16`` stood above the root gates, some of them driving 10 to 50 fF.
-The first ECO round therefore takes each buffer that no gate stops (its cone of at most 400 sinks) the next size down, and again while the rule holds: every sink below it keeps its clock slew under 0.19 ns at the slow corner, no sink of any clock leaves that clock's span from earliest to latest sink (the FIFO SRAMs' port A sinks left out), setup into a register below stays above 0.15 ns or does not fall, hold out of it stays above 0.1 ns or does not fall, and the worst setup slack, the total negative slack and the worst hold slack do not get worse.
+The first ECO round therefore takes each buffer that no gate stops (its cone of at most 400 sinks) the next size down, after the clock repeaters, and again while the rule holds: every sink below it keeps its clock slew under 0.19 ns at the slow corner, no sink of any clock leaves that clock's span from earliest to latest sink (the FIFO SRAMs' port A sinks left out), no sink below it ends more than 0.55 ns after its clock's earliest sink or, where one already did, later than it was (in trial r58 a branch at 3.69 ns, which its repeater then brought to 3.14 ns, had bounded the sizing, and the sized branches stayed latest at 3.53 ns), setup into a register below stays above 0.15 ns or does not fall, hold out of it stays above 0.1 ns or does not fall, and the worst setup slack, the total negative slack and the worst hold slack do not get worse.
 Trial r49 (run r47's inputs to the first round) took 77 buffers smaller (five ``buf_16``, sixteen ``buf_8``, the rest ``buf_4``), and idle fell from 3.402 to 3.122 mW, 0.28 mW, at 13.9% of full-load read (22.420 mW); frozen read read 72.6% and write 18.0%.
 The second and third rounds' smaller tree buffers above early branches (section Clock tree) cut full-load read further, to 21.98 mW in run r56, where idle reads 3.112 mW, 14.2%, 0.290 mW below run r47 and 0.259 mW below release 1.0 (3.371 mW); frozen read reads 72.9% and write 18.2%.
+With the reset trees and the late-sink step (section Reset nets) the early-branch steps make fewer moves, and full-load read rises to 22.40 mW in run r63, nearly all of it in the read path's tree buffers (3.814 to 4.243 mW against r56); idle reads 3.064 mW (13.7%), frozen read 72.6% and write 17.9%.

@@ -4,6 +4,7 @@ Runs r57 to r62: reset trees
 Release 1.1's flow (commit dfba05a, run r56) leaves the resets to the buffers that timing-driven global placement adds for the library's fanout limit of 8: on r56's final layout (``scripts/reset_slews.tcl``, slow corner, sign-off's extraction) the 3,183 reset and set pins of the flops read up to 1.790 ns of slew, 2,217 of them over 0.3 ns, behind chains of up to nine buffers, with recovery at +2.02 ns and removal at +1.15 ns.
 The runs below build those nets again as trees in the repair stage, and mend the ECO rounds where the new placement showed flaws in them.
 The trees did what was asked of them, but the last run of the whole flow with them, r61, missed setup by 0.040 ns and left ``core_clk``'s skew at 0.603 ns, and a fourth ECO round on its build (r62) read 0.600 ns, so they did not go into the flow: the flow stays release 1.1's, and every change of these runs to it is in ``runs/r61_reset_trees.patch`` (``git apply runs/r61_reset_trees.patch`` on this commit).
+The trees went into the flow later, with two changes to the ECO rounds for these two misses (record of runs r63 and r64).
 Trials r57, r58 and r60 ran at 4 threads on copies of builds before them; runs r57 and r58 start from r56's scan-chain database, which an empty build of these commits makes byte for byte (run r59's), and the repair stage's database of r58 equals that of an empty build at 8 threads byte for byte, as do its detailed-route, fill and first-round databases, so trials at 4 threads stand for runs at 8 here.
 
 Trials

@@ -96,3 +96,5 @@ r57_reset_trees,trial of runs/r38_reset_tree.patch on r56's inputs,5_1_global_ro
 r58_reset_trees,441ee8e,5_1_global_route,-1.073,-20.182,-0.040,0,,,,
 r61_reset_trees,afc28b9 (eaa4b08 from its first ECO round),signoff,-0.040,,0.051,0,0,511630,54.3,33206
 r62_fourth_round,61f2323 on r61's build,signoff,-0.071,,0.051,0,0,511621,54.3,33206
+r63_reset_trees,bc7b51a on r61's build,signoff,0.052,,0.051,0,0,513653,54.4,33226
+r64_release,bc7b51a (69a407c from its first ECO round's GDS step),signoff,0.052,,0.051,0,0,513653,54.4,33226

@@ -5,7 +5,7 @@ On read it takes 8-bit Kerr samples from an external ADC at up to 100 MS/s, resa
 On write it turns channel bits into laser words from pulse-strategy tables.
 The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2,116.80 um die with a 1,391.04 um core.
 
-![Routed chip, run r56](runs/r56_routed.png)
+![Routed chip, run r64](runs/r64_routed.png)
 
 ## Release 1.1
 
@@ -15,14 +15,18 @@ The interpolator's Horner steps each form product and sum in one carry-save tree
 Idle is cut at its cause, the clock buffers that no gate stops: the first ECO round takes them a size down where skew, slew and slack allow (specification, section Idle).
 The clock tree check now times the slow corner on sign-off's footing: the final extraction takes the technology LEF's via resistances, and the check reads its copy at sign-off's slow-corner capacitance. A repeater on the one long late clock net in the first ECO round, smaller tree buffers above early branches in the second, and a third round from the final extraction of the second round's views bring `core_clk`'s skew within the limit on that footing (records of runs r41 to r47 and of runs r48 to r56).
 
-Release 1.1 is commit dfba05a and the commits after it, which change only documents, run records and report scripts: the flow and design inputs of every commit since are those of ee93933 (the reset-tree trials of runs r57 to r62 changed the flow for a time and were taken out again, record of runs r57 to r62), and dfba05a adds sign-off's record of them (`runs/signoff.csv`).
-Run r56 is `make signoff` from an empty build in a fresh clone of ee93933 at 8 threads; the clone was moved on to dfba05a, which changes only `runs/signoff.csv`, during its third ECO round, before its sign-off step. Its final layout is byte for byte that of trial r55 (ee93933's three ECO rounds on run r47's inputs to the first round, 4 threads), whose `signoff run --record` wrote that file. It gave (record of runs r48 to r56):
+The reset nets are built as trees in the repair stage, parted at the SRAMs, and two steps of the ECO rounds meet the flaws that the trees' placement showed: the first round buffers slow drivers that have no larger size, and the later rounds shorten the clock delay cell above a clock's latest sinks while the clock spans more than 0.55 ns (specification, section Reset nets).
 
-- SIGNOFF OPEN with 28 checks passing and only `rdc_chip:routing:top_layer` (a 'tool:' row) open; `signoff run signoff/rdc_chip.toml --release` on the same build read SIGNOFF FAIL on that routing row alone, with 28 checks passing. Setup +0.040 ns in func and mbist and +0.557 ns in shift; hold +0.038 ns at the slow corner and +0.058 ns at the fast one.
-- Every own check passes, the clock tree among them, at the slow corner with sign-off's capacitance: `core_clk` 2.798 to 3.352 ns from its pad, 0.555 ns of skew; `host_clk` 0.546 ns; `adc_clk` 0.409 ns.
-- Full-load read 21.98 mW; frozen read 72.9% (16.02 mW, budget 75%, aim 74.5%), idle 14.2% (3.112 mW, budget 15%, aim 14.7%) and write 18.2%. Idle is 0.290 mW below run r47's 3.402 mW and 0.259 mW below release 1.0's 3.371 mW.
+Release 1.1 is commit 69a407c and the commits after it, which change only documents, run records and report scripts: its flow and design inputs are those of bc7b51a, and 69a407c adds sign-off's record of trial r63 (`runs/signoff.csv`).
+Run r64 is `make signoff` from an empty build in a fresh clone of bc7b51a at 6 threads; the clone was moved on to 69a407c, which changes only `runs/signoff.csv`, during its first ECO round's GDS step, before its sign-off step. Its final layout is byte for byte that of trial r63 (bc7b51a's three ECO rounds on run r61's build, 8 threads), whose `signoff run --record` wrote that file. It gave (record of runs r63 and r64):
 
-Commit 5aaa6d4 was release 1.1's previous candidate: run r48, `make signoff` from an empty build of 9c6d8dd (5aaa6d4's flow), read SIGNOFF OPEN with only the tool row open and passed every own check, with idle at 3.402 mW (14.99%) and its clock tree check on the flow's extraction, whose vias took a tenth of their resistance; on sign-off's slow-corner extraction its views read `core_clk`'s skew at 0.622 ns.
+- SIGNOFF OPEN with 28 checks passing and only `rdc_chip:routing:top_layer` (a 'tool:' row) open; `signoff run signoff/rdc_chip.toml --release` on the same build read SIGNOFF FAIL on that routing row alone, with 28 checks passing. Setup +0.052 ns in func and mbist and +0.470 ns in shift; hold +0.084 ns at the slow corner and +0.051 ns at the fast one.
+- Every own check passes, the clock tree among them, at the slow corner with sign-off's capacitance: `core_clk` 2.829 to 3.349 ns from its pad, 0.520 ns of skew; `host_clk` 0.508 ns; `adc_clk` 0.373 ns.
+- Full-load read 22.40 mW; frozen read 72.6% (16.26 mW, budget 75%, aim 74.5%), idle 13.7% (3.064 mW, budget 15%, aim 14.7%) and write 17.9%.
+- Reset pins (`scripts/reset_slews.tcl`): 3,183, the worst at 0.425 ns on the host reset pad's own net, 6 over 0.3 ns, at most seven buffers deep (r56: 1.790 ns, 2,217 over 0.3 ns, nine deep); recovery +3.85 ns and removal +1.08 ns.
+
+Commit dfba05a was release 1.1's previous commit: run r56, `make signoff` from an empty build of its flow (that of ee93933), without the reset trees, read SIGNOFF OPEN with only the tool row open and passed every own check, with setup +0.040 ns, `core_clk`'s skew 0.555 ns, frozen read 72.9% and idle 14.2% (3.112 mW) of 21.98 mW (record of runs r48 to r56); it builds with `git checkout dfba05a && make signoff`.
+Commit 5aaa6d4 was a candidate before it: run r48 read SIGNOFF OPEN with only the tool row open and passed every own check on the flow's extraction of that time, whose vias took a tenth of their resistance; on sign-off's slow-corner extraction its views read `core_clk`'s skew at 0.622 ns.
 Release 1.1 is not signed off: the top-layer tool row stays open.
 
 ## Release 1.0
@@ -33,29 +37,29 @@ The tool row counts the 54 signal ports on the bond pads' TopMetal2 openings as 
 
 ## Targets and results
 
-| Target | Limit | Release 1.1 (r56, dfba05a) | Release 1.0 (r37, 4fdfe93) | From |
+| Target | Limit | Release 1.1 (r64, 69a407c) | Release 1.0 (r37, 4fdfe93) | From |
 |---|---|---|---|---|
-| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | +0.040, +0.040, +0.557 ns | +0.076, +0.076, +0.442 ns | sign-off |
-| Hold, every mode and corner | 0 | +0.038 ns (slow corner, every mode, `u_host_link.req_wdata[31]`), +0.058 ns at the fast corner (`u_pulse_ram[1]`'s SRAM) | +0.098 ns (slow corner, `u_host_link.req_addr[0]`), +0.101 ns at the fast corner (`u_reg_bridge.host_req_rdata[21]`); laser outputs +0.298 ns | sign-off |
+| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | +0.052, +0.052, +0.470 ns | +0.076, +0.076, +0.442 ns | sign-off |
+| Hold, every mode and corner | 0 | +0.084 ns (slow corner, every mode, `u_tx_fifo.marker_read[0]`), +0.051 ns at the fast corner (`u_write_path.next_word[0]`) | +0.098 ns (slow corner, `u_host_link.req_addr[0]`), +0.101 ns at the fast corner (`u_reg_bridge.host_req_rdata[21]`); laser outputs +0.298 ns | sign-off |
 | Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | none over | sign-off |
-| Clock slew at the typical corner | 150 ps | 123 ps at most | 96 ps at most | sign-off |
+| Clock slew at the typical corner | 150 ps | 121 ps at most | 96 ps at most | sign-off |
 | Placed WNS, placement parasitics, ideal clocks |  | -0.02 ns | +0.13 ns | `3_place_timing.rpt` |
-| Instances, routed, without fill and pad ring | about 31,000 | 33,087 (open) | 31,747 (open) | sign-off |
+| Instances, routed, without fill and pad ring | about 31,000 | 33,226 (open) | 31,747 (open) | sign-off |
 | Equalizer taps | 10 to 16 | 11 | 11 | RTL |
 | Cells at synthesis (with ABC buffers) |  | 30,337 | 30,427 | sign-off |
 | Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | 2,116.80 um square (4,480,842 um2), 68 | sign-off |
-| Core utilization, routed | 52% | 54.0% | 53.5% | `make floorplan-final` |
+| Core utilization, routed | 52% | 54.4% | 53.5% | `make floorplan-final` |
 | Read throughput (`bench_read_msps`) | 100.0 | 100.0 | 100.0 | sign-off |
 | Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
 | Flops behind clock gates | 90% | 92.7% | 92.9% | `make clock-gating` |
-| Idle power, share of full-load read | 15% | 14.2% (3.112 of 21.980 mW) | 14.8% | `make power` |
-| Write power, share of full-load read | 35% | 18.2% | 18.7% | `make power` |
-| Frozen-read power, share of full-load read | 75% | 72.9% (16.02 of 21.98 mW) | 76.0% (open) | `make power` |
+| Idle power, share of full-load read | 15% | 13.7% (3.064 of 22.400 mW) | 14.8% | `make power` |
+| Write power, share of full-load read | 35% | 17.9% | 18.7% | `make power` |
+| Frozen-read power, share of full-load read | 75% | 72.6% (16.26 of 22.40 mW) | 76.0% (open) | `make power` |
 | No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off |
-| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.352 ns (sign-off's slow-corner capacitance) | 3.141 ns | `make clock-tree` |
-| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.555 ns, 0.409 ns, 0.546 ns (sign-off's slow-corner capacitance) | 0.462 ns, 0.324 ns, 0.512 ns | `make clock-tree` |
-| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.45%, VSS 0.37% | VDD 0.49%, VSS 0.37% | sign-off |
-| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.65% (VDD), 0.80% (VSS) | 0.59% (VDD), 0.50% (VSS) | `make ir` |
+| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.349 ns (sign-off's slow-corner capacitance) | 3.141 ns | `make clock-tree` |
+| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.520 ns, 0.373 ns, 0.508 ns (sign-off's slow-corner capacitance) | 0.462 ns, 0.324 ns, 0.512 ns | `make clock-tree` |
+| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.46%, VSS 0.37% | VDD 0.49%, VSS 0.37% | sign-off |
+| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.57% (VDD), 0.57% (VSS) | 0.59% (VDD), 0.50% (VSS) | `make ir` |
 | Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 |  | no signal wire above Metal5 | no signal wire above Metal5 | `make signal-layers` |
 | TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | 0 | `make tm2-spacing` |
 | LVS | no error | 24 of 24 items pass | 24 of 24 items pass | sign-off |
@@ -75,15 +79,15 @@ Closed:
 - Testbench `rdc_chip_tb` (eleven runs), unit benches, MBIST tests, and constraints for the three modes.
 - Flow to the GDS with seal ring and fill: an ECO round in all three modes, a laser stage at the fast corner alone, a second round from sign-off's extraction of the first round's layout, and a third from the flow's final extraction of the second round's.
 - Release 1.0 (run r37): setup, hold, electrical limits, clock slew and skew in every mode and corner, DRC, LVS, antennas, IR drop, idle power, utilization and the die goal.
-- Release 1.1 (run r56, `make signoff` from an empty build): setup, hold, electrical limits, clock slew, the clock tree's insertion delay and skew at the slow corner with sign-off's capacitance, frozen read at 72.9% of full-load read, idle at 14.2% (0.290 mW below run r47's, where 0.10 mW was asked) and write at 18.2%, DRC, LVS, antennas, IR drop, utilization and the die goal; sign-off reads SIGNOFF OPEN with only the tool row open.
+- Release 1.1 (run r64, `make signoff` from an empty build): setup, hold, electrical limits, clock slew, the clock tree's insertion delay and skew at the slow corner with sign-off's capacitance, frozen read at 72.6% of full-load read, idle at 13.7% (3.064 mW, 0.338 mW below run r47's, where 0.10 mW was asked) and write at 17.9%, DRC, LVS, antennas, IR drop, utilization and the die goal; sign-off reads SIGNOFF OPEN with only the tool row open. Its flow builds the reset nets as trees: the worst reset pin reads 0.425 ns of slew, 6 of 3,183 over 0.3 ns (record of runs r63 and r64). Its previous commit, dfba05a (run r56), met the same targets without the trees.
 - The flow's final extraction equals sign-off's (the LEF's via resistances, and sign-off's corner capacitances in the copies that the clock tree check and the third ECO round read).
 - Repeatable builds (record of run r37, section Repeatability).
 - The interpolator, the Viterbi detector and the timing loop were looked through for the product register's pattern. Only the detector's branch-metric register has it (0.31 mW in both reads of r37), and it stays: on r56's layout at the slow corner (`scripts/viterbi_paths.tcl`, `runs/r56_viterbi_paths.txt`) its distance logic and the add-compare-select step each take over 4 ns of the 7.30 ns cycle, so they cannot share one (specification, section Equalizer operands).
 
 Open:
-- The top-layer tool row, which fails the same way with signoff 1.6d in every sign-off from r13 to r61 and in runs of the item alone on r39's, r47's and r56's builds (records of runs r37 and r57 to r62).
-- Instances: 33,087 in r56 and 31,747 in r37, against about 31,000 (records of runs r33 and r39).
-- Reset nets reach their flops through the buffer chains of placement: on r56's final layout the 3,183 reset and set pins read up to 1.790 ns of slew, 2,217 of them over 0.3 ns, behind up to nine buffers (`scripts/reset_slews.tcl`; recovery +2.02 ns, removal +1.15 ns). A tree builder parted at the SRAMs routed cleanly and took the worst pin to 0.425 ns (6 over 0.3 ns) in run r61, `make signoff` from an empty build, but r61 missed setup by 0.040 ns on `u_reg_bridge.core_addr[0]` into `u_coef_ram[1]`'s clock gate and left `core_clk`'s skew at 0.603 ns, and a fourth ECO round on its build read 0.600 ns with setup at -0.071 ns (run r62), so the trees and the ECO changes made for them are kept as `runs/r61_reset_trees.patch` (record of runs r57 to r62).
+- The top-layer tool row, which fails the same way with signoff 1.6d in every sign-off from r13 to r64 and in runs of the item alone on r39's, r47's and r56's builds, the last twice (records of runs r37, r57 to r62, and r63 and r64).
+- Instances: 33,226 in r64, 33,087 in r56 and 31,747 in r37, against about 31,000 (records of runs r33 and r39).
+- A reset net that a pad drives straight keeps the placement's buffers: `u_rst_host.stages[1]` reads 0.425 ns of reset slew in r64, the worst of 3,183 pins, and 6 read over 0.3 ns (record of runs r63 and r64).
 
 Weaknesses within the limits:
 - The VDD worst spot of IR drop lay in the core_clk gate field, which got no strap, in r31 (0.74% at 1.25 times full-load read) and for sign-off's IR item in r33 (records of runs r31 and r33).
@@ -94,8 +98,10 @@ Weaknesses within the limits:
 - Yosys's carry-save pass (`-arith_tree`) made a wrong netlist of a signed multiply fused into a sum; the unit checks in CI guard the two units that use such sums (record of the release 1.1 trials).
 - The ECO rounds' estimates for nets that they add or route again use the platform's RC file, whose vias take a tenth of the LEF's resistance; only the final extraction and the rounds' starting parasitics take the LEF's.
 - Each ECO round routes again the nets whose cells it changes, and the new routes can differ much from the ones it timed: in trial r50 a parent net came out at 123 fF against 290 fF, and its branch arrived 0.128 ns earlier. The third round corrects what the second round's routing moved, and nothing corrects what its own routing moves: in trial r55, whose final layout r56's is, it took `core_clk`'s skew from 0.512 ns after the second round to 0.555 ns (record of runs r48 to r56).
-- `core_clk`'s skew has 0.045 ns of margin in r56; its earliest sinks are the equalizer's sample-operand registers, whose launch paths hold the worst setup slack, so no clock move above them is allowed.
-- The VSS worst spot of `make ir` at (1341.6, 960.1) um rose from 0.52% (r39) to 0.87% (r41, r44, r47) at 1.25 times full-load read, and reads 0.80% in r56 (0.50% in idle). It lies on a 28.2 um Metal1 rail stub between the receive FIFO SRAM's halo and the row's first VSS stack, under the 30 um from which the row-end straps add a strap, with a shared-tree `buf_16` at its far end; no change was tried (record of runs r57 to r62).
+- `core_clk`'s skew has 0.080 ns of margin in r64 (0.045 ns in r56). Its earliest sink is `u_mbist.mismatch_q[9]` (2.829 ns); why the early-branch step kept no move above it was not traced, since a round logs only the moves it keeps.
+- Full-load read is 22.40 mW in r64 against 21.98 mW in r56, nearly all of it in the read path's tree buffers: with the latest sinks taken in first, the early-branch steps sized fewer buffers down (record of runs r63 and r64).
+- Setup has +0.052 ns in r64, on the equalizer's sample operand into the partial sums.
+- The VSS worst spot of `make ir` at (1341.6, 960.1) um rose from 0.52% (r39) to 0.87% (r41, r44, r47) at 1.25 times full-load read, and reads 0.80% in r56 (0.50% in idle) and 0.568% at (1331.5, 960.1) um in r64. It lies on a 28.2 um Metal1 rail stub between the receive FIFO SRAM's halo and the row's first VSS stack, under the 30 um from which the row-end straps add a strap, with a shared-tree `buf_16` at its far end; no change was tried (record of runs r57 to r62).
 
 ## Running
 
@@ -110,7 +116,7 @@ The test command, which `.ci/run` calls:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow through scan stitching with its checks, sign-off's early run, and the tests of the project's checks.
 
 `make signoff` runs the flow, sign-off and the own checks at 8 threads (`NUM_CORES=8`), at which the figures here were taken.
-From an empty build it took 106 minutes for run r48 and 108 minutes for run r56, with its third round, on the build machine, each sharing it with trials, and longer on slower machines.
+From an empty build it took 106 minutes for run r48 and 108 minutes for run r56, with its third round, on the build machine, each sharing it with trials, and longer on slower machines; run r64 took 113 minutes at 6 threads, and its final database equals that of trial r63 at 8 threads byte for byte.
 Other targets are its steps (`make place`, `make gds`, `make eco-parasitics`, `make ECO=1 gds`, `make ECO=1 trim-parasitics`, `make ECO=2 gds`, `make ECO=2 retrim-parasitics`, `make ECO=3 gds`), `make check`, `make own-checks`, `make clock-tree`, `make power`, `make ir` (after `make power`), `make mbist-faults` and `make check-tests`.
 
 ## Hand-off views
