@@ -19,7 +19,7 @@ The latest sinks of r61's final layout were ``u_farrow.y[0]`` to ``y[6]`` at 3.4
 The earliest was ``u_mbist.mismatch_q[9]`` at 2.840 ns.
 The third round's input read ``core_clk`` at 2.831 to 3.443 ns (0.611 ns, ``scripts/clock_sink_chains.tcl`` on the round's input database and its extraction), and the round took 192 tree buffers smaller and 21 clock cells longer above early branches, 24 of these moves in ``u_mbist``; once routed again, their neighbours arrived up to 0.24 ns earlier than the round had timed them (``u_mbist.mismatch_q[5]`` 3.159 to 2.920 ns).
 The session of a round reads ``u_mbist.mismatch_q[9]`` at 2.8395 ns on r61's final extraction with all three modes loaded, as the clock tree check does with the func mode alone, so the modes do not explain the gap that the record of runs r57 to r62 suspected for run r62.
-Why no early-branch move was kept above ``u_mbist.mismatch_q[9]`` in the third round was not traced: a round logs only the moves that it keeps.
+A round logs only the moves that it keeps; why none was kept above ``u_mbist.mismatch_q[9]`` is traced on run r64 below.
 
 The changes
 -----------
@@ -91,9 +91,17 @@ Other runs of this work
 
 - The routing item alone (``signoff run --only routing``) on r56's build, signoff 1.6d, failed the top-layer row the same way: 54 signal ports on the bond pads' TopMetal2.
 
+The earliest sink
+-----------------
+
+``runs/r64_early_branch_probe.sh`` runs a copy of the third round's script on r64's third-round input (``7_3_trim.odb`` and the final extraction of the second round's views) as far as its early-branch step, and prints each tree-buffer move above ``u_mbist.mismatch_q[9]`` that the step tries and does not keep, with the figures of its rule; it took 2 minutes at 8 threads.
+In that session the register arrives at 2.8307 ns, the clock's earliest sink, alone below ``clk_tree_020419`` (``buf_4``).
+Taking that buffer to ``buf_2`` makes the register earlier, 2.804 ns, and the step's bound that no sink of the clock comes before its earliest sink refuses it.
+Each buffer above it that the step tries one size smaller breaks another bound: ``clk_tree_120428``, ``clk_tree_220430`` and ``clk_gate_buffer20051`` the clock slew bound (0.31 to 0.37 ns against 0.19 ns), ``clk_tree_020142`` the setup bound (worst setup slack 0.051 to 0.033 ns, and a launch path loses slack), and the shared tree's ``clk_core_loads20008`` and three trunk buffers the latest-sink bound (3.33 to 3.39 ns against 3.301 ns).
+So no size move can take that branch later; the second and third rounds add no cells, and a delay cell ahead of ``clk_tree_020419`` would be the move it needs. The probe prints the buffer moves only, not the delay-cell moves of the same step.
+
 Not done
 --------
 
-- Why the early-branch step kept no move above ``u_mbist.mismatch_q[9]``, the earliest sink of r61's and r63's layouts, was not traced.
 - The trees leave out the reset nets that come straight from a pad (``u_rst_host.stages[1]`` reads 0.425 ns).
 - Full-load read is 0.42 mW above r56's; no step was tried to take the read path's tree buffers down again.

@@ -98,7 +98,7 @@ Weaknesses within the limits:
 - Yosys's carry-save pass (`-arith_tree`) made a wrong netlist of a signed multiply fused into a sum; the unit checks in CI guard the two units that use such sums (record of the release 1.1 trials).
 - The ECO rounds' estimates for nets that they add or route again use the platform's RC file, whose vias take a tenth of the LEF's resistance; only the final extraction and the rounds' starting parasitics take the LEF's.
 - Each ECO round routes again the nets whose cells it changes, and the new routes can differ much from the ones it timed: in trial r50 a parent net came out at 123 fF against 290 fF, and its branch arrived 0.128 ns earlier. The third round corrects what the second round's routing moved, and nothing corrects what its own routing moves: in trial r55, whose final layout r56's is, it took `core_clk`'s skew from 0.512 ns after the second round to 0.555 ns (record of runs r48 to r56).
-- `core_clk`'s skew has 0.080 ns of margin in r64 (0.045 ns in r56). Its earliest sink is `u_mbist.mismatch_q[9]` (2.829 ns); why the early-branch step kept no move above it was not traced, since a round logs only the moves it keeps.
+- `core_clk`'s skew has 0.080 ns of margin in r64 (0.045 ns in r56). Its earliest sink is `u_mbist.mismatch_q[9]` (2.829 ns), alone below a `buf_4`: a smaller buffer there makes it earlier, every buffer above it breaks the clock slew, setup or latest-sink bound when made smaller, and the second and third rounds add no delay cell (`runs/r64_early_branch_probe.sh`, record of runs r63 and r64).
 - Full-load read is 22.40 mW in r64 against 21.98 mW in r56, nearly all of it in the read path's tree buffers: with the latest sinks taken in first, the early-branch steps sized fewer buffers down (record of runs r63 and r64).
 - Setup has +0.052 ns in r64, on the equalizer's sample operand into the partial sums.
 - The VSS worst spot of `make ir` at (1341.6, 960.1) um rose from 0.52% (r39) to 0.87% (r41, r44, r47) at 1.25 times full-load read, and reads 0.80% in r56 (0.50% in idle) and 0.568% at (1331.5, 960.1) um in r64. It lies on a 28.2 um Metal1 rail stub between the receive FIFO SRAM's halo and the row's first VSS stack, under the 30 um from which the row-end straps add a strap, with a shared-tree `buf_16` at its far end; no change was tried (record of runs r57 to r62).
