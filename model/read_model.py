@@ -67,6 +67,11 @@ class ReadPath:
         self.end_b = 0
         self.state = IDLE
         self.clear = 0
+        self.gate_q = 0
+        self.start_pending = 0
+        self.capture_request = 0
+        self.capture_answered = 1
+        self.capture_off = 0
         self.config = 0
         self.lms_shift = 0
         self.sample_count = 0
@@ -166,11 +171,15 @@ class ReadPath:
 
     def cycle(self, read_gate, capture_on, sample_valid, sample_data,
               adapt_enable, loop_config, tap_write=0, tap_index=0,
-              tap_wdata=0):
+              tap_wdata=0, read_gate_next=None):
         """Advance one core cycle; returns the outputs seen in this cycle."""
+        if read_gate_next is None:
+            read_gate_next = read_gate
+        start = self.state in (IDLE, DONE) and bool(read_gate or self.start_pending)
         out = {
             "read_active": int(self.state != IDLE),
-            "read_done": int(self.state == DONE),
+            "read_done": int(self.state == DONE and not start),
+            "capture_request": self.capture_request,
             "word_valid": self.word_v,
             "word_data": self.word_d,
             "end_valid": self.end_v,
@@ -408,21 +417,41 @@ class ReadPath:
         n_end_v = self.end_stage
 
         # CONTROL
-        n_clear = 0
+        n_clear = int(start)
         n_state = self.state
+        drained = not (self.clear or self.capture_request or capture_on
+                       or not self.capture_off or sample_valid or busy)
         if self.state == IDLE:
-            if read_gate:
-                n_state, n_clear = RUN, 1
+            if start:
+                n_state = RUN
         elif self.state == RUN:
-            if not (self.clear or read_gate or capture_on or sample_valid or busy):
+            if drained:
                 n_state = FLUSH
         elif self.state == FLUSH:
             if self.held == 0:
                 n_state = PACK
         elif self.state == DONE:
-            n_state = IDLE
+            n_state = RUN if start else IDLE
         else:
             n_state = self.state + 1
+        n_start_pending = int(not start and bool(
+            self.start_pending
+            or (read_gate and not self.gate_q and self.state != IDLE)))
+
+        # CAPTURE HANDSHAKE
+        request_rise = not self.capture_request and (
+            start or (self.state == IDLE and read_gate_next))
+        n_capture_request = self.capture_request
+        n_capture_answered = self.capture_answered
+        if request_rise:
+            n_capture_request, n_capture_answered = 1, 0
+        else:
+            if self.capture_answered and (not read_gate_next
+                                          or self.start_pending):
+                n_capture_request = 0
+            if capture_on:
+                n_capture_answered = 1
+        n_capture_off = int(not self.capture_request and not capture_on)
         n_count = self.sample_count + 1 if pop else self.sample_count
 
         # REGISTER UPDATE
@@ -456,6 +485,10 @@ class ReadPath:
         self.end_stage, self.end_v = n_end_stage, n_end_v
         self.sample_count = n_count
         self.state = n_state
+        self.gate_q, self.start_pending = int(bool(read_gate)), n_start_pending
+        self.capture_request = n_capture_request
+        self.capture_answered = n_capture_answered
+        self.capture_off = n_capture_off
         if self.clear:
             self._clear_units()
             self.sample_count = 0
@@ -481,11 +514,12 @@ def run(stimulus, adapt_enable, loop_config, taps=None):
         if arrival:
             fifo.append(data)
         write = tap_writes[cycle] if cycle < len(tap_writes) else None
+        gate_next = stimulus[cycle + 1][0] if cycle + 1 < len(stimulus) else read_gate
         result = model.cycle(read_gate, capture_on, bool(fifo),
                              fifo[0] if fifo else 0, adapt_enable, loop_config,
                              int(write is not None),
                              write[0] if write else 0,
-                             write[1] if write else 0)
+                             write[1] if write else 0, gate_next)
         if result["sample_pop"]:
             fifo.pop(0)
         result["tap_write"] = write

@@ -43,6 +43,7 @@ module rdc_core #(
 
   // CONTROL AND STATUS
   logic        read_gate;
+  logic        read_gate_next;
   logic        write_gate;
   logic        adapt_enable;
   logic [15:0] write_words;
@@ -61,6 +62,7 @@ module rdc_core #(
   logic        write_reset_pulse;
 
   // CHANNEL DOMAIN
+  logic        capture_request;
   logic        read_gate_chan;
   logic        write_gate_chan;
   logic        capture_on;
@@ -250,7 +252,7 @@ module rdc_core #(
   sync_bit u_sync_read_gate (
     .clk  (adc_clk),
     .rst_n(rst_chan_sync_n),
-    .d    (read_gate),
+    .d    (capture_request),
     .q    (read_gate_chan)
   );
 
@@ -490,6 +492,7 @@ module rdc_core #(
     .ack                 (core_ack),
     .rdata               (core_rdata),
     .read_gate           (read_gate),
+    .read_gate_next      (read_gate_next),
     .write_gate          (write_gate),
     .adapt_enable        (adapt_enable),
     .write_words         (write_words),
@@ -548,8 +551,10 @@ module rdc_core #(
   ) u_read_path (
     .clk              (core_clk),
     .rst_n            (rst_core_sync_n),
+    .chan_rst_n       (rst_chan_core_n),
     .scan_en          (scan_en),
     .read_gate        (read_gate),
+    .read_gate_next   (read_gate_next),
     .adapt_enable     (adapt_enable),
     .loop_config      (loop_config),
     .tap_write        (tap_write),
@@ -562,6 +567,7 @@ module rdc_core #(
     .timing_integrator(timing_integrator),
     .gain             (gain),
     .offset           (offset),
+    .capture_request  (capture_request),
     .capture_on       (capture_on_core),
     .sample_valid     (sample_rd_valid),
     .sample_data      (sample_rd_data),

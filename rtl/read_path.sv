@@ -4,10 +4,12 @@ module read_path #(
 ) (
   input  logic        clk,               // core_clk, free running
   input  logic        rst_n,             // core reset, synchronized
+  input  logic        chan_rst_n,        // channel or core reset, core side
   input  logic        scan_en,
 
   // CONTROL
   input  logic        read_gate,
+  input  logic        read_gate_next,    // value read_gate takes at the next edge
   input  logic        adapt_enable,
   input  logic [11:0] loop_config,
 
@@ -26,6 +28,7 @@ module read_path #(
   output logic [15:0] offset,
 
   // SAMPLE FIFO, core side
+  output logic        capture_request,   // to the channel capture, held until answered
   input  logic        capture_on,        // channel capture state, synchronized to core_clk
   input  logic        sample_valid,
   input  logic [7:0]  sample_data,
@@ -58,6 +61,12 @@ module read_path #(
   logic              running;
   logic              busy;
   logic              drained;
+  logic              start;
+  logic              start_pending;     // read_gate rose again before the read ended
+  logic              gate_q;
+  logic              capture_answered;
+  logic              request_rise;
+  logic              capture_off;
   logic              tap_write_idle;
 
   logic              fe_valid;
@@ -86,31 +95,83 @@ module read_path #(
   logic              viterbi_busy;
 
   // CONTROL
+  // A rise of read_gate during a read is held until that read has ended, and the new read then
+  // starts from DONE, so read_active stays set and the old read sets no read_done.
+  assign start = (state == IDLE || state == DONE) && (read_gate || start_pending);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       clear <= 1'b0;
     end else begin
-      clear <= (state == IDLE) && read_gate;
+      clear <= start;
       case (state)
-        IDLE:    if (read_gate) state <= RUN;
+        IDLE:    if (start) state <= RUN;
         RUN:     if (drained) state <= FLUSH;
         FLUSH:   if (flushed) state <= PACK;
         PACK:    state <= WORD;
         WORD:    state <= ENDING;
         ENDING:  state <= DONE;
-        default: state <= IDLE;
+        default: state <= start ? RUN : IDLE;
       endcase
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_q        <= 1'b0;
+      start_pending <= 1'b0;
+    end else begin
+      gate_q        <= read_gate;
+      start_pending <= !start && (start_pending || (read_gate && !gate_q && state != IDLE));
+    end
+  end
+
+  // CAPTURE HANDSHAKE
+  // The request moves with read_gate while the read path is idle and the channel side has answered,
+  // so the capture starts and stops as the gate does. Otherwise it rises with the start of the next
+  // read, and it falls only after the channel side has answered it, so a gate pulse shorter than the
+  // round trip still captures and the read ends only once the capture has stopped. A channel reset
+  // counts as the answer, so a read can end while the channel side is held in reset.
+  assign request_rise = !capture_request && (start || (state == IDLE && read_gate_next));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_request <= 1'b0;
+    end else if (request_rise) begin
+      capture_request <= 1'b1;
+    end else if (capture_answered && (!read_gate_next || start_pending)) begin
+      capture_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge chan_rst_n) begin
+    if (!chan_rst_n) begin
+      capture_answered <= 1'b1;
+    end else if (request_rise) begin
+      capture_answered <= 1'b0;
+    end else if (capture_on) begin
+      capture_answered <= 1'b1;
+    end
+  end
+
+  // The last sample's write pointer and the capture's fall cross in separate synchronizers,
+  // so the drain waits one more cycle for the pointer.
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_off <= 1'b0;
+    end else begin
+      capture_off <= !capture_request && !capture_on;
     end
   end
 
   assign running = (state == RUN) && !clear;
   assign busy = fe_valid || (fe_in_flight != '0) || (queue_count != '0) || emit
              || farrow_busy || timing_busy || equalizer_busy || viterbi_busy;
-  assign drained = !clear && !read_gate && !capture_on && !sample_valid && !busy;
+  assign drained = !clear && !capture_request && !capture_on && capture_off && !sample_valid && !busy;
   assign sample_pop = running && sample_valid && (3'(fe_in_flight) + queue_count < 3'd4);
   assign read_active = (state != IDLE);
-  assign read_done_pulse = (state == DONE);
+  assign read_done_pulse = (state == DONE) && !start;
   assign tap_write_idle = tap_write && (state == IDLE);
 
   // READ ROOT CLOCK GATE

@@ -16,6 +16,7 @@ module reg_file #(
 
   // CONTROL
   output logic        read_gate,
+  output logic        read_gate_next,    // read_gate after this edge
   output logic        write_gate,
   output logic        adapt_enable,
   output logic [15:0] write_words,
@@ -114,6 +115,9 @@ module reg_file #(
   logic        write_done;
   logic        write_underrun;
   logic        write_reset;
+  logic        write_done_status;
+  logic        write_underrun_status;
+  logic        write_reset_status;
   logic        tx_overflow;
   logic        band_refused;
   logic        sticky_set;
@@ -177,6 +181,8 @@ module reg_file #(
     .test_enable(scan_en),
     .gated_clk  (control_clk)
   );
+
+  assign read_gate_next = (write_strobe && req_addr == ADDR_CONTROL && !mbist_busy) ? req_wdata[0] : read_gate;
 
   // The gates cannot be raised while MBIST runs, so those bits keep their value then.
   always_ff @(posedge control_clk or negedge rst_n) begin
@@ -293,7 +299,7 @@ module reg_file #(
       tx_overflow    <= 1'b0;
       band_refused   <= 1'b0;
     end else begin
-      read_done      <= read_done_pulse || (read_done && !read_gate_rise);
+      read_done      <= (read_done_pulse || read_done) && !read_gate_rise;
       tx_overflow    <= tx_overflow_pulse || (tx_overflow && !read_gate_rise);
       write_done     <= write_done_pulse || (write_done && !write_gate_rise);
       write_underrun <= write_underrun_pulse || (write_underrun && !write_gate_rise);
@@ -303,14 +309,20 @@ module reg_file #(
   end
 
   // READ DATA
+  // The write path drops write_active at the edge that raises its end pulse, so STATUS shows the
+  // pulse itself in that cycle, and the first value with write_active clear carries the end flag.
+  assign write_done_status     = write_done || write_done_pulse;
+  assign write_underrun_status = write_underrun || write_underrun_pulse;
+  assign write_reset_status    = write_reset || write_reset_pulse;
+
   always_comb begin
     register_rdata = '0;
     case (req_addr)
       ADDR_ID:           register_rdata = CHIP_ID;
       ADDR_CONTROL:      register_rdata = {29'd0, adapt_enable, write_gate, read_gate};
       ADDR_STATUS:       register_rdata = {21'd0, mbist_busy, band_refused, band_busy, sample_overflow, tx_overflow,
-                                           write_reset, write_underrun, write_done, write_active, read_done,
-                                           read_active};
+                                           write_reset_status, write_underrun_status, write_done_status,
+                                           write_active, read_done, read_active};
       ADDR_WRITE_WORDS:  register_rdata = {16'd0, write_words};
       ADDR_ZONE:         register_rdata = {30'd0, zone};
       ADDR_BAND:         register_rdata = {26'd0, band};

@@ -147,8 +147,8 @@ module timing_loop (
   // Counts from a phase update to the first bit issued after it, and from
   // that bit to the next one, whose arrival at tap 0 puts the first bit at
   // the cursor; the rest of the way to the applied error is fixed.
-  // At 100 MS/s the queue never runs empty for two cycles in a row, so a longer
-  // gap (a slower adc_clk, a channel reset) is input rate and is not counted.
+  // At 100 MS/s the queue never runs empty for two cycles in a row, so every further
+  // cycle of a longer gap (a slower adc_clk, a channel reset) is input rate and is not counted.
   logic       armed;
   logic       starved;
   logic       starved_q;
@@ -158,7 +158,7 @@ module timing_loop (
   logic [3:0] first_wait;
   logic [3:0] since_first;
 
-  assign starved = !emit && !take;
+  assign starved = !queue_ready;
   assign counting = !(starved && starved_q);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -168,7 +168,7 @@ from = [
   "u_core.u_adc_capture.sample_overflow",
   "u_core.u_laser_out.finished",
   "u_core.u_laser_out.underrun",
-  "u_core.u_reg_file.read_gate",
+  "u_core.u_read_path.capture_request",
   "u_core.u_reg_file.write_gate",
   "u_core.u_rx_fifo.block_core",
   "u_core.u_mbist.fifo_clock_select",

@@ -8,6 +8,7 @@ module read_path_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
   logic        read_gate = 1'b0;
+  logic        read_gate_next = 1'b0;
   logic        adapt_enable = 1'b0;
   logic [11:0] loop_config = '0;
   logic        tap_write = 1'b0;
@@ -20,6 +21,7 @@ module read_path_tb;
   logic [31:0] timing_integrator;
   logic [15:0] gain;
   logic [15:0] offset;
+  logic        capture_request;
   logic        capture_on = 1'b0;
   logic        sample_valid = 1'b0;
   logic [7:0]  sample_data = '0;
@@ -44,8 +46,10 @@ module read_path_tb;
   read_path dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .chan_rst_n       (rst_n),
     .scan_en          (1'b0),
     .read_gate        (read_gate),
+    .read_gate_next   (read_gate_next),
     .adapt_enable     (adapt_enable),
     .loop_config      (loop_config),
     .tap_write        (tap_write),
@@ -58,6 +62,7 @@ module read_path_tb;
     .timing_integrator(timing_integrator),
     .gain             (gain),
     .offset           (offset),
+    .capture_request  (capture_request),
     .capture_on       (capture_on),
     .sample_valid     (sample_valid),
     .sample_data      (sample_data),
@@ -96,6 +101,7 @@ module read_path_tb;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       read_gate  = stimulus[cycle][8];
+      read_gate_next = (cycle + 1 < cycles) ? stimulus[cycle + 1][8] : read_gate;
       capture_on = stimulus[cycle][9];
       if (stimulus[cycle][10]) begin
         fifo.push_back(stimulus[cycle][7:0]);
@@ -117,6 +123,7 @@ module read_path_tb;
       actual[12] = read_done_pulse;
       actual[21:13] = dut.z;
       actual[40:22] = dut.u_timing_loop.phase;
+      actual[41] = capture_request;
       actual[95:64] = word_data;
       if (actual !== expected[cycle]) begin
         errors++;
