@@ -116,6 +116,39 @@ The runs cover these cases of the design review:
 
 R3, R5, R8, R9 and S4 concern the layout, timing and scan, and no testbench run covers them.
 
+Core-level bench
+----------------
+
+``core_status_tb`` (``tests/unit/run_core_status.sh``) runs the chip's RTL at its pins with ``adc_clk`` periods the chip bench does not use, and checks the status registers and packets of the interface note.
+CI runs it, and runs it again on the read path, register file, timing loop and core of commit 6070243, where every case must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``adc_clk``
+     - Checks
+   * - ``restart_drain``
+     - 10 ns
+     - ``read_gate`` raised again 0, 1, 2 and 4 host cycles after the controller sees ``host_rx_ready`` following the gate's fall: ``read_done`` clear and ``read_active`` set through the new read, no ``sample_overflow``, ``SAMPLE_COUNT`` equal to ``ADC_CYCLES``, one read end packet per read
+   * - ``restart_slow``
+     - 40, 45, 60 ns
+     - the same, where the rise comes while the first read still runs: the first read end packet before the second gate falls
+   * - ``short_read``
+     - 80, 500, 1000 ns
+     - gate pulses of about 11 host cycles: both counts equal at ``read_done`` and unchanged later
+   * - ``write_end_status``
+     - 10 ns
+     - 300 writes of 1 to 3 words with STATUS polled back to back: the first STATUS with ``write_active`` clear carries an end flag
+   * - ``loop_slow_adc``
+     - 10, 16, 20, 40 ns
+     - six records at ratios 0.995 to 1.02, at 16 and 20 ns with every proportional shift 2 to 6 and integral shift 8 to 14: the loop-latency assertion never fires
+
+The write case catches the one-cycle gap of commit 6070243 in 11 to 16 of its 300 writes, depending on the phase of ``core_clk``.
+At 16 and 20 ns the old assertion fired only at some clock phases, and at 40 ns it fired in the first read at every phase.
+CI also runs the 10 ns loop case with the loop budget cut to 10 cycles, where the assertion must fire.
+The bench checks read end packets and counts but not the detected bits, and it keeps ``host_tx_ready`` high.
+
 Own checks
 ----------
 

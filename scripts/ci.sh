@@ -35,6 +35,17 @@ step farrow-compare tests/unit/run_farrow_compare.sh
 step farrow-compare-test sh -c "mkdir -p build/unit && sed 's/times_phase(h1, mu_s2)) >>> 8)/times_phase(h1, mu_s2)) >>> 7)/' rtl/farrow.sv >build/unit/farrow_step3_shift.sv &&
   ! cmp -s rtl/farrow.sv build/unit/farrow_step3_shift.sv && tests/unit/run_farrow_compare.sh --revision build/unit/farrow_step3_shift.sv --expect-fail"
 
+# READ RESTART, SHORT READS, WRITE END STATUS AND LOOP LATENCY AT THE PINS
+step core-status tests/unit/run_core_status.sh
+step core-status-test sh -c 'mkdir -p build/core_status/old &&
+  for unit in read_path reg_file timing_loop rdc_core; do git show 6070243:rtl/$unit.sv >build/core_status/old/$unit.sv || exit 1; done &&
+  tests/unit/run_core_status.sh --revision build/core_status/old/read_path.sv build/core_status/old/reg_file.sv \
+    build/core_status/old/timing_loop.sv build/core_status/old/rdc_core.sv --expect-fail'
+step loop-budget-test sh -c "mkdir -p build/core_status/budget &&
+  sed 's/LOOP_BUDGET = 13;/LOOP_BUDGET = 10;/' rtl/timing_loop.sv >build/core_status/budget/timing_loop.sv &&
+  ! cmp -s rtl/timing_loop.sv build/core_status/budget/timing_loop.sv &&
+  tests/unit/run_core_status.sh --cases loop_slow_adc@10 --revision build/core_status/budget/timing_loop.sv --expect-fail"
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make --no-print-directory ci-flow
 step early signoff run signoff/rdc_chip.toml --early build/flow/results/3_2_scan_chains.odb --out build/signoff/ci-early
