@@ -53,6 +53,7 @@ The three input clocks are mutually asynchronous and need no phase or frequency 
 Each crossing between domains passes a two-stage synchronizer or a FIFO with Gray pointers.
 The functional and MBIST modes are timed, and the chip is simulated, only at the periods above, with 0.22 ns of setup and 0.05 ns of hold uncertainty, so a faster clock is not covered.
 ``laser_clk`` runs whenever ``adc_clk`` runs, since no clock gate stops the laser output branch.
+``adc_clk`` may stop while no read or write is active.
 
 Port budgets are given at the pad against the clock at its pin, and they are the sign-off's locked limits.
 Every input, clocks included, is timed as driven by a strong cell (the library's ``sg13g2_buf_8``), and every output drives a 10 pF board load.
@@ -85,7 +86,7 @@ The reset pins have no timing budget toward the board beyond this length.
 ==============  ==========================================================  =================================================================================================
 Reset           Clears                                                      Seen by the other domains
 ==============  ==========================================================  =================================================================================================
-``rst_core_n``  registers, read and write paths, MBIST, every FIFO          laser idle within 3 ``adc_clk`` cycles, ``host_rx_ready`` low, a pending register request is lost
+``rst_core_n``  core registers, read and write paths, MBIST, every FIFO     laser idle within 3 ``adc_clk`` cycles, ``host_rx_ready`` low, a pending register request is lost
 ``rst_host_n``  host link and its sticky flags, receive and transmit FIFOs  a write ends with ``write_reset``, queued detected bits are lost, a read and MBIST go on
 ``rst_chan_n``  ADC capture, laser output, sample and laser FIFOs           laser idle at once, a write ends with ``write_reset``, a read goes on without samples
 ==============  ==========================================================  =================================================================================================

@@ -26,7 +26,7 @@ Inputs are sampled on the rising edge of their clock, and outputs change after t
    * - ``adc_clk``
      - in
      -
-     - channel clock from the drive's synthesizer, up to 100 MHz, forwarded with the ADC data
+     - channel clock from the drive's synthesizer, up to 100 MHz, forwarded with the ADC data; it may stop while no read or write is active
    * - ``host_clk``
      - in
      -
@@ -127,7 +127,7 @@ The chip handles a received packet as follows.
 - A header that is not listed is dropped as one byte and sets ``bad_header``.
 - A channel-bit packet whose L is 0, over 64 or not a multiple of 4 is read to its end, L bytes after the length, and dropped. It sets ``bad_length``.
 - A channel-bit packet is stored only when the receive FIFO has room for all L/4 words, as counted on the host side, and the FIFO is not blocked. Otherwise its payload is read and dropped, and ``rx_overflow`` is set. The FIFO is blocked during MBIST, during a reset of the host or core domain, and from the end of a write until the receive FIFO has been emptied.
-- A register read or write is passed to the register file. ``host_rx_ready`` stays low from the cycle after the packet's last byte until the register file has taken it, which takes at most 12 ``host_clk`` cycles.
+- A register read or write is passed to the register file. ``host_rx_ready`` stays low from the cycle after the packet's last byte until the register file has taken it, which takes at most 12 ``host_clk`` cycles. A register read also waits while two earlier read answers are unsent, so the bound holds for a read only while the controller takes read data. Register writes do not wait for answers.
 - A register write has taken effect before the next packet's first byte is accepted.
 
 Read data packets are answered in the order of the read requests.
@@ -162,7 +162,7 @@ Addresses ``0x00`` to ``0x0F`` live in the host domain, and the rest in the core
      - ``LINK_CLEAR``
      - W
      -
-     - a 1 clears the matching sticky bit of ``LINK_STATUS``
+     - a 1 clears the matching sticky bit of ``LINK_STATUS``; reads 0
    * - ``0x02``
      - ``RX_FREE``
      - R
@@ -187,12 +187,12 @@ Addresses ``0x00`` to ``0x0F`` live in the host domain, and the rest in the core
      - ``WRITE_WORDS``
      - RW
      - 0
-     - [15:0] record length in 32-bit words
+     - [15:0] record length in 32-bit words, taken when ``write_gate`` rises
    * - ``0x14``
      - ``ZONE``
      - RW
      - 0
-     - [1:0] zone for the pulse-strategy index
+     - [1:0] zone for the pulse-strategy index, read as each mark is looked up
    * - ``0x15``
      - ``BAND``
      - RW
@@ -202,7 +202,7 @@ Addresses ``0x00`` to ``0x0F`` live in the host domain, and the rest in the core
      - ``BAND_CMD``
      - W
      -
-     - 1 loads the equalizer taps from band ``BAND``, 2 stores them to it
+     - 1 loads the equalizer taps from band ``BAND``, 2 stores them to it, other values do nothing; reads 0
    * - ``0x17``
      - ``MEM_ADDR``
      - RW
@@ -212,12 +212,12 @@ Addresses ``0x00`` to ``0x0F`` live in the host domain, and the rest in the core
      - ``MEM_DATA``
      - RW
      -
-     - a write stores the word at ``MEM_ADDR``, a read returns it; either then adds 1 to ``MEM_ADDR[7:0]``
+     - a write stores the word at ``MEM_ADDR``, a read returns it; either then adds 1 to ``MEM_ADDR[7:0]``, also when the access is refused
    * - ``0x19``
      - ``LOOP_CONFIG``
      - RW
      - ``0x9B4``
-     - [3:0] proportional shift, [7:4] integral shift, [11:8] LMS step shift, taken when a read starts
+     - [3:0] proportional shift, 1 to 15 (0 is not allowed), [7:4] integral shift, [11:8] LMS step shift, taken when a read starts
    * - ``0x1A``
      - ``SAMPLE_COUNT``
      - R
@@ -227,7 +227,7 @@ Addresses ``0x00`` to ``0x0F`` live in the host domain, and the rest in the core
      - ``ADC_CYCLES``
      - R
      - 0
-     - ``adc_clk`` cycles with the capture on since ``read_gate`` last rose, valid once ``read_done`` is set
+     - ``adc_clk`` cycles with the capture on since ``read_gate`` last rose, valid once ``read_done`` is set; a channel reset during a read restarts it
    * - ``0x1C``
      - ``TIMING``
      - R
@@ -247,7 +247,7 @@ Addresses ``0x00`` to ``0x0F`` live in the host domain, and the rest in the core
      - ``MBIST_CMD``
      - W
      -
-     - 1 starts MBIST
+     - 1 starts MBIST; reads 0
    * - ``0x31``
      - ``MBIST_STATUS``
      - R
@@ -313,11 +313,18 @@ Only samples captured while the gate, synchronized into the channel domain, is h
 When the gate rises, the sample FIFO and the read path start empty, the timing loop, gain, offset and level tracking restart from their reset values, and the equalizer keeps its taps.
 The read path takes one sample per core cycle at most and detects one bit per bit instant.
 
+Every rise and fall of the gate reaches the channel domain, and the read path waits for the channel side to answer each.
+A gate pulse shorter than that round trip still starts a capture, and a read ends only after its capture has stopped.
+
 When the gate falls, the read path goes on until the sample FIFO is empty and every bit has left the pipeline.
 The Viterbi path memory is then traced back from the best state, and the last partial word goes out as a detected-bit packet, followed by the read end packet.
 A read that detected no bits sends only the read end packet, with a count of 0.
 ``read_done`` is then set and ``read_active`` cleared.
 The next read delivers no bit of the previous one.
+
+The gate may rise again before the drain has finished.
+The previous read then ends as above, with its bits and read end packet, and the new read starts at once after it, so ``read_active`` stays set and ``read_done`` stays clear.
+Its capture starts only then, and ``SAMPLE_COUNT`` and ``ADC_CYCLES`` count from there.
 
 ``read_msps`` is measured as ``SAMPLE_COUNT`` divided by ``ADC_CYCLES`` times the ``adc_clk`` period, after ``read_done``.
 With no lost sample the two counts are equal.
@@ -336,6 +343,7 @@ Writing
 
 Before a write the controller loads the pulse-strategy tables through ``MEM_ADDR`` and ``MEM_DATA``, sets ``ZONE`` and ``WRITE_WORDS``, and preloads channel bits into the receive FIFO.
 Raising ``write_gate`` starts the write.
+A write started with the receive FIFO empty is active and waits for its first word.
 The chip sends exactly ``WRITE_WORDS`` times 32 laser words, one per channel bit, and then sends the idle word.
 A write with ``WRITE_WORDS`` at 0 ends at once with ``write_done``.
 
@@ -403,6 +411,7 @@ Bands and taps
 --------------
 
 Band b keeps tap t in coefficient SRAM t mod 4 at address 4b + t div 4, in bits [15:0].
+A store writes bits [31:16] as 0 and leaves the words that hold no tap as they were.
 ``BAND_CMD`` and writes to ``TAP`` are refused, with ``band_refused`` set, while ``read_gate`` or ``read_active`` is set.
 A load or store takes at most 16 core cycles, and ``band_busy`` is set meanwhile.
 A register write that comes during it waits until it ends.
@@ -414,6 +423,8 @@ MBIST
 ``MBIST_CMD`` starts a March C- test of all nine SRAMs, both ports of the two FIFO SRAMs included.
 The start is refused, with ``refused`` set and nothing else changed, unless both gates are low, no read or write is active, and both FIFOs are empty.
 While MBIST runs, ``read_gate`` and ``write_gate`` cannot be set, channel-bit packets are dropped with ``rx_overflow``, and register packets are served.
+``MEM_DATA`` accesses and ``BAND_CMD`` are refused then, with ``band_refused`` set and a read returning 0, and a start while MBIST runs is ignored.
+An accepted start clears ``done``, ``refused`` and ``pass``.
 A host reset during MBIST does not stop it, and the FIFOs stay blocked until it ends.
 MBIST ends within 60,000 core cycles with ``done`` set, ``pass`` set if no port failed, and both FIFOs empty.
 It leaves every SRAM word at 0, so the pulse-strategy tables and bands must be loaded again afterwards.
@@ -432,7 +443,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - What it clears
      - What the other domains see
    * - ``rst_core_n``
-     - registers, read and write paths, MBIST, every FIFO on both sides
+     - core-domain registers (``0x10`` and up), read and write paths, MBIST, every FIFO on both sides; ``LINK_STATUS`` keeps its flags
      - laser idle within 3 ``adc_clk`` cycles; ``host_rx_ready`` low; a register request in flight is lost and gets no answer; a packet being sent is finished
    * - ``rst_host_n``
      - host link and its sticky flags, receive and transmit FIFOs on both sides

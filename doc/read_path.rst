@@ -58,7 +58,7 @@ A shift right is arithmetic and rounds toward minus infinity, a saturation clips
      - 16
      - output LSB / 64
    * - equalizer partial sum
-     - 18
+     - 18, wraps
      - output LSB / 64
    * - equalizer output ``z``
      - 9
@@ -169,6 +169,7 @@ The cursor tap also carries the gain, which the front end sets.
 The LMS waits for data.
 On the 2T preamble the equalizer sees a single tone, whose phase any tap can turn, and the taps would drift with the timing loop within a few hundred bits.
 The LMS therefore starts only after 127 outputs of the read and then at the first run of three equal bits, seen as two equal non-zero decisions in a row.
+The first update uses the output after that pair.
 A 2T pattern never contains one, and the sync mark does.
 The delay line keeps shifting before that, so it is full when the LMS starts.
 
@@ -185,7 +186,7 @@ A plain ternary slicer would accept the sequence ``+1, -1`` that PR(1,1) with th
 On the 2T preamble it lets the loop lock half a bit off, with every sample at about 45 and never a 0 decision, and the loop then slips when data begins.
 The constrained slicer has no such lock point.
 
-The decision is made in the cycle in which the equalizer output appears, and in the same cycle the Mueller-Muller error is formed from this and the previous output and registered:
+The slicer works on the registered output ``z``, in the cycle after the products and sum, and in the same cycle the Mueller-Muller error is formed from this and the previous output and registered:
 
 ``e = d[k-1] * z[k] - d[k] * z[k-1]``
 
@@ -204,10 +205,22 @@ The registered error is applied in the next cycle, where both terms are added to
 The sum wraps at 19 and 24 bits.
 ``TIMING`` reads the integrator sign-extended to 32 bits.
 With the reset value the loop corrects about 4% of a phase error per bit.
-From the reset integrator it locks within the 322-bit preamble of our records for bit-to-sample ratios from 0.99 to 1.03.
-Below 0.99 the pull-in takes longer than that preamble (at 0.98 about 2,000 bits), and at 0.97 the loop does not lock from reset.
+The proportional shift must be 1 to 15, and 0 is not allowed (see the loop budget below).
+
+We measure the pull-in with ``model/loop_sweep.py`` on the record and channel of the interface note (2T preamble of 322 bits, sync mark, (1,7) data, PW50 1.25 bits, nominal gain, no offset or asymmetry, 2.5 codes RMS of noise), random sampling phases, the reset ``LOOP_CONFIG`` and reset taps, 250 channels per ratio and setting of ``adapt_enable``.
+The output is kept in ``runs/model_loop_sweep.txt``.
+
+- From 0.995 to 1.022 the loop locks within the preamble from the reset integrator, and none of 3,000 records was lost.
+- At 0.99, 3 records in 250 slip one bit in the data with ``adapt_enable`` at 1, and none is lost with it at 0.
+- At 1.03, 6 in 250 have bit errors with ``adapt_enable`` at 0, and 2 in 250 are lost with it at 1 (one slip, one with bit errors).
+
+Below 0.99 the pull-in takes longer than that preamble.
+At 0.98 with a preamble of 3,002 bits, all 150 records were read with ``adapt_enable`` at 0.
+With ``adapt_enable`` at 1 the gain, offset and level adaptation run on the preamble while the phase still rotates, and the loop does not pull in there (78 of 150 records never showed the sync mark).
+At 0.97 the loop does not lock from reset.
 
 The loop must close within 13 core cycles, counted from the cycle in which a phase update is applied to the cycle in which the error of the first updated sample to reach the cursor is applied.
+The bound holds for a proportional shift from 1 to 15.
 The updated sample reaches the cursor when the next bit sample enters the equalizer.
 
 .. list-table::
@@ -231,7 +244,10 @@ The updated sample reaches the cursor when the next bit sample enters the equali
      - 9 to 13
 
 The two waits depend on the pattern of valid cycles and on the bit-to-sample ratio, and together they may take 4 cycles.
-Over all read cases, and over ratios from 0.97 to 1.03 at 100 MS/s, the model sees at most 11 cycles, which leaves 2 spare.
+With ``|e|`` at most 511, a proportional shift of 3 or more keeps every correction below one sample period.
+A shift of 1 or 2 can move the phase by up to four or two sample periods, and a shift of 0 by up to eight, after which the first updated bit waits for the window to take that many samples.
+At 100 MS/s the model sees at most 11 cycles over the read cases and at most 12 over the sweep above and over shifts 1 to 4 with random integral shifts (8 to 14) at ratios 0.97 to 1.03, which leaves 1 spare.
+With a shift of 0 it sees 14, and the assertion fires.
 An assertion in ``timing_loop`` checks every update against 13 cycles.
 At 100 MS/s the queue is never empty for two cycles in a row, so the assertion leaves out every further cycle of a longer gap, which comes from a slower ``adc_clk`` or a channel reset during a read.
 
@@ -254,14 +270,20 @@ With a branch metric of at most 127 and every state reachable in three steps, th
 The survivors are kept by register exchange, 24 bits per state.
 In the cycle after each step the best state, whose metric is smallest (ties go to the lower state number, 00, 01, 10, 11), is registered together with the oldest bit and the bits six to eight steps back of every survivor.
 Choosing the state and using its bits do not fit in one cycle together, so they are used one cycle later.
-Once 23 bits are stored, each step sends out the oldest bit of the best survivor.
+Once 23 bits are stored, each step sends out the oldest bit of the best survivor, the bit 23 steps back, and the flush at the end of a read sends the last 23.
+At read start the path metrics are 0, the slicer stands in a run of 0s that has two bits, and the previous output and decision of the first Mueller-Muller error are 0.
 The level of a branch moves by 1/32 of the difference toward the output that the best survivor decided six bits earlier, ``level += ((z << 4) - level) >> 5``, once nine bits have been stored since ``adapt_enable`` last rose, and while it is 1.
 The delay line that feeds it stops while adaptation is frozen.
 
 Drain and end of a read
 -----------------------
 
-The read path drains when ``read_gate`` is 0, ``capture_on`` is 0, the sample FIFO shows no sample and every stage is empty.
+The channel capture follows a capture request from the read path, not ``read_gate`` itself.
+While the read path is idle and the channel side has answered, the request changes at the same edge as ``read_gate``, so the capture of a read starts and stops as the gate does.
+The request falls only once the synchronized ``capture_on`` has risen, or a channel reset has come, so a gate pulse shorter than the round trip through the channel domain still captures.
+
+The read path drains when the request is 0, ``capture_on`` has been 0 for a cycle, the sample FIFO shows no sample and every stage is empty.
+The extra cycle covers the last sample's write pointer, which crosses in its own synchronizer and can arrive one cycle after ``capture_on`` falls.
 The samples left in the window give no further bit, because their bit instants need later samples.
 The Viterbi detector then sends the bits stored in the survivor of the last best state, one per cycle, oldest first, so the read delivers exactly one bit per equalizer output.
 ``read_packer`` sends the last partial word, first bit in bit 0 and the rest 0, and in the next cycle ``end_valid`` with ``end_bits``: the bits in the last word, 32 if the read ended on a full word, 0 if it detected no bit.
@@ -281,8 +303,12 @@ The Viterbi detector then sends the bits stored in the survivor of the last best
    * - pack, word, end, done
      - one cycle each: ``read_packer`` takes the last bits, the last word leaves, ``end_valid``, ``read_done_pulse``
 
+A rise of ``read_gate`` before the read has ended is held.
+The request then falls once answered, the read drains as above, and done goes straight to run for the new read, with the clear cycle, a new request and no ``read_done_pulse``.
+``read_active`` so stays 1 between the two reads, and ``read_done`` stays 0.
+
 The read root clock gate opens while ``read_gate`` or ``tap_write`` is 1, the read path is not idle, or the core domain is in reset.
-Only the state register and the clear flag run on the free clock.
+Only the state register, the clear flag, the capture request and its answer run on the free clock.
 ``LOOP_CONFIG`` is taken in the first cycle of a read and holds for the whole read.
 Inside, every register group has a local gate: the pipeline stages and delay lines by their valid bits, the taps by tap writes and LMS updates, the gain, offset and levels by ``adapt_enable`` and the valid bit of their stage.
 The LMS delay line is gated by ``adapt_enable``, so with adaptation frozen the LMS logic sees no change.

@@ -195,6 +195,8 @@ Starting and stopping
 ~~~~~~~~~~~~~~~~~~~~~
 
 Read gate decides only which samples enter the sample FIFO.
+It reaches the channel capture as a request that the read path holds until the channel side has answered it, so every gate edge is captured and a read ends only after its capture has stopped.
+A rise during a drain starts the new read, and its capture, once the old read has ended.
 When it falls, the read path keeps its clock until every valid sample has cleared, the Viterbi path memory has been traced back from the best state, and ``read_packer`` has sent the last partial word and its bit count.
 Only then does the read root gate close.
 
