@@ -6,6 +6,14 @@ set_routing
 
 # Clock nets, the trunk among them, stay on Metal4 and Metal5.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+# The gated clocks of the write path, the laser FIFO and the pulse SRAMs
+# cross the halo above the receive FIFO's SRAM on Metal5, where the SRAM's
+# edge takes part of each gcell. In run r65 six gcells there overflowed by
+# one track after every congestion iteration, so global routing keeps 10%
+# of Metal5 free instead of 15%. A 0.0 region adjustment over the halos
+# instead raised the reported Metal4 and Metal5 resources 25-fold and
+# tripled the overflow.
+set_global_routing_layer_adjustment Metal5 0.10
 # The laser outputs are timed at sign-off one corner at a time. In this
 # two-corner session the forwarded laser_clk mixes the corners and shows
 # setup misses that are not there, and repair swapped the hold delay cells

@@ -67,6 +67,7 @@ proc eco_scenes {spef_dir} {
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
   set_routing
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal5 0.10
   set_mode func
 }
 
