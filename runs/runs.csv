@@ -98,3 +98,4 @@ r61_reset_trees,afc28b9 (eaa4b08 from its first ECO round),signoff,-0.040,,0.051
 r62_fourth_round,61f2323 on r61's build,signoff,-0.071,,0.051,0,0,511621,54.3,33206
 r63_reset_trees,bc7b51a on r61's build,signoff,0.052,,0.051,0,0,513653,54.4,33226
 r64_release,bc7b51a (69a407c from its first ECO round's GDS step),signoff,0.052,,0.051,0,0,513653,54.4,33226
+r65_read_restart,ecf7315 (42541a1 to global routing),signoff,-0.309,,0.059,0,0,523779,54.9,34384

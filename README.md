@@ -5,7 +5,25 @@ On read it takes 8-bit Kerr samples from an external ADC at up to 100 MS/s, resa
 On write it turns channel bits into laser words from pulse-strategy tables.
 The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2,116.80 um die with a 1,391.04 um core.
 
-![Routed chip, run r64](runs/r64_routed.png)
+![Routed chip, run r65, not signed off](runs/r65_routed.png)
+
+## Read restart and status mends (run r65, open)
+
+Commit 42541a1 mends four faults of release 1.1's RTL, each with a core-level test that fails on the RTL before it (verification document, section Core-level bench):
+
+- A rise of `read_gate` while the previous read drains now ends that read first and starts the new one clean, with `read_active` set and `read_done` clear throughout and no sample lost. Before, the reads merged at a slow `adc_clk`, or the new capture overflowed the sample FIFO.
+- Every gate edge reaches the channel capture and is answered before the read path acts on it, so a short read at a slow `adc_clk` keeps its own samples and its counts are final at `read_done`.
+- STATUS shows `write_done`, `write_underrun` and `write_reset` in the cycle in which `write_active` clears.
+- The loop-latency assertion leaves out a cycle with the interpolator queue empty after another such cycle, so it no longer fires on the input gaps of a slow `adc_clk`.
+
+Run r65 is `make signoff` from an empty build of commit ecf7315 (42541a1 with global routing keeping 10% of Metal5 free) at 8 threads. It read SIGNOFF FAIL with 25 checks passing (record of run r65):
+
+- Setup -0.309 ns in func and mbist at six endpoints, from `u_reg_bridge.core_addr[0]` into the read root clock gate; hold +0.059 ns.
+- Sign-off's clock item fails on `host_clk`'s port-register skew (0.955 ns) and on 172.6 ps of clock slew at the typical corner (18 pins). The clock tree check reads `core_clk` at 3.362 to 4.067 ns and `host_clk`'s skew at 2.029 ns, against 3.5 and 0.6 ns. The transmit FIFO's clock switch gate lies 242 um from its one load, and the whole `core_clk` tree arrives about 0.4 ns later than in r64.
+- The record item fails, since `runs/signoff.csv` holds release 1.1's figures, and the top-layer tool row is open.
+- DRC, LVS, antennas, IR drop, electrical limits, the bench on RTL and netlists, coverage, mutants and equivalence pass, as do the power, clock gating, scan shift, TopMetal2 spacing, signal layer and floorplan checks: full-load read 22.48 mW, frozen read 71.5%, write 17.2%, idle 13.4%, 34,384 instances at 54.9%.
+It is not signed off, and it is not a release: the clock tree misses its limits on this placement (record of run r65), and release 1.1 below stays the last layout that met them, with the four faults in its RTL.
+No ECO script or metal-change patch was made for these mends, since the chip was laid out again.
 
 ## Release 1.1
 
@@ -50,7 +68,7 @@ The tool row counts the 54 signal ports on the bond pads' TopMetal2 openings as 
 | Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | 2,116.80 um square (4,480,842 um2), 68 | sign-off |
 | Core utilization, routed | 52% | 54.4% | 53.5% | `make floorplan-final` |
 | Read throughput (`bench_read_msps`) | 100.0 | 100.0 | 100.0 | sign-off |
-| Timing loop, phase update to error | 13 core cycles | 11 at most (model), assertion in `timing_loop` | 11 at most (model), assertion in `timing_loop` | unit bench, cc38caf |
+| Timing loop, phase update to error | 13 core cycles | 11 at most in the read cases and 12 over random records (model, `runs/model_loop_sweep.txt`), assertion in `timing_loop` | 11 at most in the read cases (model), assertion in `timing_loop` | unit bench, model sweep |
 | Flops behind clock gates | 90% | 92.7% | 92.9% | `make clock-gating` |
 | Idle power, share of full-load read | 15% | 13.7% (3.064 of 22.400 mW) | 14.8% | `make power` |
 | Write power, share of full-load read | 35% | 17.9% | 18.7% | `make power` |
@@ -69,6 +87,7 @@ The tool row counts the 54 signal ports on the bond pads' TopMetal2 openings as 
 | MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` |
 | Scan chains | shift through every chain | 2,639, 388 and 156 flops, bit for bit | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` |
 
+Run r65's figures are given in its section above and in its record, and are not in this table.
 Power is that of the testbench's workloads on the extracted final netlist at the typical corner, with SRAM power estimated. Glitch power is left out, so release 1.1's frozen-read saving is an upper bound.
 Release 1.0's clock tree figures were read on the flow's extraction of that time, at nominal capacitance and with the vias at the platform's tenth of their resistance; release 1.1's are at sign-off's slow-corner capacitance with the LEF's vias.
 
@@ -76,7 +95,7 @@ Release 1.0's clock tree figures were read on the flow's extraction of that time
 
 Closed:
 - Specification and notes, read-path and write models, and RTL of every unit. The RTL was frozen at commit cc38caf but for the pad ring, and release 1.1 changes the equalizer and the interpolator for power, with unit benches that compare each with release 1.0 cycle by cycle, on RTL and on its netlist (design review, cases P1 and P2).
-- Testbench `rdc_chip_tb` (eleven runs), unit benches, MBIST tests, and constraints for the three modes.
+- Testbench `rdc_chip_tb` (eleven runs), unit benches, a core-level bench of read restarts, short reads, write end status and loop latency at slow `adc_clk` (in CI), MBIST tests, and constraints for the three modes.
 - Flow to the GDS with seal ring and fill: an ECO round in all three modes, a laser stage at the fast corner alone, a second round from sign-off's extraction of the first round's layout, and a third from the flow's final extraction of the second round's.
 - Release 1.0 (run r37): setup, hold, electrical limits, clock slew and skew in every mode and corner, DRC, LVS, antennas, IR drop, idle power, utilization and the die goal.
 - Release 1.1 (run r64, `make signoff` from an empty build): setup, hold, electrical limits, clock slew, the clock tree's insertion delay and skew at the slow corner with sign-off's capacitance, frozen read at 72.6% of full-load read, idle at 13.7% (3.064 mW, 0.338 mW below run r47's, where 0.10 mW was asked) and write at 17.9%, DRC, LVS, antennas, IR drop, utilization and the die goal; sign-off reads SIGNOFF OPEN with only the tool row open. Its flow builds the reset nets as trees: the worst reset pin reads 0.425 ns of slew, 6 of 3,183 over 0.3 ns (record of runs r63 and r64). Its previous commit, dfba05a (run r56), met the same targets without the trees.
@@ -85,6 +104,7 @@ Closed:
 - The interpolator, the Viterbi detector and the timing loop were looked through for the product register's pattern. Only the detector's branch-metric register has it (0.31 mW in both reads of r37), and it stays: on r56's layout at the slow corner (`scripts/viterbi_paths.tcl`, `runs/r56_viterbi_paths.txt`) its distance logic and the add-compare-select step each take over 4 ns of the 7.30 ns cycle, so they cannot share one (specification, section Equalizer operands).
 
 Open:
+- Run r65 (the read restart and status mends): setup -0.309 ns, sign-off's clock item, the clock tree check and the record item (record of run r65).
 - The top-layer tool row, which fails the same way with signoff 1.6d in every sign-off from r13 to r64 and in runs of the item alone on r39's, r47's and r56's builds, the last twice (records of runs r37, r57 to r62, and r63 and r64).
 - Instances: 33,226 in r64, 33,087 in r56 and 31,747 in r37, against about 31,000 (records of runs r33 and r39).
 - A reset net that a pad drives straight keeps the placement's buffers: `u_rst_host.stages[1]` reads 0.425 ns of reset slew in r64, the worst of 3,183 pins, and 6 read over 0.3 ns (record of runs r63 and r64).
