@@ -57,7 +57,7 @@ Sign-off read SIGNOFF FAIL with 25 checks passing, failing on slack, clocks and 
 
 - Clock tree (``make clock-tree``, slow corner, sign-off's capacitance): ``core_clk`` 3.362 to 4.067 ns (0.705 ns), ``host_clk`` 3.480 to 5.509 ns (2.029 ns), ``adc_clk`` 1.496 to 1.842 ns (0.346 ns). The limits are 3.5 ns of insertion delay and 0.6 ns of skew. Release 1.1 (r64) read 2.829 to 3.349 ns, 0.508 ns and 0.373 ns.
 - Sign-off's clock item: host_clk's port-register skew 0.955 ns at ``u_tx_fifo.u_tx_fifo_ram.a_capture`` (limit 0.6 ns), and 172.6 ps of clock slew at the typical corner on ``u_equalizer.partial[160]`` (18 of 3,188 pins over 150 ps).
-- Own checks: xprop, clock gating (92.7%), scan shift (2,644, 388 and 156 flops), TopMetal2 spacing, signal layers, floorplan (34,384 instances, 54.9% routed utilization) and MBIST on the final netlist pass. Power: full-load read 22.480 mW, frozen read 16.070 mW (71.5%), write 3.877 mW (17.2%), idle 3.013 mW (13.4%).
+- Own checks: xprop, clock gating (92.7%), scan shift (2,644, 388 and 156 flops), TopMetal2 spacing, signal layers, floorplan (34,384 instances, 54.9% routed utilization) and MBIST on the final netlist pass, and so does ``make ir`` at 1.25 times every workload. Power: full-load read 22.480 mW, frozen read 16.070 mW (71.5%), write 3.877 mW (17.2%), idle 3.013 mW (13.4%).
 
 The two clock misses
 --------------------

@@ -21,7 +21,7 @@ Run r65 is `make signoff` from an empty build of commit ecf7315 (42541a1 with gl
 - Setup -0.309 ns in func and mbist at six endpoints, from `u_reg_bridge.core_addr[0]` into the read root clock gate; hold +0.059 ns.
 - Sign-off's clock item fails on `host_clk`'s port-register skew (0.955 ns) and on 172.6 ps of clock slew at the typical corner (18 pins). The clock tree check reads `core_clk` at 3.362 to 4.067 ns and `host_clk`'s skew at 2.029 ns, against 3.5 and 0.6 ns. The transmit FIFO's clock switch gate lies 242 um from its one load, and the whole `core_clk` tree arrives about 0.4 ns later than in r64.
 - The record item fails, since `runs/signoff.csv` holds release 1.1's figures, and the top-layer tool row is open.
-- DRC, LVS, antennas, IR drop, electrical limits, the bench on RTL and netlists, coverage, mutants and equivalence pass, as do the power, clock gating, scan shift, TopMetal2 spacing, signal layer and floorplan checks: full-load read 22.48 mW, frozen read 71.5%, write 17.2%, idle 13.4%, 34,384 instances at 54.9%.
+- DRC, LVS, antennas, IR drop, electrical limits, the bench on RTL and netlists, coverage, mutants and equivalence pass, as do the power, IR, MBIST, clock gating, scan shift, TopMetal2 spacing, signal layer and floorplan checks: full-load read 22.48 mW, frozen read 71.5%, write 17.2%, idle 13.4%, 34,384 instances at 54.9%.
 It is not signed off, and it is not a release: the clock tree misses its limits on this placement (record of run r65), and release 1.1 below stays the last layout that met them, with the four faults in its RTL.
 No ECO script or metal-change patch was made for these mends, since the chip was laid out again.
 
