@@ -71,6 +71,7 @@ class ReadPath:
         self.start_pending = 0
         self.capture_request = 0
         self.capture_answered = 1
+        self.chan_release = 0
         self.capture_off = 0
         self.config = 0
         self.lms_shift = 0
@@ -453,7 +454,9 @@ class ReadPath:
             if self.capture_answered and (not read_gate_next
                                           or self.start_pending):
                 n_capture_request = 0
-            if capture_on:
+            if not self.chan_release:
+                n_capture_answered = 0
+            elif capture_on:
                 n_capture_answered = 1
         n_capture_off = int(not self.capture_request and not capture_on)
         n_count = self.sample_count + 1 if pop else self.sample_count
@@ -493,6 +496,7 @@ class ReadPath:
         self.gate_q, self.start_pending = int(bool(read_gate)), n_start_pending
         self.capture_request = n_capture_request
         self.capture_answered = n_capture_answered
+        self.chan_release = 1
         self.capture_off = n_capture_off
         if self.clear:
             self._clear_units()

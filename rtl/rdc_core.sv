@@ -63,6 +63,7 @@ module rdc_core #(
 
   // CHANNEL DOMAIN
   logic        capture_request;
+  logic        chan_release;
   logic        read_gate_chan;
   logic        write_gate_chan;
   logic        capture_on;
@@ -234,9 +235,11 @@ module rdc_core #(
     .rst_out_n(rst_link_core_n)
   );
 
+  // The channel side leaves reset after the read path has taken the core side's release,
+  // so that the capture handshake knows which requests the channel side can still act on.
   reset_sync u_rst_chan (
     .clk      (adc_clk),
-    .rst_in_n (rst_chan_n && rst_core_n),
+    .rst_in_n (rst_chan_n && rst_core_n && (chan_release || test_mode)),
     .test_mode(test_mode),
     .rst_out_n(rst_chan_sync_n)
   );
@@ -568,6 +571,7 @@ module rdc_core #(
     .gain             (gain),
     .offset           (offset),
     .capture_request  (capture_request),
+    .chan_release     (chan_release),
     .capture_on       (capture_on_core),
     .sample_valid     (sample_rd_valid),
     .sample_data      (sample_rd_data),

@@ -29,6 +29,7 @@ module read_path #(
 
   // SAMPLE FIFO, core side
   output logic        capture_request,   // to the channel capture, held until answered
+  output logic        chan_release,      // the channel side may leave its reset
   input  logic        capture_on,        // channel capture state, synchronized to core_clk
   input  logic        sample_valid,
   input  logic [7:0]  sample_data,
@@ -132,7 +133,9 @@ module read_path #(
   // so the capture starts and stops as the gate does. Otherwise it rises with the start of the next
   // read, and it falls only after the channel side has answered it, so a gate pulse shorter than the
   // round trip still captures and the read ends only once the capture has stopped. A channel reset
-  // counts as the answer, so a read can end while the channel side is held in reset.
+  // counts as the answer while the channel side is held in reset, so a read can end during it.
+  // The channel side leaves reset only after chan_release rises, one edge after the core side,
+  // and a request still high then waits for the capture that it starts.
   assign request_rise = !capture_request && (start || (state == IDLE && read_gate_next));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,11 +150,15 @@ module read_path #(
 
   always_ff @(posedge clk or negedge chan_rst_n) begin
     if (!chan_rst_n) begin
+      chan_release     <= 1'b0;
       capture_answered <= 1'b1;
-    end else if (request_rise) begin
-      capture_answered <= 1'b0;
-    end else if (capture_on) begin
-      capture_answered <= 1'b1;
+    end else begin
+      chan_release <= 1'b1;
+      if (request_rise || !chan_release) begin
+        capture_answered <= 1'b0;
+      end else if (capture_on) begin
+        capture_answered <= 1'b1;
+      end
     end
   end
 

@@ -41,6 +41,10 @@ step core-status-test sh -c 'mkdir -p build/core_status/old &&
   for unit in read_path reg_file timing_loop rdc_core; do git show 6070243:rtl/$unit.sv >build/core_status/old/$unit.sv || exit 1; done &&
   tests/unit/run_core_status.sh --revision build/core_status/old/read_path.sv build/core_status/old/reg_file.sv \
     build/core_status/old/timing_loop.sv build/core_status/old/rdc_core.sv --expect-fail'
+step chan-reset-test sh -c 'mkdir -p build/core_status/chan_reset &&
+  for unit in read_path rdc_core; do git show b457872:rtl/$unit.sv >build/core_status/chan_reset/$unit.sv || exit 1; done &&
+  tests/unit/run_core_status.sh --cases chan_reset_read --revision build/core_status/chan_reset/read_path.sv \
+    build/core_status/chan_reset/rdc_core.sv --expect-fail'
 step loop-budget-test sh -c "mkdir -p build/core_status/budget &&
   sed 's/LOOP_BUDGET = 13;/LOOP_BUDGET = 10;/' rtl/timing_loop.sv >build/core_status/budget/timing_loop.sv &&
   ! cmp -s rtl/timing_loop.sv build/core_status/budget/timing_loop.sv &&

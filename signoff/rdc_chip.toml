@@ -136,6 +136,12 @@ modes = ["func", "mbist"]
 reason = "each reset pin is asserted asynchronously and released through a two-stage reset_sync in every domain that it reaches, shared structures included"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core.u_read_path.chan_release"]
+modes = ["func", "mbist"]
+reason = "the channel side's reset synchronizer waits for the read path's release flag, which the core side of the channel reset clears asynchronously and sets one core_clk edge after its release; test_mode blocks it"
+
+[[crossing]]
 scheme = "synchroniser"
 from = [
   "u_core.u_sample_fifo.wr_gray",

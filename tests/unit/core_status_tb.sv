@@ -468,6 +468,85 @@ module core_status_tb;
     end
   endtask
 
+  // CHANNEL RESET DURING A READ
+  // The gate falls close to the end of a channel reset, stepped from inside the reset to a few
+  // adc_clk cycles after it over the reads. The counts must be final at read_done, and the next
+  // read must take only its own samples.
+  task automatic read_counts(input string what, output logic [31:0] count, output logic [31:0] cycles);
+    logic [31:0] status;
+    logic [31:0] later_count;
+    logic [31:0] later_cycles;
+    wait_read_done(what, status);
+    register_read(SAMPLE_COUNT, count);
+    register_read(ADC_CYCLES, cycles);
+    adc_cycles(30);
+    register_read(SAMPLE_COUNT, later_count);
+    register_read(ADC_CYCLES, later_cycles);
+    if (later_count != count || later_cycles != cycles) begin
+      error($sformatf("%s: counts moved after read_done, SAMPLE_COUNT %0d to %0d, ADC_CYCLES %0d to %0d",
+                      what, count, later_count, cycles, later_cycles));
+    end
+  endtask
+
+  task automatic chan_reset_case();
+    localparam int READS = 16;
+    logic [31:0] count;
+    logic [31:0] cycles;
+    real         width;
+    real         first;
+    real         last;
+    real         landing;
+    real         lead;
+    int          mark;
+    string       what;
+    // held for 3 cycles of the slowest clock, at least 60 ns
+    width = (3.0 * adc_period + 5.0 > 60.0) ? 3.0 * adc_period + 5.0 : 60.0;
+    first = -width / 2.0;
+    last = 5.0 * adc_period + 60.0;
+    power_on();
+    for (int read = 0; read < READS; read++) begin
+      // the register file takes a CONTROL write about 170 ns after its first byte is sent
+      landing = first + (last - first) * read / (READS - 1);
+      lead = 170.0 - width - landing;
+      what = $sformatf("read %0d, CONTROL = 0 about %0.0f ns after the channel reset", read, landing);
+      mark = end_packets;
+      register_write(CONTROL, 32'h1);
+      adc_cycles(40);
+      fork
+        begin
+          if (lead < 0.0) begin
+            #(-lead);
+          end
+          register_write(CONTROL, 32'h0);
+        end
+        begin
+          if (lead > 0.0) begin
+            #(lead);
+          end
+          rst_chan_n = 1'b0;
+          #(width);
+          rst_chan_n = 1'b1;
+        end
+      join
+      read_counts(what, count, cycles);
+      expect_end_packets(mark, 1, what);
+      $display("NOTE %s: SAMPLE_COUNT %0d, ADC_CYCLES %0d", what, count, cycles);
+
+      what = $sformatf("read %0d, the next read", read);
+      mark = end_packets;
+      host_cycles(10);
+      register_write(CONTROL, 32'h1);
+      adc_cycles(94);
+      register_write(CONTROL, 32'h0);
+      read_counts(what, count, cycles);
+      if (count != cycles || count == 0) begin
+        error($sformatf("%s: SAMPLE_COUNT %0d, ADC_CYCLES %0d", what, count, cycles));
+      end
+      expect_end_packets(mark, 1, what);
+      host_cycles(10);
+    end
+  endtask
+
   // WRITE END STATUS
   int write_misses = 0;
   int first_miss = -1;
@@ -602,6 +681,7 @@ module core_status_tb;
     case (case_name)
       "restart_drain", "restart_slow": restart_case();
       "short_read": short_read_case();
+      "chan_reset_read": chan_reset_case();
       "write_end_status": write_case();
       "loop_slow_adc": loop_case(loop_sweep != 0);
       default: give_up("unknown +case");

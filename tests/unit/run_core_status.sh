@@ -23,6 +23,10 @@ restart_slow@60:900
 short_read@80:400
 short_read@500:800
 short_read@1000:1500
+chan_reset_read@10:600
+chan_reset_read@40:1000
+chan_reset_read@500:5000
+chan_reset_read@1000:8000
 write_end_status@10:4000
 loop_slow_adc@40:2000
 loop_slow_adc@16:8000:+loop_sweep=1
