@@ -309,7 +309,7 @@ Reading
 -------
 
 The controller raises ``read_gate`` to read a sector and lowers it at the end.
-Only samples captured while the gate, synchronized into the channel domain, is high enter the sample FIFO.
+Only samples captured while the capture request, synchronized into the channel domain, is high enter the sample FIFO.
 When the gate rises, the sample FIFO and the read path start empty, the timing loop, gain, offset and level tracking restart from their reset values, and the equalizer keeps its taps.
 The read path takes one sample per core cycle at most and detects one bit per bit instant.
 
