@@ -81,6 +81,7 @@ Each domain has its own active-low reset pin.
 A reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it reaches.
 It must be held low for at least 3 cycles of the slowest of ``core_clk``, ``adc_clk`` and ``host_clk`` (60 ns at nominal clocks), and the clocks must run while it is low.
 The resets can be released in any order, because each structure shared by two domains waits until both are out of reset.
+In the channel domain, ``rst_chan_n`` and ``rst_core_n`` are released two ``adc_clk`` edges after a flag that the core side sets one ``core_clk`` edge after its own release, so the channel side always leaves them after the core side.
 The reset pins have no timing budget toward the board beyond this length.
 
 ==============  ==========================================================  =================================================================================================

@@ -280,7 +280,8 @@ Drain and end of a read
 
 The channel capture follows a capture request from the read path, not ``read_gate`` itself.
 While the read path is idle and the channel side has answered, the request changes at the same edge as ``read_gate``, so the capture of a read starts and stops as the gate does.
-The request falls only once the synchronized ``capture_on`` has risen, or a channel reset has come, so a gate pulse shorter than the round trip through the channel domain still captures.
+The request falls only once the synchronized ``capture_on`` has risen, or while the core side of a channel reset is low, so a gate pulse shorter than the round trip through the channel domain still captures.
+The release flag ``chan_release`` rises one edge after the core side leaves the reset, and the channel side leaves it only after that, so a request still high at that edge waits for the capture that it starts, and one that fell before it starts none.
 
 The read path drains when the request is 0, ``capture_on`` has been 0 for a cycle, the sample FIFO shows no sample and every stage is empty.
 The extra cycle covers the last sample's write pointer, which crosses in its own synchronizer and can arrive one cycle after ``capture_on`` falls.
@@ -308,7 +309,7 @@ The request then falls once answered, the read drains as above, and done goes st
 ``read_active`` so stays 1 between the two reads, and ``read_done`` stays 0.
 
 The read root clock gate opens while ``read_gate`` or ``tap_write`` is 1, the read path is not idle, or the core domain is in reset.
-Only the state register, the clear flag, the capture request and its answer run on the free clock.
+Only the state register, the clear flag, the capture request, its answer and the release flag run on the free clock.
 ``LOOP_CONFIG`` is taken in the first cycle of a read and holds for the whole read.
 Inside, every register group has a local gate: the pipeline stages and delay lines by their valid bits, the taps by tap writes and LMS updates, the gain, offset and levels by ``adapt_enable`` and the valid bit of their stage.
 The LMS delay line is gated by ``adapt_enable``, so with adaptation frozen the LMS logic sees no change.

@@ -120,7 +120,7 @@ Core-level bench
 ----------------
 
 ``core_status_tb`` (``tests/unit/run_core_status.sh``) runs the chip's RTL at its pins with ``adc_clk`` periods the chip bench does not use, and checks the status registers and packets of the interface note.
-CI runs it, and runs it again on the read path, register file, timing loop and core of commit 6070243, where every case must fail.
+CI runs it, and runs it again on the read path, register file, timing loop and core of commit 6070243, where every case must fail, and ``chan_reset_read`` on the read path and core of commit b457872, where it must fail.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +137,9 @@ CI runs it, and runs it again on the read path, register file, timing loop and c
    * - ``short_read``
      - 80, 500, 1000 ns
      - gate pulses of about 11 host cycles: both counts equal at ``read_done`` and unchanged later
+   * - ``chan_reset_read``
+     - 10, 40, 500, 1000 ns
+     - 16 reads, each with a channel reset of 60 ns or 3 ``adc_clk`` cycles plus 5 ns, and ``read_gate`` falling from inside the reset to 5 ``adc_clk`` cycles after it: counts unchanged 30 ``adc_clk`` cycles after ``read_done`` and one read end packet; the next read, of 94 ``adc_clk`` cycles, with ``SAMPLE_COUNT`` equal to ``ADC_CYCLES`` and not 0
    * - ``write_end_status``
      - 10 ns
      - 300 writes of 1 to 3 words with STATUS polled back to back: the first STATUS with ``write_active`` clear carries an end flag
