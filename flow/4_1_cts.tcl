@@ -382,13 +382,12 @@ proc build_tree {net} {
       }
       set items [list $items]
       set last 1
-      # A logic cell (the OR of a FIFO clock switch) is too weak for that
-      # wire: its buffer goes beside it instead. In run r39 the receive FIFO's
-      # switch drove a buffer 300 um away, at 1.12 ns of slew and 0.88 ns of
-      # delay once routed, and its port A sinks arrived 1.4 ns after
-      # host_clk's earliest.
+      # A logic cell or a clock gate (the OR and the gates of a FIFO clock
+      # switch) is too weak for that wire: its buffer goes beside it instead.
+      # A switch driving a buffer 250 to 300 um away read over 1 ns of slew
+      # and 0.9 to 1.1 ns of delay once routed.
       set driver [driver_of $net]
-      if {![regexp {^sg13g2_(buf|dlygate|inv|slgcp|IOPad)} [[$driver getMaster] getName]]} {
+      if {![regexp {^sg13g2_(buf|dlygate|inv|IOPad)} [[$driver getMaster] getName]]} {
         buffer_loads [lmap item [lindex $items 0] {
           set iterm [lindex $item 0]
           get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
