@@ -106,7 +106,6 @@ class ReadPath:
         self.ev = 0
         self.armed = 0
         self.pending = 0
-        self.starved_q = 0
         self.since_update = 0
         self.first_wait = 0
         self.since_first = 0
@@ -218,9 +217,8 @@ class ReadPath:
         n_armed = self.armed
         n_pending = self.pending
         n_first_wait = self.first_wait
-        # a cycle with the queue empty, after another such cycle, is input rate
-        starved = not self.queue
-        counting = not (starved and self.starved_q)
+        # a cycle with the queue empty waits for the input
+        counting = bool(self.queue)
         n_since_first = min(self.since_first + counting, 15)
         n_since_update = min(self.since_update + counting, 15)
         if emit:
@@ -473,7 +471,6 @@ class ReadPath:
         self.armed, self.pending = n_armed, n_pending
         self.first_wait, self.since_first = n_first_wait, n_since_first
         self.since_update = n_since_update
-        self.starved_q = int(starved)
         self.iv, self.xin = n_iv, n_xin
         self.pv, self.prod, self.xp = n_pv, n_prod, n_xp
         self.zv, self.z, self.acc, self.xa = n_zv, n_z, n_acc, n_xa

@@ -147,37 +147,32 @@ module timing_loop (
   // Counts from a phase update to the first bit issued after it, and from
   // that bit to the next one, whose arrival at tap 0 puts the first bit at
   // the cursor; the rest of the way to the applied error is fixed.
-  // At 100 MS/s the queue never runs empty for two cycles in a row, so every further
-  // cycle of a longer gap (a slower adc_clk, a channel reset) is input rate and is not counted.
+  // With a sample in the queue every cycle takes a sample or issues a bit,
+  // so only those cycles count. A cycle with the queue empty waits for the
+  // input at any adc_clk, and a bit issued in such a cycle ends the count.
   logic       armed;
-  logic       starved;
-  logic       starved_q;
   logic       counting;
   logic       pending;
   logic [3:0] since_update;
   logic [3:0] first_wait;
   logic [3:0] since_first;
 
-  assign starved = !queue_ready;
-  assign counting = !(starved && starved_q);
+  assign counting = queue_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed        <= 1'b0;
       pending      <= 1'b0;
-      starved_q    <= 1'b0;
       since_update <= '0;
       first_wait   <= '0;
       since_first  <= '0;
     end else if (clear) begin
       armed     <= 1'b0;
       pending   <= 1'b0;
-      starved_q <= 1'b0;
     end else begin
       if (emit && pending) begin
         assert (int'(first_wait) + int'(since_first) + LOOP_FIXED <= LOOP_BUDGET);
       end
-      starved_q <= starved;
       if (counting && since_update != 4'd15) begin
         since_update <= since_update + 4'd1;
       end

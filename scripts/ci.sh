@@ -49,6 +49,13 @@ step loop-budget-test sh -c "mkdir -p build/core_status/budget &&
   sed 's/LOOP_BUDGET = 13;/LOOP_BUDGET = 10;/' rtl/timing_loop.sv >build/core_status/budget/timing_loop.sv &&
   ! cmp -s rtl/timing_loop.sv build/core_status/budget/timing_loop.sv &&
   tests/unit/run_core_status.sh --cases loop_slow_adc@10 --revision build/core_status/budget/timing_loop.sv --expect-fail"
+step loop-latency-test sh -c 'mkdir -p build/core_status/latency &&
+  git show 4aa1ef2:rtl/timing_loop.sv >build/core_status/latency/timing_loop.sv &&
+  tests/unit/run_core_status.sh --cases loop_slow_adc@18,loop_slow_adc@13.68 \
+    --revision build/core_status/latency/timing_loop.sv --expect-fail'
+
+# READ PATH AGAINST ITS MODEL, CYCLE BY CYCLE
+step read-path tests/unit/run_read_path.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make --no-print-directory ci-flow

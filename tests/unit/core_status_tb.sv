@@ -55,7 +55,8 @@ module core_status_tb;
   string record_folder = "build/core_status/records";
   string workload_file = "tests/cases/read_workload.adc.hex";
   int    write_count = 300;
-  int    loop_sweep = 0;                   // every proportional and integral shift pair
+  int    loop_sweep = 0;                   // 1: proportional 2 to 6, integral 8 to 14
+                                           // 2: proportional 1 to 3, integral 0 to 6
   int    errors = 0;
 
   initial begin
@@ -644,7 +645,7 @@ module core_status_tb;
              what, loop_config, count, cycles, word_packets);
   endtask
 
-  task automatic loop_case(input bit sweep_config);
+  task automatic loop_case(input int sweep_config);
     string  path;
     int     handle;
     int     record;
@@ -657,11 +658,11 @@ module core_status_tb;
         break;
       end
       $fclose(handle);
-      if (!sweep_config) begin
+      if (sweep_config == 0) begin
         record_read(path, LOOP_DEFAULT, $sformatf("record %0d", record));
       end else begin
-        for (int kp = 2; kp <= 6; kp++) begin
-          for (int ki = 8; ki <= 14; ki++) begin
+        for (int kp = (sweep_config == 2 ? 1 : 2); kp <= (sweep_config == 2 ? 3 : 6); kp++) begin
+          for (int ki = (sweep_config == 2 ? 0 : 8); ki <= (sweep_config == 2 ? 6 : 14); ki++) begin
             record_read(path, {LOOP_DEFAULT[31:8], 4'(ki), 4'(kp)},
                         $sformatf("record %0d, Kp %0d Ki %0d", record, kp, ki));
           end
@@ -683,7 +684,7 @@ module core_status_tb;
       "short_read": short_read_case();
       "chan_reset_read": chan_reset_case();
       "write_end_status": write_case();
-      "loop_slow_adc": loop_case(loop_sweep != 0);
+      "loop_slow_adc": loop_case(loop_sweep);
       default: give_up("unknown +case");
     endcase
     register_read(CHIP_ID, id);

@@ -31,6 +31,8 @@ write_end_status@10:4000
 loop_slow_adc@40:2000
 loop_slow_adc@16:8000:+loop_sweep=1
 loop_slow_adc@20:8000:+loop_sweep=1
+loop_slow_adc@18:8000:+loop_sweep=2
+loop_slow_adc@13.68:8000:+loop_sweep=2
 loop_slow_adc@10:2000"
 
 # OPTIONS

@@ -2,7 +2,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/read_path/unit"
-cases="${1:-workload,frozen,acquisition,fast,drain,long}"
+cases="${1:-workload,frozen,acquisition,fast,drain,long,slow_loop}"
 mkdir -p "$build"
 
 "${PYTHON_EXE:-python3}" "$root/model/make_read_vectors.py" --no-cases \
