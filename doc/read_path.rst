@@ -246,10 +246,11 @@ The updated sample reaches the cursor when the next bit sample enters the equali
 The two waits depend on the pattern of valid cycles and on the bit-to-sample ratio, and together they may take 4 cycles.
 With ``|e|`` at most 511, a proportional shift of 3 or more keeps every correction below one sample period.
 A shift of 1 or 2 can move the phase by up to four or two sample periods, and a shift of 0 by up to eight, after which the first updated bit waits for the window to take that many samples.
-At 100 MS/s the model sees at most 11 cycles over the read cases and at most 12 over the sweep above and over shifts 1 to 4 with random integral shifts (8 to 14) at ratios 0.97 to 1.03, which leaves 1 spare.
-With a shift of 0 it sees 14, and the assertion fires.
 An assertion in ``timing_loop`` checks every update against 13 cycles.
-At 100 MS/s the queue is never empty for two cycles in a row, so the assertion leaves out every further cycle of a longer gap, which comes from a slower ``adc_clk`` or a channel reset during a read.
+It counts only the cycles in which the interpolator queue holds a sample, since in each of them the window takes a sample or issues a bit.
+A cycle with the queue empty waits for the input, so the assertion leaves out every such cycle, whatever the ``adc_clk`` and during a channel reset, and the two waits in the table count only the cycles with a sample queued.
+At 100 MS/s the model, which counts the same way, sees at most 11 cycles over the read cases and over the sweep above, and at most 12 over shifts 1 to 4 with random integral shifts (8 to 14) at ratios 0.97 to 1.03, which leaves 1 spare.
+With a shift of 0 it sees 13 over that sweep, with none spare, and a correction of up to eight sample periods can hold the first updated bit for eight queued samples, which takes the count past 13, so 0 is not allowed.
 
 Viterbi detector
 ----------------
@@ -385,11 +386,14 @@ The readback is the sum of the mark edges through a Gaussian step of PW50 1.25 b
      - 1.03, +3, 8%
      - adaptation on, reset taps
 
+The unit bench has one more case, ``slow_loop``: 1080 samples of the pull-in record of the timing loop section (600 data bits, nominal gain, no offset or asymmetry) at a ratio of 1.0135, with ``adc_clk`` at 18 ns, adaptation off and ``LOOP_CONFIG`` 0x9B1 (proportional shift 1).
+The loop does not lock on it with that shift, so it has no data check and no testbench files; the bench compares every cycle with the model, and the loop-latency assertion must not fire.
+
 The converged taps of ``frozen`` come from a model run of ``workload``, with the gain that run reached folded into them, because a frozen read keeps the reset gain.
 The model detects every data bit of every case.
 It also does so with eight other seeds and starting phases per case at noise of 2.5, 5.5 and 7 codes RMS, and with up to 16 of the first samples dropped, which covers the uncertain start of capture at the chip level.
 
-For the unit bench the model turns the samples into core cycles as in section ADC crossing of the specification, with ``adc_clk`` 3.1 ns after ``core_clk`` and the sample shown in the cycle after the second synchronizer edge that follows its write.
+For the unit bench the model turns the samples into core cycles as in section ADC crossing of the specification, with ``adc_clk`` at 10 ns (18 ns in ``slow_loop``), 3.1 ns after ``core_clk``, and the sample shown in the cycle after the second synchronizer edge that follows its write.
 ``NAME.stim.hex`` holds per core cycle the read gate, the capture state, a sample arrival with its data and any tap write, and ``NAME.expect.hex`` holds per cycle the pop, the detected bit, the word and end marker, the status, the equalizer output and the phase.
 The bench keeps its own sample FIFO, drives ``read_path`` from these files and compares every cycle.
 Its ``drain2`` run contains ``drain1`` and ``drain2`` back to back.

@@ -120,7 +120,7 @@ Core-level bench
 ----------------
 
 ``core_status_tb`` (``tests/unit/run_core_status.sh``) runs the chip's RTL at its pins with ``adc_clk`` periods the chip bench does not use, and checks the status registers and packets of the interface note.
-CI runs it, and runs it again on the read path, register file, timing loop and core of commit 6070243, where every case must fail, and ``chan_reset_read`` on the read path and core of commit b457872, where it must fail.
+CI runs it, and runs it again on the read path, register file, timing loop and core of commit 6070243, where every case must fail, ``chan_reset_read`` on the read path and core of commit b457872, where it must fail, and ``loop_slow_adc`` at 18 and 13.68 ns on the timing loop of commit 4aa1ef2, where it must fail.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +144,12 @@ CI runs it, and runs it again on the read path, register file, timing loop and c
      - 10 ns
      - 300 writes of 1 to 3 words with STATUS polled back to back: the first STATUS with ``write_active`` clear carries an end flag
    * - ``loop_slow_adc``
-     - 10, 16, 20, 40 ns
-     - six records at ratios 0.995 to 1.02, at 16 and 20 ns with every proportional shift 2 to 6 and integral shift 8 to 14: the loop-latency assertion never fires
+     - 10, 13.68, 16, 18, 20, 40 ns
+     - six records at ratios 0.995 to 1.02, at 16 and 20 ns with every proportional shift 2 to 6 and integral shift 8 to 14, at 13.68 and 18 ns with every proportional shift 1 to 3 and integral shift 0 to 6: the loop-latency assertion never fires
 
 The write case catches the one-cycle gap of commit 6070243 in 11 to 16 of its 300 writes, depending on the phase of ``core_clk``.
-At 16 and 20 ns the old assertion fired only at some clock phases, and at 40 ns it fired in the first read at every phase.
+At 16 and 20 ns the assertion of commit 6070243 fired only at some clock phases, and at 40 ns it fired in the first read at every phase.
+At 13.68 and 18 ns the assertion of commit 4aa1ef2, which counted the first empty cycle of every gap in the sample queue, fires with a proportional shift of 1.
 CI also runs the 10 ns loop case with the loop budget cut to 10 cycles, where the assertion must fire.
 The bench checks read end packets and counts but not the detected bits, and it keeps ``host_tx_ready`` high.
 
