@@ -205,7 +205,7 @@ $(eval $(call stage,4_1_cts,$(RESULTS)/3_4_detail_place.odb,))
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb,flow/scan_reorder.tcl))
 $(eval $(call stage,4_3_mbist_hold,$(RESULTS)/4_2_cts_repair.odb,constraints/mbist.sdc))
 $(eval $(call stage,4_4_laser_hold,$(RESULTS)/4_3_mbist_hold.odb,))
-$(eval $(call stage,5_1_global_route,$(RESULTS)/4_4_laser_hold.odb,flow/clock_balance.tcl))
+$(eval $(call stage,5_1_global_route,$(RESULTS)/4_4_laser_hold.odb,))
 $(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,))
 $(eval $(call stage,6_1_fill,$(RESULTS)/5_2_detail_route.odb,))
 $(eval $(call stage,7_1_eco,$(RESULTS)/6_1_fill.odb,flow/eco.tcl constraints/shift.sdc constraints/mbist.sdc \

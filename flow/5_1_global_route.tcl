@@ -67,8 +67,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-source [file join [file dirname [info script]] clock_balance.tcl]
-balance_clocks "global route"
 
 # REPAIR
 # Global-route parasitics are the first that see the long nets, so the
@@ -87,8 +85,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 legalize_around_clock
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
-estimate_parasitics -global_routing
-report_clock_span "design repair"
 
 # Rebuffer chains stay: removing cells from globally routed nets left their
 # segments disconnected (GRT-0267), and taking out 98 of them here cost
@@ -99,8 +95,6 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
 global_route -start_incremental
 legalize_around_clock
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
-estimate_parasitics -global_routing
-report_clock_span "timing repair"
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -109,7 +103,6 @@ check_antennas -report_file $reports/5_1_antennas.rpt
 
 # REPORTS
 estimate_parasitics -global_routing
-report_clock_span "antenna repair"
 report_design_area
 set timing_report $reports/5_1_timing.rpt
 report_worst_slack -max -digits 3 > $timing_report
