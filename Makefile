@@ -191,15 +191,18 @@ check-tests:
 # trim-parasitics, then make ECO=2 gds. With ECO=3 a third round follows,
 # the second round's script again, from the flow's own final extraction of
 # the second round's views at sign-off's corners: make ECO=2
-# retrim-parasitics, then make ECO=3 gds. make signoff runs all of these,
+# retrim-parasitics, then make ECO=3 gds. With ECO=4 the clock round
+# follows, from the same extraction of the third round's views: make ECO=3
+# clock-parasitics, then make ECO=4 gds. make signoff runs all of these,
 # and the extractions each time, so run it on a build whose ECO rounds have
 # not run yet (an empty one for a release).
 ECO ?= 0
-FINAL_INPUT = $(if $(filter 3,$(ECO)),7_4_retrim,$(if $(filter 2,$(ECO)),7_3_trim,$(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill)))
+FINAL_INPUT = $(if $(filter 4,$(ECO)),7_5_clock,$(if $(filter 3,$(ECO)),7_4_retrim,$(if $(filter 2,$(ECO)),7_3_trim,$(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill))))
 ECO_PARASITICS = $(abspath $(BUILD))/eco/parasitics
 TRIM_PARASITICS = $(abspath $(BUILD))/trim/parasitics
 RETRIM_PARASITICS = $(abspath $(BUILD))/retrim/parasitics
-export FINAL_INPUT ECO_PARASITICS TRIM_PARASITICS RETRIM_PARASITICS
+CLOCK_PARASITICS = $(abspath $(BUILD))/clock/parasitics
+export FINAL_INPUT ECO_PARASITICS TRIM_PARASITICS RETRIM_PARASITICS CLOCK_PARASITICS
 
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_4_detail_place.odb,))
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb,flow/scan_reorder.tcl))
@@ -215,6 +218,8 @@ $(eval $(call stage,7_3_trim,$(RESULTS)/7_2_laser_hold.odb,flow/eco.tcl constrai
   $(TRIM_PARASITICS)/slow_1p08V_125C.spef $(TRIM_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,7_4_retrim,$(RESULTS)/7_3_trim.odb,flow/7_3_trim.tcl flow/eco.tcl constraints/shift.sdc \
   constraints/mbist.sdc $(RETRIM_PARASITICS)/slow_1p08V_125C.spef $(RETRIM_PARASITICS)/fast_1p32V_m40C.spef))
+$(eval $(call stage,7_5_clock,$(RESULTS)/7_4_retrim.odb,flow/eco.tcl constraints/shift.sdc constraints/mbist.sdc \
+  $(CLOCK_PARASITICS)/slow_1p08V_125C.spef $(CLOCK_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,6_2_final,$(RESULTS)/$(FINAL_INPUT).odb,))
 
 .PHONY: cts route final gds signoff
@@ -300,12 +305,21 @@ retrim-parasitics: $(RESULTS)/6_2_final.odb
 	cp $(RESULTS)/6_final_slow.spef $(RETRIM_PARASITICS)/slow_1p08V_125C.spef
 	cp $(RESULTS)/6_final_fast.spef $(RETRIM_PARASITICS)/fast_1p32V_m40C.spef
 
-# The whole chip with its three ECO rounds, then sign-off and the own checks.
+# The same for the clock round.
+.PHONY: clock-parasitics
+clock-parasitics: $(RESULTS)/6_2_final.odb
+	@mkdir -p $(CLOCK_PARASITICS)
+	cp $(RESULTS)/6_final_slow.spef $(CLOCK_PARASITICS)/slow_1p08V_125C.spef
+	cp $(RESULTS)/6_final_fast.spef $(CLOCK_PARASITICS)/fast_1p32V_m40C.spef
+
+# The whole chip with its three ECO rounds and the clock round, then
+# sign-off and the own checks.
 signoff:
 	$(MAKE) --no-print-directory ECO=0 eco-parasitics
 	$(MAKE) --no-print-directory ECO=1 trim-parasitics
 	$(MAKE) --no-print-directory ECO=2 retrim-parasitics
-	$(MAKE) --no-print-directory ECO=3 $(FINAL)/rdc_chip.gds
+	$(MAKE) --no-print-directory ECO=3 clock-parasitics
+	$(MAKE) --no-print-directory ECO=4 $(FINAL)/rdc_chip.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
 	signoff run signoff/rdc_chip.toml -D build=$(BUILD) >$(LOGS)/signoff.log 2>&1 || status=1; \

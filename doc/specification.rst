@@ -549,6 +549,16 @@ The latest are ``u_pulse_ram[1]``'s branch (3.44 ns), behind a gate buffer that 
 The first ECO round therefore gives a clock net with one load whose slew there exceeds 0.4 ns at the slow corner, above a sink more than 0.55 ns after its clock's earliest, a ``buf_16`` halfway along its routed wire; on release 1.1's database it puts one, on that net.
 With it, trial r55 read ``core_clk`` at 2.845 to 3.357 ns (0.512 ns) after the second round and 2.798 to 3.352 ns (0.555 ns) after the third, ``host_clk`` 0.546 ns and ``adc_clk`` 0.409 ns, and run r56, ``make signoff`` from an empty build, made the same layout byte for byte (record of runs r48 to r56).
 
+The third round's own routing moves the branches it changes, and nothing after it corrected that: in run r66 (commit 4aa1ef2) it read ``core_clk``'s latest sink at 3.530 ns and the equalizer's tap operands at 3.05 ns, and the extraction of its layout read 2.833 to 3.556 ns, with ``adc_clk`` at 0.719 ns and ``host_clk`` at 0.650 ns of skew.
+A clock round (``flow/7_5_clock.tcl``) therefore follows, on the final extraction of the third round's views at both corners.
+It takes each clock's sinks into a window of 0.54 ns and ``core_clk``'s below 3.45 ns: first the sinks after the cap, then the early sinks up to the window below the latest, then the late sinks down to the window past the earliest, then the early ones again.
+A move swaps the nearest clock delay cell above a sink for the next shorter or longer one, or sizes the nearest tree buffer up or down (a ``buf_2`` becomes a ``dlygate4sd1`` for a later clock), and is kept where the sink moves, the sinks below stay within the clock's span, the clock edge at them stays under 0.19 ns at the slow corner, and, for every register and SRAM below, the worst setup slack into and out of it keeps 0.03 ns and the worst hold slack 0.05 ns, or does not fall, in every mode at both corners.
+Swaps between ``dlygate4sd1`` and ``dlygate4sd2``, which share their outline and nearly their pins, keep their wires and are tried first.
+Port A's registers count with ``host_clk``, at their arrival in the function mode, which the launch path out of each gives.
+The round then mends hold as the second round does, and routes again the nets whose cells changed.
+Trial r68 ran it on run r66's third-round database: it read ``core_clk`` at 2.885 to 3.556 ns, ``host_clk`` at 2.774 to 3.313 ns and ``adc_clk`` at 1.505 to 2.019 ns in its session, and the extraction of its layout read 2.884 to 3.556 ns, 2.772 to 3.304 ns (0.532 ns) and 1.505 to 2.034 ns (0.529 ns).
+The latest sinks, ``u_equalizer.z[0]`` to ``z[6]``, sit below ``dlygate4sd3`` cells that the clock tree stage gave them for setup (useful skew, 0.6 ns after the sample operands that launch into them), with 0.069 ns of setup slack, and no swap moves them: the next shorter cell takes 0.3 ns off.
+
 
 Reset nets
 ~~~~~~~~~~
