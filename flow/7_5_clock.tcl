@@ -397,6 +397,86 @@ proc clock_moves {clock_name direction pass} {
   return $kept
 }
 
+# SETUP
+# An endpoint under the setup floor has its capture register's clock taken
+# later, or its launch register's earlier, by the same moves as above (the
+# nearest cells first), where its slack gains 5 ps, the capture sinks stay
+# under core_clk's cap (or 0.03 ns past another clock's latest sink), the
+# launch sinks no earlier than the clock's earliest sink, and the sinks below
+# keep their floors. Slacks under -1 ns are the session's artefact paths.
+proc setup_moves {} {
+  global core_cap setup_floor slew_bound
+  set kept 0
+  set tried {}
+  # The names first: a move invalidates the paths.
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $setup_floor] {
+    lappend ends [list [get_full_name [get_property $path_end endpoint]] \
+                    [get_full_name [get_property $path_end startpoint]]]
+  }
+  foreach entry $ends {
+    lassign $entry end_name start_name
+    set slack [get_property [sta::find_pin $end_name] slack_max]
+    if {![string is double -strict $slack] || $slack >= $setup_floor || $slack < -1.0} {
+      continue
+    }
+    set done 0
+    foreach {side pin_name} [list capture $end_name launch $start_name] {
+      if {$done || ![regexp {^(.*)/[^/]+$} $pin_name -> inst_name]} {
+        continue
+      }
+      set clock_pin [sta::find_pin $inst_name/CLK]
+      if {$clock_pin eq "" || $clock_pin eq "NULL" || [llength [get_property $clock_pin clocks]] != 1} {
+        continue
+      }
+      set clock_name [get_name [get_property $clock_pin clocks]]
+      if {[lsearch -exact {core_clk host_clk adc_clk} $clock_name] < 0} {
+        continue
+      }
+      set times [arrivals [skew_pins $clock_name]]
+      set first [tcl::mathfunc::min {*}$times]
+      set last [tcl::mathfunc::max {*}$times]
+      set bound [expr {$clock_name eq "core_clk" ? $core_cap : $last + 0.03}]
+      set direction [expr {$side eq "capture" ? "early" : "late"}]
+      foreach inst [lrange [cells_above $clock_pin] 0 3] {
+        set name [$inst getName]
+        if {[lsearch -exact $tried $name] >= 0} {
+          continue
+        }
+        set cell [move_for $inst $direction any]
+        if {$cell eq ""} {
+          continue
+        }
+        lappend tried $name
+        set master [[$inst getMaster] getName]
+        set sinks [clock_sinks $inst]
+        set before [sink_slacks $sinks]
+        set slew_before [worst_slew $sinks]
+        replace_cell $name $cell
+        set gained [get_property [sta::find_pin $end_name] slack_max]
+        set below [arrivals $sinks]
+        if {$side eq "capture"} {
+          set inside [expr {[tcl::mathfunc::max {*}$below] <= $bound
+                            && [worst_slew $sinks] <= max($slew_bound, $slew_before)}]
+        } else {
+          set inside [expr {[tcl::mathfunc::min {*}$below] >= $first - 0.003}]
+        }
+        if {[string is double -strict $gained] && $gained >= $slack + 0.005 && $inside
+            && [slacks_kept $before [sink_slacks $sinks]]} {
+          puts [format "clock round: setup, %s %s: %s %s to %s for %d sinks, %s %.3f to %.3f ns" \
+            $side $clock_name $name $master $cell [llength $sinks] $end_name $slack $gained]
+          incr kept
+          set done 1
+          break
+        }
+        replace_cell $name $master
+      }
+    }
+  }
+  return $kept
+}
+
 proc report_spans {label} {
   foreach clock_name {core_clk host_clk adc_clk} {
     set times [arrivals [skew_pins $clock_name]]
@@ -413,6 +493,8 @@ proc report_spans {label} {
 port_a_offsets
 eco_begin
 report_spans "before"
+for {set round 1} {$round <= 6 && [setup_moves] > 0} {incr round} {}
+report_worst_slack -max -digits 3
 foreach pass {same any} {
   foreach clock_name {core_clk host_clk adc_clk} {
     foreach direction {cap early late early} {
@@ -421,6 +503,7 @@ foreach pass {same any} {
   }
   report_spans "after the $pass-outline moves"
 }
+for {set round 1} {$round <= 6 && [setup_moves] > 0} {incr round} {}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
