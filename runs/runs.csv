@@ -99,3 +99,5 @@ r62_fourth_round,61f2323 on r61's build,signoff,-0.071,,0.051,0,0,511621,54.3,33
 r63_reset_trees,bc7b51a on r61's build,signoff,0.052,,0.051,0,0,513653,54.4,33226
 r64_release,bc7b51a (69a407c from its first ECO round's GDS step),signoff,0.052,,0.051,0,0,513653,54.4,33226
 r65_read_restart,ecf7315 (42541a1 to global routing),signoff,-0.309,,0.059,0,0,523779,54.9,34384
+r66_clock_gate,4aa1ef2,signoff,0.069,,0.061,0,0,519755,54.7,34421
+r67_clock_round,952ba00 (c12581f from its clock round),signoff,0.025,,0.059,0,0,513923,54.4,34150
