@@ -129,7 +129,7 @@ OWN_OPENROAD = openroad -no_init -exit -threads 3
 QUIET = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^OpenROAD' -e '^Features' -e 'license'
 
 .PHONY: own-checks xprop xprop-rtl clock-gating power tm2-spacing clock-tree signal-layers check-tests scan-shift \
-  floorplan-final
+  floorplan-final antenna-strict
 own-checks: xprop clock-gating power tm2-spacing signal-layers scan-shift floorplan-final mbist-final
 
 xprop:
@@ -178,6 +178,14 @@ SCAN_NETLIST = $(if $(and $(filter file,$(origin CHECK_NETLIST)),$(wildcard $(FI
 scan-shift:
 	scripts/scan_shift_sim $(SCAN_NETLIST)
 
+# The antenna ratios of the final GDS with the SRAMs' own metal and gates,
+# where a driver or diode counts only from the metal that joins it
+# (scripts/check_antenna_strict.py). It takes over half an hour.
+ANTENNA_THREADS ?= 4
+antenna-strict:
+	python3 scripts/check_antenna_strict.py $(FINAL)/rdc_chip.gds rdc_chip $(CHECKS)/antenna \
+	  --threads $(ANTENNA_THREADS) --db $(FINAL_DB)
+
 check-tests:
 	@status=0; for test in tests/checks/*.sh; do $$test || status=1; done; exit $$status
 
@@ -208,17 +216,17 @@ $(eval $(call stage,4_1_cts,$(RESULTS)/3_4_detail_place.odb,))
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb,flow/scan_reorder.tcl))
 $(eval $(call stage,4_3_mbist_hold,$(RESULTS)/4_2_cts_repair.odb,constraints/mbist.sdc))
 $(eval $(call stage,4_4_laser_hold,$(RESULTS)/4_3_mbist_hold.odb,))
-$(eval $(call stage,5_1_global_route,$(RESULTS)/4_4_laser_hold.odb,))
+$(eval $(call stage,5_1_global_route,$(RESULTS)/4_4_laser_hold.odb,flow/macro_diodes.tcl))
 $(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,))
 $(eval $(call stage,6_1_fill,$(RESULTS)/5_2_detail_route.odb,))
-$(eval $(call stage,7_1_eco,$(RESULTS)/6_1_fill.odb,flow/eco.tcl constraints/shift.sdc constraints/mbist.sdc \
+$(eval $(call stage,7_1_eco,$(RESULTS)/6_1_fill.odb,flow/eco.tcl flow/macro_diodes.tcl constraints/shift.sdc constraints/mbist.sdc \
   $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef))
-$(eval $(call stage,7_2_laser_hold,$(RESULTS)/7_1_eco.odb,flow/eco.tcl $(ECO_PARASITICS)/fast_1p32V_m40C.spef))
-$(eval $(call stage,7_3_trim,$(RESULTS)/7_2_laser_hold.odb,flow/eco.tcl constraints/shift.sdc constraints/mbist.sdc \
+$(eval $(call stage,7_2_laser_hold,$(RESULTS)/7_1_eco.odb,flow/eco.tcl flow/macro_diodes.tcl $(ECO_PARASITICS)/fast_1p32V_m40C.spef))
+$(eval $(call stage,7_3_trim,$(RESULTS)/7_2_laser_hold.odb,flow/eco.tcl flow/macro_diodes.tcl constraints/shift.sdc constraints/mbist.sdc \
   $(TRIM_PARASITICS)/slow_1p08V_125C.spef $(TRIM_PARASITICS)/fast_1p32V_m40C.spef))
-$(eval $(call stage,7_4_retrim,$(RESULTS)/7_3_trim.odb,flow/7_3_trim.tcl flow/eco.tcl constraints/shift.sdc \
+$(eval $(call stage,7_4_retrim,$(RESULTS)/7_3_trim.odb,flow/7_3_trim.tcl flow/eco.tcl flow/macro_diodes.tcl constraints/shift.sdc \
   constraints/mbist.sdc $(RETRIM_PARASITICS)/slow_1p08V_125C.spef $(RETRIM_PARASITICS)/fast_1p32V_m40C.spef))
-$(eval $(call stage,7_5_clock,$(RESULTS)/7_4_retrim.odb,flow/eco.tcl constraints/shift.sdc constraints/mbist.sdc \
+$(eval $(call stage,7_5_clock,$(RESULTS)/7_4_retrim.odb,flow/eco.tcl flow/macro_diodes.tcl constraints/shift.sdc constraints/mbist.sdc \
   $(CLOCK_PARASITICS)/slow_1p08V_125C.spef $(CLOCK_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,6_2_final,$(RESULTS)/$(FINAL_INPUT).odb,))
 
@@ -322,12 +330,15 @@ signoff:
 	$(MAKE) --no-print-directory ECO=4 $(FINAL)/rdc_chip.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) antenna-strict >$(LOGS)/signoff_antenna-strict.log 2>&1 & \
+	antenna=$$!; \
 	signoff run signoff/rdc_chip.toml -D build=$(BUILD) >$(LOGS)/signoff.log 2>&1 || status=1; \
 	for check in own-checks clock-tree ir; do \
 	  $(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) $$check >$(LOGS)/signoff_$$check.log 2>&1 || status=1; \
 	done; \
+	wait $$antenna || status=1; \
 	echo "signoff:      $$(tail -1 $(LOGS)/signoff.log)"; \
-	for check in own-checks clock-tree ir; do \
+	for check in own-checks clock-tree ir antenna-strict; do \
 	  echo "$$check: $$(grep -h -e '^PASS' -e '^FAIL' $(LOGS)/signoff_$$check.log | tr '\n' ' ')"; \
 	done; \
 	exit $$status

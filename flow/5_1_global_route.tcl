@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set ::clock_tree_built 1
 open_stage 4_4_laser_hold
 set_propagated_clock [all_clocks]
@@ -60,6 +61,12 @@ proc legalize_around_clock {} {
   puts "legalized with [llength $locked] clock cells in place"
 }
 
+# DIODES AT THE SRAMS
+# Placed and legalized before the first global route, so that the router
+# joins each one to its net beside the pin (flow/macro_diodes.tcl).
+macro_diodes 5_1
+legalize_around_clock
+
 # ROUTE
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
@@ -97,6 +104,13 @@ legalize_around_clock
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 
 # ANTENNAS
+# Repair can have buffered or resized cells on the SRAMs' nets, so the
+# diodes that are now missing are added first.
+global_route -start_incremental
+macro_diodes 5_1_repair
+legalize_around_clock
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_diodes.rpt
+report_macro_diodes $reports/5_1_macro_diodes.rpt
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt

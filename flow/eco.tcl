@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] macro_diodes.tcl]
+
 # ECO ROUNDS ON THE ROUTED DATABASE
 # Shared by the ECO round and the laser stage: a round opens with
 # eco_begin, edits the netlist, and closes with eco_end, which legalizes the
@@ -238,6 +240,9 @@ proc antenna_size {master} {
 proc eco_end {stage} {
   global results reports
   set block [ord::get_db_block]
+  # A cell that the round put on an SRAM's net gets its diode with the
+  # round's other new cells (flow/macro_diodes.tcl).
+  macro_diodes $stage
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -302,6 +307,7 @@ proc eco_end {stage} {
   }
   check_antennas -report_file $reports/${stage}_antennas.rpt
   route_open_nets $stage
+  report_macro_diodes $reports/${stage}_macro_diodes.rpt
 
   # FILL
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -64,6 +64,7 @@ step early signoff run signoff/rdc_chip.toml --early build/flow/results/3_2_scan
 # CHECKS SEEN TO FAIL
 step floorplan-test env CHECK_GLOBAL=1 tests/floorplan/run.sh build/flow/results/3_2_scan_chains.odb
 step constraints-test tests/constraints/run.sh build/flow/results/3_1_global_place.odb
+step antenna-test tests/checks/antenna_strict.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
