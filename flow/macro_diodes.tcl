@@ -113,13 +113,26 @@ proc macro_diode_spot {width tx ty dx_max dy_max} {
 
 # A diode on $net in the free place nearest (tx, ty); where the window has
 # none, at the target for the legalizer to place.
-proc macro_diode_add {block master net tx ty dx_max dy_max tag} {
+# True when the net holds a diode that an earlier call added for $pin: each
+# such diode carries the pin's name in its property macro_pin.
+proc macro_diode_owned {net pin} {
+  foreach iterm [$net getITerms] {
+    set property [odb::dbStringProperty_find [$iterm getInst] macro_pin]
+    if {$property ne "NULL" && [$property getValue] eq $pin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc macro_diode_add {block master net tx ty dx_max dy_max tag pin} {
   set name macro_diode_${tag}_[incr ::macro_diode_count]
   while {[$block findInst $name] ne "NULL"} {
     set name macro_diode_${tag}_[incr ::macro_diode_count]
   }
   set diode [odb::dbInst_create $block $master $name]
   [$diode findITerm A] connect $net
+  odb::dbStringProperty_create $diode macro_pin $pin
   set spot [macro_diode_spot [$master getWidth] $tx $ty $dx_max $dy_max]
   if {$spot eq {}} {
     incr ::macro_diode_unplaced
@@ -177,7 +190,12 @@ proc macro_diodes {tag} {
       set io [$iterm getIoType]
       if {$io eq "INPUT"} {
         lassign [macro_diode_centre [$iterm getBBox]] px py
-        if {[macro_diode_near $net $px $py $pin_reach]} {
+        # A pin in a channel between two halos has no free row within
+        # reach, and the legalizer puts its diode further off; the diode
+        # that an earlier call added for the pin stands, so that each call
+        # does not add another.
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {[macro_diode_near $net $px $py $pin_reach] || [macro_diode_owned $net $pin]} {
           continue
         }
         # Straight off the pin, across the nearest macro edge and the halo.
@@ -196,7 +214,7 @@ proc macro_diodes {tag} {
         }
         set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
         set y [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
-        macro_diode_add $block $master $net $x $y $dx $dy $tag
+        macro_diode_add $block $master $net $x $y $dx $dy $tag $pin
         incr added_pins
       } elseif {$io eq "OUTPUT"} {
         foreach load [$net getITerms] {
@@ -210,7 +228,8 @@ proc macro_diodes {tag} {
             continue
           }
           lassign [$cell getLocation] x y
-          macro_diode_add $block $master $net [expr {$x - $width}] $y $gate_dx $gate_dy $tag
+          macro_diode_add $block $master $net [expr {$x - $width}] $y $gate_dx $gate_dy $tag \
+            [$cell getName]/[[$load getMTerm] getName]
           incr added_gates
         }
       }
