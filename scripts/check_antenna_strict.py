@@ -13,7 +13,8 @@ Usage: check_antenna_strict.py GDS TOPCELL OUTDIR [--threads N] [--db ODB]
 
 Each gate over a limit is listed with its rule, the first layer at which it
 fails, its largest cumulative ratio and, given the database, the instance
-that holds it. Metal ratios (Ant.b) up to 220 against the limit of 200 are
+that holds it; for a gate inside a macro, the macro pin whose wires reach
+it, found in the macro's own cell of the GDS. Metal ratios (Ant.b) up to 220 against the limit of 200 are
 listed as standing; any larger one, and any item of another rule, fails the
 check. A deck that cannot be made, a run that fails or times out, and a
 report that cannot be read all fail it too.
@@ -129,15 +130,55 @@ found = {i: [] for i in range(len(points))}
 for inst in block.getInsts():
     box = inst.getBBox()
     for i, (x, y) in enumerate(points):
-        if box.xMin() <= x * dbu <= box.xMax() and box.yMin() <= y * dbu <= box.yMax():
-            found[i].append(inst.getName() + " " + inst.getMaster().getName())
+        px, py = round(x * dbu), round(y * dbu)
+        if box.xMin() <= px <= box.xMax() and box.yMin() <= py <= box.yMax():
+            local = ""
+            if inst.getMaster().isBlock():
+                transform = inst.getTransform()
+                transform.invert()
+                point = odb.Point(px, py)
+                transform.apply(point)
+                local = f"{point.x() / dbu} {point.y() / dbu}"
+            found[i].append((inst.getName(), inst.getMaster().getName(), local))
 with open(sys.argv[3], "w") as out:
     for i in range(len(points)):
-        out.write(" | ".join(found[i]) + "\n")
+        out.write(" | ".join("\t".join(entry) for entry in found[i]) + "\n")
+"""
+
+# The pin of a macro whose wires inside the macro reach the gate at (x, y),
+# from the macro's own cell in the GDS: poly to Metal3 are joined and the
+# Metal2 labels name the pins.
+PROBE = r"""
+import sys
+import klayout.db as kdb
+layout = kdb.Layout()
+layout.read(sys.argv[1])
+out = open(sys.argv[3], "w")
+for line in open(sys.argv[2]):
+    cell_name, x, y = line.split()
+    cell = layout.cell(cell_name)
+    if cell is None:
+        out.write("\n")
+        continue
+    l2n = kdb.LayoutToNetlist(kdb.RecursiveShapeIterator(layout, cell, []))
+    layers = [l2n.make_layer(layout.layer(number, 0), name) for name, number in
+              [("poly", 5), ("cont", 6), ("m1", 8), ("v1", 19), ("m2", 10), ("v2", 29), ("m3", 30)]]
+    labels = l2n.make_text_layer(layout.layer(10, 25), "m2_label")
+    for lower, upper in zip(layers, layers[1:]):
+        l2n.connect(lower)
+        l2n.connect(upper)
+        l2n.connect(lower, upper)
+    l2n.connect(layers[4], labels)
+    l2n.extract_netlist()
+    net = l2n.probe_net(layers[0], kdb.DPoint(float(x), float(y)))
+    out.write((net.expanded_name() if net is not None else "") + "\n")
+out.close()
 """
 
 
-def lookup(db, outdir, points):
+def lookup(db, gds, outdir, points):
+    """For each point: 'instance master' of each instance over it, and for a
+    macro the pin that reaches the gate."""
     if not points:
         return []
     point_file = os.path.join(outdir, "gates.txt")
@@ -151,10 +192,41 @@ def lookup(db, outdir, points):
                          capture_output=True, text=True, timeout=1800)
     if run.returncode != 0 or not os.path.isfile(result_file):
         fail(f"instance lookup in {db} failed: {run.stderr[-500:]}")
-    names = open(result_file).read().split("\n")[:len(points)]
-    if len(names) != len(points):
+    lines = open(result_file).read().split("\n")[:len(points)]
+    if len(lines) != len(points):
         fail("instance lookup returned too few lines")
-    return names
+    found = [[entry.split("\t") for entry in line.split(" | ") if entry] for line in lines]
+
+    # Gates inside a macro: the pin whose wires reach them.
+    probes = [(i, entry) for i, entries in enumerate(found) for entry in entries if entry[2]]
+    pins = {}
+    if probes:
+        probe_file = os.path.join(outdir, "macro_gates.txt")
+        pin_file = os.path.join(outdir, "macro_pins.txt")
+        probe_script = os.path.join(outdir, "probe.py")
+        with open(probe_file, "w") as file:
+            file.writelines(f"{entry[1]} {entry[2]}\n" for _, entry in probes)
+        with open(probe_script, "w") as file:
+            file.write(PROBE)
+        run = subprocess.run([os.environ.get("PYTHON_EXE", "python3"), probe_script, gds, probe_file, pin_file],
+                             capture_output=True, text=True, timeout=3600)
+        if run.returncode != 0 or not os.path.isfile(pin_file):
+            fail(f"pin probe in the macros of {gds} failed: {run.stderr[-500:]}")
+        names = open(pin_file).read().split("\n")[:len(probes)]
+        if len(names) != len(probes):
+            fail("pin probe returned too few lines")
+        for (i, entry), name in zip(probes, names):
+            pins[(i, entry[0])] = name.replace("<", "[").replace(">", "]") if name else "pin not found"
+    result = []
+    for i, entries in enumerate(found):
+        parts = []
+        for entry in entries:
+            text = f"{entry[0]} ({entry[1]})"
+            if (i, entry[0]) in pins:
+                text += f" pin {pins[(i, entry[0])]}"
+            parts.append(text)
+        result.append(", ".join(parts) if parts else "no instance")
+    return result
 
 
 def main():
@@ -201,7 +273,7 @@ def main():
             stands = rule == "Ant.b" and ratio is not None and ratio <= METAL_STANDS
             rows.append((rule, layers[0] if layers[0] else "-", ratio, cell, polygon, stands))
     rows.sort(key=lambda r: -(r[2] or 0))
-    names = lookup(args.db, args.outdir, [centre(r[4]) for r in rows]) if args.db else [""] * len(rows)
+    names = lookup(args.db, args.gds, args.outdir, [centre(r[4]) for r in rows]) if args.db else [""] * len(rows)
 
     listing = os.path.join(args.outdir, "antenna_strict.rpt")
     failed = [r for r in rows if not r[5]]
