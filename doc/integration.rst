@@ -196,7 +196,7 @@ Not checked
 - Board signal integrity beyond a lumped 10 pF load.
 - SRAM timing and power beyond the kit's Liberty, whose figures are estimates.
 - The SRAMs, pad cells and bond pads are black boxes in DRC and LVS. The 794 markers where bond pads meet their I/O cells lie inside them and are not counted.
-- Antennas on the inputs of the bond pads and the output pads, whose LEF has no gate area.
+- Antennas on the inputs of the bond pads and the output pads in the flow, whose LEF has no gate area. The strict antenna check on the final GDS (``make antenna-strict``) counts the pads' own gates.
 - Parasitic corners. The kit's extraction rules are nominal, and the max and min corners scale capacitance by 1.12 and 0.88.
 - Glitch power, since the workload activity comes from a simulation without cell delays. In release 1.1 the equalizer's multipliers run into its partial sums without a register between them, so its frozen-read saving is an upper bound.
 - Scan capture. Sign-off compares the netlist with the RTL only with ``test_mode`` and ``scan_en`` at 0.

@@ -501,6 +501,16 @@ The floorplan check holds every macro's place, orientation, halo and pin side, t
 Signals are routed on Metal1 to Metal5.
 TopMetal1 and TopMetal2 carry only the supply grid and the pad connections.
 
+Antennas
+~~~~~~~~
+
+Every signal input of an SRAM has an ``sg13g2_antennanp`` on its net, in the free place nearest the pin past the halo (within eight rows and 30 um to either side), and every standard-cell input on a net that an SRAM output drives has one in the free place nearest its cell (within three rows and 20 um).
+An SRAM's own wire takes up to 41% of the antenna limit, which ``check_antennas`` does not see, and a driver or diode protects a gate only from the metal that joins it.
+Global routing adds the diodes before its first route and again before antenna repair, and each ECO round adds those that its new cells need; placed cells do not move for them (``flow/macro_diodes.tcl``).
+A pin in a channel between two halos has no free row within reach, and its diode goes where the legalizer puts it; each stage lists those pins in its ``macro_diodes`` report.
+The diode is added once for each pin.
+The router still chooses the metal that joins a diode: in run r70's first ECO round the diode of ``u_coef_ram[2]``'s ``A_ADDR[7]``, one row below the halo, joined the net on Metal4, so that 32 um of Metal2 and 125 um of Metal3 at the pin ran without it and the strict antenna check read 222.6 on Metal3.
+
 Clock tree
 ----------
 

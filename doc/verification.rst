@@ -199,6 +199,10 @@ Each has a make target, writes under ``build/checks/``, prints a ``PASS`` or ``F
      - ``scripts/ir_workloads``
      - final database and SPEF, with the dumps of ``power``
      - 2% on each rail at 1.25 times full-load read
+   * - ``antenna-strict``
+     - ``scripts/check_antenna_strict.py``
+     - final GDS and database
+     - Metal ratio 200 (220 may stand), every other antenna rule of the kit
 
 The X-propagation run simulates the chip in Icarus with four-state logic.
 A bench of its own drives only the pins. It holds the resets low for 400 ns with every clock running and releases them, and from 400 ns later it watches ``host_rx_ready``, ``host_tx_valid``, the laser outputs, ``scan_out`` and ``host_tx_data`` for 6 us.
@@ -206,6 +210,12 @@ Four register reads go over the host link in that time, and at least one must be
 The netlist runs with the kit's cell models and the SRAM models with ``FUNCTIONAL`` defined.
 The RTL run (``make xprop-rtl``) does not build today, because Icarus rejects a generate-loop index on the left of a continuous assignment in ``async_fifo`` and whole unpacked arrays assigned in ``equalizer`` and ``viterbi``.
 Icarus also drops concurrent assertions, so only immediate ones are compiled.
+
+The strict antenna check runs a copy of the kit's KLayout antenna deck, made at run time from the kit's own, on the final GDS with the SRAMs' and cells' own metal and gates.
+In that copy a layer's metal counts towards a gate's ratio unless a diffusion, a driver or a diode, joins the gate through that layer or the ones below; the kit's deck credits a net with any diffusion that any metal joins, and OpenROAD's ``check_antennas`` sees no metal inside an SRAM.
+Each gate over a limit is listed with the instance that holds it and, inside an SRAM, with the pin whose wires reach it, found in the SRAM's own cell of the GDS.
+A metal ratio up to 220 against the technology LEF's 200 is listed as standing, a larger one fails, and so does any item of the deck's other rules.
+``tests/checks/antenna_strict.sh`` runs it on small layouts: a gate under a Metal2 plate at ratio 300 fails, the same gate with a diode that Metal1 joins passes, one at 210 stands, and a gate under a Metal1 plate whose diode only Metal2 joins fails (the kit's deck passes it). CI runs that test; the check itself takes about 20 minutes on the chip at 3 threads (run r70) and runs only in ``make signoff``, beside sign-off.
 
 The clock gating share walks the netlist from each clock port through pads, buffers, inverters and the clock pin of every ``sg13g2_slgcp_1`` up to the first register.
 A flip-flop counts as gated when every path to its clock pin passes a gate, and one that no clock port reaches counts as ungated.

@@ -142,7 +142,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the flow thr
 
 `make signoff` runs the flow, sign-off and the own checks at 8 threads (`NUM_CORES=8`), at which release 1.1's figures were taken; run r67's were taken at 7 threads (`make NUM_CORES=7 signoff`).
 From an empty build it took 106 minutes for run r48 and 108 minutes for run r56, with its third round, on the build machine, each sharing it with trials, and longer on slower machines; run r64 took 113 minutes at 6 threads, and its final database equals that of trial r63 at 8 threads byte for byte.
-Other targets are its steps (`make place`, `make gds`, `make eco-parasitics`, `make ECO=1 gds`, `make ECO=1 trim-parasitics`, `make ECO=2 gds`, `make ECO=2 retrim-parasitics`, `make ECO=3 gds`, `make ECO=3 clock-parasitics`, `make ECO=4 gds`), `make check`, `make own-checks`, `make clock-tree`, `make power`, `make ir` (after `make power`), `make mbist-faults` and `make check-tests`.
+Other targets are its steps (`make place`, `make gds`, `make eco-parasitics`, `make ECO=1 gds`, `make ECO=1 trim-parasitics`, `make ECO=2 gds`, `make ECO=2 retrim-parasitics`, `make ECO=3 gds`, `make ECO=3 clock-parasitics`, `make ECO=4 gds`), `make check`, `make own-checks`, `make clock-tree`, `make power`, `make ir` (after `make power`), `make antenna-strict` (after `make gds`, about 20 minutes), `make mbist-faults` and `make check-tests`.
 
 ## Hand-off views
 
