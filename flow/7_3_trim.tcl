@@ -879,6 +879,96 @@ foreach pin_name [capacitance_violators] {
 }
 puts "trim: $cap_sized drivers over their capacitance limit sized, $cap_kept kept"
 
+# SRAM INPUT SLEW
+# The first round buffers the SRAM inputs whose slew is over 0.45 ns, and
+# times each new buffer before its wires exist: a buffer that it places
+# beside a crowded pin is legalized up to 170 um off, on the net of the
+# pin's neighbours, whose driver then reads the longer wire. Here, where
+# every net has sign-off's parasitics, the driver of each SRAM input whose
+# slew at the slow corner is over 0.5 ns (the limit is 0.595 ns) is swapped
+# for the smallest larger size of its kind that brings the slew within it,
+# where the worst setup slack stays above the setup margin or does not fall,
+# and hold keeps its margin.
+set sram_slew_limit 0.5
+set sram_sized 0
+set sram_kept 0
+foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $sram_slew_limit} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [expr {[llength $driver] == 1 ? [[sta::sta_to_db_pin $driver] getInst] : "NULL"}]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_(\w+)_(\d+)$} [[$inst getMaster] getName] -> kind size]
+        || ![dict exists $sizes $kind]} {
+      puts "trim: SRAM input slew [format %.3f $slew] ns kept at [get_full_name $pin] (driver not sizable)"
+      incr sram_kept
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set before_state [timing_state]
+    set done ""
+    foreach larger [lsort -integer [dict keys [dict get $sizes $kind]]] {
+      if {$larger <= $size} {
+        continue
+      }
+      replace_cell [$inst getName] [dict get $sizes $kind $larger]
+      lassign $before_state wns tns whs
+      lassign [timing_state] new_wns new_tns new_whs
+      if {[get_property $pin slew_max] <= $sram_slew_limit && $new_wns >= min($wns, $setup_margin) - 0.0005
+          && $new_whs >= min($whs, $hold_margin) - 0.0005} {
+        set done [dict get $sizes $kind $larger]
+        break
+      }
+    }
+    if {$done eq ""} {
+      replace_cell [$inst getName] $master
+      puts "trim: SRAM input slew [format %.3f $slew] ns kept at [get_full_name $pin] ($master)"
+      incr sram_kept
+    } else {
+      puts "trim: SRAM input slew [format %.3f $slew] ns at [get_full_name $pin]: [$inst getName] $master to $done,\
+        [format %.3f [get_property $pin slew_max]] ns"
+      incr sram_sized
+    }
+  }
+}
+puts "trim: $sram_sized SRAM input drivers sized, $sram_kept kept"
+
+# CLOCK SLEW
+# The first round's delay cells for useful skew (flow/7_1_eco.tcl) are
+# timed before their wires exist, and a dlygate4sd1_1 that drives several
+# registers apart can read over 0.3 ns of clock slew at the slow corner
+# once routed (over 0.2 ns typical, against 150 ps). As in the first round,
+# each register clock net whose slew at the slow corner is over 0.19 ns
+# gets a buf_4 amid its registers; the next round and the clock round time
+# it with its wires.
+set slow_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > 0.19} {
+    set net [get_nets -of_objects $pin]
+    dict set slow_leaves [get_full_name $net] $net
+  }
+}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+dict for {net_name net} $slow_leaves {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]] \
+    -buffer_name clk_trim_slew -net_name clk_trim_slew_net]
+  [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  puts "trim: clock buffer on $net_name for [llength $loads] loads"
+}
+puts "trim: [dict size $slow_leaves] clock nets over 0.19 ns of slew buffered"
+
 # HOLD
 # Hold is mended to a smaller margin than in the first round, with a larger
 # setup margin, so that a hold cell of this round cannot take the room that

@@ -7,10 +7,12 @@
 # Every signal input of a macro therefore gets an sg13g2_antennanp on its
 # net, in the free place nearest the pin past the halo, and every
 # standard-cell input on a net that a macro output drives gets one in the
-# free place nearest its cell. Placed cells stay where they are. The
-# procedure adds only the diodes that are missing, so a stage can call it
-# again after repair or an ECO has changed the nets.
-# The caller legalizes and routes the new cells.
+# free place nearest its cell. Placed cells stay where they are. Each diode
+# names its pin, and a pin or gate gets one diode only. The procedure
+# removes the diodes whose pin has left their net and adds only those that
+# are missing, so a stage can call it again after repair or an ECO has
+# changed the nets. The caller legalizes the new cells and routes the nets
+# that changed.
 
 # Centre of a box, in database units.
 proc macro_diode_centre {box} {
@@ -125,6 +127,43 @@ proc macro_diode_owned {net pin} {
   return 0
 }
 
+# A diode whose pin an edit has taken off its net (a buffer put before an
+# SRAM input, a gate moved behind a new buffer, a cell removed) protects
+# nothing of that pin and only loads the net's driver with its pin and its
+# wire, which an SRAM output's capacitance limit of 64 fF cannot spare. Each
+# call first removes every diode whose pin is no longer on the diode's net,
+# and returns how many.
+proc macro_diodes_stale {block} {
+  set stale {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      continue
+    }
+    set property [odb::dbStringProperty_find $inst macro_pin]
+    if {$property eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set keep 0
+    if {$net ne "NULL" && [regexp {^(.*)/([^/]+)$} [$property getValue] -> owner_name mterm_name]} {
+      set owner [$block findInst $owner_name]
+      if {$owner ne "NULL"} {
+        set iterm [$owner findITerm $mterm_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getId] == [$net getId]} {
+          set keep 1
+        }
+      }
+    }
+    if {!$keep} {
+      lappend stale $inst
+    }
+  }
+  foreach inst $stale {
+    odb::dbInst_destroy $inst
+  }
+  return [llength $stale]
+}
+
 proc macro_diode_add {block master net tx ty dx_max dy_max tag pin} {
   set name macro_diode_${tag}_[incr ::macro_diode_count]
   while {[$block findInst $name] ne "NULL"} {
@@ -162,7 +201,6 @@ proc macro_diodes {tag} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set width [$master getWidth]
   set halo [expr {round($macro_halo * $dbu)}]
-  macro_diode_sites $block
   set ::macro_diode_unplaced 0
   # A macro pin's diode goes in the free place nearest the pin within eight
   # rows past the halo and 30 um to either side, and counts as present
@@ -175,6 +213,8 @@ proc macro_diodes {tag} {
   set gate_dx [expr {round(20 * $dbu)}]
   set gate_dy [expr {3 * $row_height}]
   set core [$block getCoreArea]
+  set removed [macro_diodes_stale $block]
+  macro_diode_sites $block
   set added_pins 0
   set added_gates 0
   foreach inst [$block getInsts] {
@@ -224,19 +264,21 @@ proc macro_diodes {tag} {
             continue
           }
           lassign [macro_diode_centre [$cell getBBox]] cx cy
-          if {[macro_diode_near $net $cx $cy $gate_reach]} {
+          # A gate keeps the diode that an earlier call added for it, where
+          # legalization has put it further off.
+          set gate_pin [$cell getName]/[[$load getMTerm] getName]
+          if {[macro_diode_near $net $cx $cy $gate_reach] || [macro_diode_owned $net $gate_pin]} {
             continue
           }
           lassign [$cell getLocation] x y
-          macro_diode_add $block $master $net [expr {$x - $width}] $y $gate_dx $gate_dy $tag \
-            [$cell getName]/[[$load getMTerm] getName]
+          macro_diode_add $block $master $net [expr {$x - $width}] $y $gate_dx $gate_dy $tag $gate_pin
           incr added_gates
         }
       }
     }
   }
-  puts "macro_diodes $tag: $added_pins diodes at macro inputs, $added_gates beside gates that macros drive,\
-    $::macro_diode_unplaced left to the legalizer"
+  puts "macro_diodes $tag: $removed diodes removed whose pin left their net, $added_pins diodes at macro inputs,\
+    $added_gates beside gates that macros drive, $::macro_diode_unplaced left to the legalizer"
   return [expr {$added_pins + $added_gates}]
 }
 
