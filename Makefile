@@ -200,12 +200,13 @@ check-tests:
 # the second round's script again, from the flow's own final extraction of
 # the second round's views at sign-off's corners: make ECO=2
 # retrim-parasitics, then make ECO=3 gds. With ECO=4 the clock round
-# follows, from the same extraction of the third round's views: make ECO=3
-# clock-parasitics, then make ECO=4 gds. make signoff runs all of these,
+# follows, from the same extraction of the third round's views, and the
+# antenna round after it: make ECO=3 clock-parasitics, then make ECO=4 gds.
+# make signoff runs all of these,
 # and the extractions each time, so run it on a build whose ECO rounds have
 # not run yet (an empty one for a release).
 ECO ?= 0
-FINAL_INPUT = $(if $(filter 4,$(ECO)),7_5_clock,$(if $(filter 3,$(ECO)),7_4_retrim,$(if $(filter 2,$(ECO)),7_3_trim,$(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill))))
+FINAL_INPUT = $(if $(filter 4,$(ECO)),7_6_antenna,$(if $(filter 3,$(ECO)),7_4_retrim,$(if $(filter 2,$(ECO)),7_3_trim,$(if $(filter 1,$(ECO)),7_2_laser_hold,6_1_fill))))
 ECO_PARASITICS = $(abspath $(BUILD))/eco/parasitics
 TRIM_PARASITICS = $(abspath $(BUILD))/trim/parasitics
 RETRIM_PARASITICS = $(abspath $(BUILD))/retrim/parasitics
@@ -228,6 +229,8 @@ $(eval $(call stage,7_4_retrim,$(RESULTS)/7_3_trim.odb,flow/7_3_trim.tcl flow/ec
   constraints/mbist.sdc $(RETRIM_PARASITICS)/slow_1p08V_125C.spef $(RETRIM_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,7_5_clock,$(RESULTS)/7_4_retrim.odb,flow/eco.tcl flow/macro_diodes.tcl constraints/shift.sdc constraints/mbist.sdc \
   $(CLOCK_PARASITICS)/slow_1p08V_125C.spef $(CLOCK_PARASITICS)/fast_1p32V_m40C.spef))
+$(eval $(call stage,7_6_antenna,$(RESULTS)/7_5_clock.odb,flow/eco.tcl flow/macro_diodes.tcl flow/antenna_islands.py \
+  constraints/shift.sdc constraints/mbist.sdc $(CLOCK_PARASITICS)/slow_1p08V_125C.spef $(CLOCK_PARASITICS)/fast_1p32V_m40C.spef))
 $(eval $(call stage,6_2_final,$(RESULTS)/$(FINAL_INPUT).odb,))
 
 .PHONY: cts route final gds signoff
