@@ -508,8 +508,13 @@ Every signal input of an SRAM has an ``sg13g2_antennanp`` on its net, in the fre
 An SRAM's own wire takes up to 41% of the antenna limit, which ``check_antennas`` does not see, and a driver or diode protects a gate only from the metal that joins it.
 Global routing adds the diodes before its first route and again before antenna repair, and each ECO round adds those that its new cells need; placed cells do not move for them (``flow/macro_diodes.tcl``).
 A pin in a channel between two halos has no free row within reach, and its diode goes where the legalizer puts it; each stage lists those pins in its ``macro_diodes`` report.
-The diode is added once for each pin.
-The router still chooses the metal that joins a diode: in run r70's first ECO round the diode of ``u_coef_ram[2]``'s ``A_ADDR[7]``, one row below the halo, joined the net on Metal4, so that 32 um of Metal2 and 125 um of Metal3 at the pin ran without it and the strict antenna check read 222.6 on Metal3.
+Each diode names its pin, and a pin or gate has one diode: a later call adds none for it, and first removes each diode whose pin an edit has taken off its net (a buffer put before the pin, a gate moved behind a new buffer, a cell removed), since such a diode protects nothing and loads the net's driver with its pin and its wire.
+The first ECO round puts a buffer beside each SRAM input whose slew exceeds 0.45 ns at the slow corner, before the buffer has wires; where the rows near the pin are full, legalization can put it over 180 um off, on the net of the pin's neighbours, and that net's driver reads the longer wire.
+The second and third rounds, on sign-off's extraction, therefore take the driver of each SRAM input over 0.5 ns at the slow corner (the pin allows 0.595 ns) to the smallest larger size of its kind that brings it within 0.5 ns, where setup and hold keep their margins.
+The router still chooses the metal that joins a diode: on run r71's final layout the diode of ``u_coef_ram[2]``'s ``A_ADDR[7]``, one row below the halo, joined the net on Metal4, so that 32 um of Metal2 and 125 um of Metal3 at the pin ran without it and the strict antenna check read 222.1 on Metal3 (222.6 in run r70's first ECO round).
+An antenna round after the clock round (``flow/7_6_antenna.tcl``) therefore estimates each SRAM input's ratio from the routed wires (``flow/antenna_islands.py``): for each layer up to Metal5, the wire joined to the pin through the layers up to it alone, where no diode or driver pin lies on it, over the LEF's gate areas of the pins on it, with the SRAM's own metal taken from the LEF's ``ANTENNAMAXAREACAR``.
+On r71's final database the estimate reads 222.7 at ``A_ADDR[7]``; it reads more than the GDS at some other pins (245.1 at ``u_pulse_ram[1]``'s ``A_DIN[2]``, which the GDS passes), so the strict check on the GDS stays the judge.
+Each input estimated at 190 or more, with at least 0.3 ns of setup slack, gets a ``buf_2`` of its own in the free place nearest the pin past the halo, so that the pin's net runs from a driver joined on Metal1, and the pin's diode stays beside the buffer's input; a pin with no free place within reach keeps its net and is listed in the stage's log.
 
 Clock tree
 ----------
@@ -536,6 +541,7 @@ A ``core_clk`` register whose data path is within 0.2 ns of failing at placement
 ``adc_clk`` and ``host_clk`` each get a buffer halfway from their pad to the hub and one at it.
 The register bridge's gated groups in both domains sit far from their gates, and their branches arrive last once routed: in run r19 the final layout read ``core_clk`` up to 3.264 ns from the pad with 0.701 ns of skew at the slow corner, over the 0.6 ns limit, and a trial without the ECO round's clock delays read the same.
 The ECO round therefore sizes up the tree buffers above a sink that arrives more than 0.55 ns after its clock's earliest sink, where setup and hold allow, gives a clock leaf over 0.19 ns of slew at the slow corner a buffer amid its registers, and keeps its own clock delays within 0.45 ns of the earliest sink.
+Its delay cells for useful skew are timed before they have wires, and a ``dlygate4sd1_1`` that drives several registers apart can read over 0.3 ns of clock slew at the slow corner once routed; the second and third rounds therefore give each register clock net over 0.19 ns at the slow corner a ``buf_4`` amid its registers as well.
 A second ECO round, from sign-off's extraction of the first round's layout, swaps a clock delay cell above the capture register of a failing path for a longer one, or a skew cell above its launch register for a shorter one, only where no sink below the cell then arrives after the clock's latest sink, or more than 0.57 ns before it; a capture register whose slack is already at the setup margin keeps its clock (in run r44 one such swap made ``u_equalizer.z[2]`` the latest sink, 0.615 ns after the earliest).
 Port A's registers behind each FIFO clock switch, which both clocks reach, are left out of the skew step, and the first ECO round's session reads them as ``core_clk`` sinks (the MBIST mode's clock); in run r28 the receive FIFO's arrived last of all ``host_clk`` sinks, 0.656 ns after the earliest. The round therefore also sizes up the tree buffers on the ``host_clk`` side above each switch's host gate by the same rule.
 The second round leaves port A's sinks out of ``core_clk``'s latest sink, since they run on ``host_clk`` in the function mode that the clock tree check times (in run r39 they counted, and the round took ``core_clk`` to 3.500 ns).

@@ -882,7 +882,7 @@ puts "trim: $cap_sized drivers over their capacitance limit sized, $cap_kept kep
 # SRAM INPUT SLEW
 # The first round buffers the SRAM inputs whose slew is over 0.45 ns, and
 # times each new buffer before its wires exist: a buffer that it places
-# beside a crowded pin is legalized up to 170 um off, on the net of the
+# beside a crowded pin can be legalized over 180 um off, on the net of the
 # pin's neighbours, whose driver then reads the longer wire. Here, where
 # every net has sign-off's parasitics, the driver of each SRAM input whose
 # slew at the slow corner is over 0.5 ns (the limit is 0.595 ns) is swapped

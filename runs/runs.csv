@@ -101,3 +101,5 @@ r64_release,bc7b51a (69a407c from its first ECO round's GDS step),signoff,0.052,
 r65_read_restart,ecf7315 (42541a1 to global routing),signoff,-0.309,,0.059,0,0,523779,54.9,34384
 r66_clock_gate,4aa1ef2,signoff,0.069,,0.061,0,0,519755,54.7,34421
 r67_clock_round,952ba00 (c12581f from its clock round),signoff,0.025,,0.059,0,0,513923,54.4,34150
+r71_macro_diodes,890d7a4,signoff,0.023,,0.060,0,0,525131,55.0,35689
+r72_antenna_round,440b305 (ccdb668 from its clock round),signoff,-0.020,,0.058,0,0,523919,54.9,35634

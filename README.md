@@ -7,6 +7,24 @@ The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2
 
 ![Routed chip, run r67](runs/r67_routed.png)
 
+## Antennas at the SRAMs (runs r71 and r72)
+
+A check that counts a driver or diode only from the metal that joins it, and measures the SRAMs' own metal and gates on the GDS, read three SRAM pins over the ratio of 200 on the layout of ec8b4a0 (run r67's flow): `u_pulse_ram[1]`'s `A_BIST_ADDR[5]` at 246 on Metal3, `u_rx_fifo_ram`'s `A_ADDR[6]` at 225 and its `B_DLY` at 224. `check_antennas` and sign-off's antenna item, which use the kit's deck, pass them.
+The project's strict antenna check (`make antenna-strict`, run by `make signoff` beside sign-off) makes that deck from the kit's `antenna.drc` at run time and fails on any gate over 220, listing those between 200 and 220 (specification, section Antennas; verification document, section Own checks).
+
+The flow now puts an `sg13g2_antennanp` beside every SRAM input and every gate that an SRAM output drives, one for each pin, and removes those whose pin an edit has taken off their net (40e9af8, 890d7a4, 440b305); the second and third ECO rounds size the drivers of slow SRAM inputs and buffer slow register clock nets, which the diodes' first run r71 had taken over their limits (440b305); and an antenna round after the clock round gives an SRAM input whose wire runs without its diode up to some metal a buffer of its own (ccdb668, `flow/7_6_antenna.tcl`).
+
+Run r72 (440b305, with ccdb668's antenna round; r70's build through the clock tree stages, global routing onward run again at 12 threads; record of runs r71 and r72):
+
+- The strict antenna check passes: no gate over 220, every SRAM pin at 200 or less, and one gate between 200 and 220, the clock gate `u_rx_fifo.u_host_ptr_gate.u_cell` at 200.3 on Metal4, which stands under the allowance but is over the limit of 200 (`runs/r72_antenna_strict.txt`).
+- Sign-off reads SIGNOFF FAIL: setup misses by 0.020 ns at `u_equalizer.x_operand[7]` into `z[0]` in func and mbist, and the record item fails on excepted endpoints (10,596 against r67's 10,582); the tool row stays open. Hold, clock slew (123.19 ps), electrical limits, DRC, LVS, IR and the kit's antennas pass.
+- The clock tree check fails on `core_clk`: 2.784 to 3.395 ns, 0.610 ns of skew against 0.6 ns. Every other own check passes (power, IR, scan shift, MBIST, xprop, clock gating, TopMetal2 spacing, signal layers, 54.9% routed utilization).
+- The diodes take 1,646 instances; the design has 35,634 cells against r67's 34,150.
+
+![Routed chip, run r72](runs/r72_routed.png)
+
+The last signed-off state stays run r67's below (SIGNOFF OPEN on the tool row alone), whose layout fails the strict antenna check.
+
 ## Mends since release 1.1 and their layout (run r67)
 
 The RTL of commit 952ba00 mends six faults of release 1.1's, each with a test at the core level that fails on the RTL before it (verification document, section Core-level bench):
@@ -59,39 +77,41 @@ The tool row counts the 54 signal ports on the bond pads' TopMetal2 openings as 
 
 ## Targets and results
 
-| Target | Limit | Run r67 (952ba00 RTL, c12581f flow) | Release 1.1 (r64, 69a407c) | Release 1.0 (r37, 4fdfe93) | From |
-|---|---| --- |---|---|---|
-| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | +0.025, +0.025, +1.017 ns | +0.052, +0.052, +0.470 ns | +0.076, +0.076, +0.442 ns | sign-off |
-| Hold, every mode and corner | 0 | +0.082 ns (slow corner, `u_host_link.req_addr[0]`), +0.059 ns at the fast corner (`u_pulse_ram[1]` address) | +0.084 ns (slow corner, every mode, `u_tx_fifo.marker_read[0]`), +0.051 ns at the fast corner (`u_write_path.next_word[0]`) | +0.098 ns (slow corner, `u_host_link.req_addr[0]`), +0.101 ns at the fast corner (`u_reg_bridge.host_req_rdata[21]`); laser outputs +0.298 ns | sign-off |
-| Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | none over | none over | sign-off |
-| Clock slew at the typical corner | 150 ps | 117.5 ps at most | 121 ps at most | 96 ps at most | sign-off |
-| Placed WNS, placement parasitics, ideal clocks |  | -0.02 ns | -0.02 ns | +0.13 ns | `3_place_timing.rpt` |
-| Instances, routed, without fill and pad ring | about 31,000 | 34,150 (open) | 33,226 (open) | 31,747 (open) | sign-off |
-| Equalizer taps | 10 to 16 | 11 | 11 | 11 | RTL |
-| Cells at synthesis (with ABC buffers) |  | 30,714 | 30,337 | 30,427 | sign-off |
-| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | 2,116.80 um square (4,480,842 um2), 68 | 2,116.80 um square (4,480,842 um2), 68 | sign-off |
-| Core utilization, routed | 52% | 54.4% | 54.4% | 53.5% | `make floorplan-final` |
-| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | 100.0 | 100.0 | sign-off |
-| Timing loop, phase update to error | 13 core cycles | 11 at most in the read cases and 12 over random records (model, counting cycles with a sample queued), assertion in `timing_loop` | 11 at most in the read cases and 12 over random records (model, `runs/model_loop_sweep.txt`), assertion in `timing_loop` | 11 at most in the read cases (model), assertion in `timing_loop` | unit bench, model sweep |
-| Flops behind clock gates | 90% | 92.7% | 92.7% | 92.9% | `make clock-gating` |
-| Idle power, share of full-load read | 15% | 13.5% (2.918 of 21.610 mW) | 13.7% (3.064 of 22.400 mW) | 14.8% | `make power` |
-| Write power, share of full-load read | 35% | 17.6% | 17.9% | 18.7% | `make power` |
-| Frozen-read power, share of full-load read | 75% | 72.5% (15.67 of 21.61 mW) | 72.6% (16.26 of 22.40 mW) | 76.0% (open) | `make power` |
-| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | wrapper assertions hold in every bench run, on RTL and both netlists | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off |
-| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.352 ns (sign-off's slow-corner capacitance) | 3.349 ns (sign-off's slow-corner capacitance) | 3.141 ns | `make clock-tree` |
-| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.560 ns, 0.449 ns, 0.385 ns (sign-off's slow-corner capacitance) | 0.520 ns, 0.373 ns, 0.508 ns (sign-off's slow-corner capacitance) | 0.462 ns, 0.324 ns, 0.512 ns | `make clock-tree` |
-| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.46% (sign-off's item) | VDD 0.46%, VSS 0.37% | VDD 0.49%, VSS 0.37% | sign-off |
-| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.635% (VDD), 0.478% (VSS) | 0.57% (VDD), 0.57% (VSS) | 0.59% (VDD), 0.50% (VSS) | `make ir` |
-| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 |  | no signal wire above Metal5 | no signal wire above Metal5 | no signal wire above Metal5 | `make signal-layers` |
-| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | 0 | 0 | `make tm2-spacing` |
-| LVS | no error | 24 of 24 items pass | 24 of 24 items pass | 24 of 24 items pass | sign-off |
-| DRC with seal ring and fill | no marker | none | none | none | sign-off |
-| Antennas | ratio 200 | pass | pass | pass | sign-off |
-| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off |
-| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | all nine SRAMs, both ports of each FIFO SRAM pass | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` |
-| Scan chains | shift through every chain | 2,645, 388 and 156 flops, bit for bit | 2,639, 388 and 156 flops, bit for bit | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` |
+| Target | Limit | Run r72 (440b305, ccdb668 antenna round) | Run r67 (952ba00 RTL, c12581f flow) | Release 1.1 (r64, 69a407c) | Release 1.0 (r37, 4fdfe93) | From |
+|---|---|---| --- |---|---|---|
+| Setup WNS at the slow corner (5% OCV, 0.22 ns uncertainty), routed and extracted: func, mbist, shift | 7.30 ns, 0 | -0.020, -0.020, +0.819 ns (open) | +0.025, +0.025, +1.017 ns | +0.052, +0.052, +0.470 ns | +0.076, +0.076, +0.442 ns | sign-off |
+| Hold, every mode and corner | 0 | +0.058 ns (slow corner, `host_rx_data[0]` to `u_host_link.req_write`), +0.059 ns at the fast corner (`u_reg_file.read_gate` to `u_mbist.pass`) | +0.082 ns (slow corner, `u_host_link.req_addr[0]`), +0.059 ns at the fast corner (`u_pulse_ram[1]` address) | +0.084 ns (slow corner, every mode, `u_tx_fifo.marker_read[0]`), +0.051 ns at the fast corner (`u_write_path.next_word[0]`) | +0.098 ns (slow corner, `u_host_link.req_addr[0]`), +0.101 ns at the fast corner (`u_reg_bridge.host_req_rdata[21]`); laser outputs +0.298 ns | sign-off |
+| Electrical limits (slew, capacitance) | library and SRAM pin limits | none over | none over | none over | none over | sign-off |
+| Clock slew at the typical corner | 150 ps | 123.19 ps at most | 117.5 ps at most | 121 ps at most | 96 ps at most | sign-off |
+| Placed WNS, placement parasitics, ideal clocks |  | not read (r70's placement) | -0.02 ns | -0.02 ns | +0.13 ns | `3_place_timing.rpt` |
+| Instances, routed, without fill and pad ring | about 31,000 | 35,634 (open) | 34,150 (open) | 33,226 (open) | 31,747 (open) | sign-off |
+| Equalizer taps | 10 to 16 | 11 | 11 | 11 | 11 | RTL |
+| Cells at synthesis (with ABC buffers) |  | 30,714 | 30,714 | 30,337 | 30,427 | sign-off |
+| Die, pads | square, 68, at most 4,556,000 um2 | 2,116.80 um square (4,480,842 um2), 68 | 2,116.80 um square (4,480,842 um2), 68 | 2,116.80 um square (4,480,842 um2), 68 | 2,116.80 um square (4,480,842 um2), 68 | sign-off |
+| Core utilization, routed | 52% | 54.9% | 54.4% | 54.4% | 53.5% | `make floorplan-final` |
+| Read throughput (`bench_read_msps`) | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 | sign-off |
+| Timing loop, phase update to error | 13 core cycles | RTL of r67 | 11 at most in the read cases and 12 over random records (model, counting cycles with a sample queued), assertion in `timing_loop` | 11 at most in the read cases and 12 over random records (model, `runs/model_loop_sweep.txt`), assertion in `timing_loop` | 11 at most in the read cases (model), assertion in `timing_loop` | unit bench, model sweep |
+| Flops behind clock gates | 90% | 92.7% | 92.7% | 92.7% | 92.9% | `make clock-gating` |
+| Idle power, share of full-load read | 15% | 13.6% (2.938 of 21.540 mW) | 13.5% (2.918 of 21.610 mW) | 13.7% (3.064 of 22.400 mW) | 14.8% | `make power` |
+| Write power, share of full-load read | 35% | 17.6% | 17.6% | 17.9% | 18.7% | `make power` |
+| Frozen-read power, share of full-load read | 75% | 72.7% (15.67 of 21.54 mW) | 72.5% (15.67 of 21.61 mW) | 72.6% (16.26 of 22.40 mW) | 76.0% (open) | `make power` |
+| No SRAM enabled without an access | none | wrapper assertions hold in every bench run, on RTL and both netlists | wrapper assertions hold in every bench run, on RTL and both netlists | wrapper assertions hold in every bench run, on RTL and both netlists | wrapper assertions hold in every bench run, on RTL and both netlists | sign-off |
+| Insertion delay of `core_clk` from its pad, slow corner | 3.5 ns | 3.395 ns (sign-off's slow-corner capacitance) | 3.352 ns (sign-off's slow-corner capacitance) | 3.349 ns (sign-off's slow-corner capacitance) | 3.141 ns | `make clock-tree` |
+| Skew of `core_clk`, `adc_clk`, `host_clk` | 0.6 ns | 0.610 ns (open), 0.432 ns, 0.441 ns (sign-off's slow-corner capacitance) | 0.560 ns, 0.449 ns, 0.385 ns (sign-off's slow-corner capacitance) | 0.520 ns, 0.373 ns, 0.508 ns (sign-off's slow-corner capacitance) | 0.462 ns, 0.324 ns, 0.512 ns | `make clock-tree` |
+| Static IR drop per rail at full-load read | 1.6% (2% at 1.25 times) | VDD 0.45%, VSS 0.38% (sign-off's item) | VDD 0.46% (sign-off's item) | VDD 0.46%, VSS 0.37% | VDD 0.49%, VSS 0.37% | sign-off |
+| Static IR drop at 1.25 times full-load read, every workload | 2% | 0.543% (VDD), 0.486% (VSS) | 0.635% (VDD), 0.478% (VSS) | 0.57% (VDD), 0.57% (VSS) | 0.59% (VDD), 0.50% (VSS) | `make ir` |
+| Signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 |  | no signal wire above Metal5 | no signal wire above Metal5 | no signal wire above Metal5 | no signal wire above Metal5 | `make signal-layers` |
+| TopMetal2 spacing (5 um beside wide lines over 50 um) | 0 violations | 0 | 0 | 0 | 0 | `make tm2-spacing` |
+| LVS | no error | 24 of 24 items pass | 24 of 24 items pass | 24 of 24 items pass | 24 of 24 items pass | sign-off |
+| DRC with seal ring and fill | no marker | none | none | none | none | sign-off |
+| Antennas | ratio 200 | pass | pass | pass | pass | sign-off |
+| Antennas on the GDS with the SRAMs' metal and gates, a driver or diode counting only from the metal that joins it | 200 (a gate up to 220 may stand) | 200.3 at `u_rx_fifo.u_host_ptr_gate` (Metal4, stands); every SRAM pin 200 or less | 246 on a build of ec8b4a0 (`u_pulse_ram[1]` `A_BIST_ADDR[5]`, Metal3) | not measured | not measured | `make antenna-strict` |
+| Mutants caught, all modules and control logic | 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off |
+| MBIST on the final netlist | every SRAM port | all nine SRAMs, both ports of each FIFO SRAM pass | all nine SRAMs, both ports of each FIFO SRAM pass | all nine SRAMs, both ports of each FIFO SRAM pass | all nine SRAMs, both ports of each FIFO SRAM pass | `make mbist-final` |
+| Scan chains | shift through every chain | 2,645, 388 and 156 flops, bit for bit | 2,645, 388 and 156 flops, bit for bit | 2,639, 388 and 156 flops, bit for bit | 2,696, 388 and 156 flops, bit for bit | `make scan-shift` |
 
 Runs r65 and r66, which laid out earlier RTL and are not signed off, are in their records and not in this table.
+Run r72 is not signed off (setup, the record item and the clock tree check fail); its figures are from its sign-off and own checks (record of runs r71 and r72).
 Power is that of the testbench's workloads on the extracted final netlist at the typical corner, with SRAM power estimated. Glitch power is left out, so release 1.1's frozen-read saving is an upper bound.
 Release 1.0's clock tree figures were read on the flow's extraction of that time, at nominal capacitance and with the vias at the platform's tenth of their resistance; release 1.1's are at sign-off's slow-corner capacitance with the LEF's vias.
 
@@ -100,7 +120,7 @@ Release 1.0's clock tree figures were read on the flow's extraction of that time
 Closed:
 - Specification and notes, read-path and write models, and RTL of every unit. The RTL was frozen at commit cc38caf but for the pad ring, and release 1.1 changes the equalizer and the interpolator for power, with unit benches that compare each with release 1.0 cycle by cycle, on RTL and on its netlist (design review, cases P1 and P2).
 - Testbench `rdc_chip_tb` (eleven runs), unit benches, a core-level bench of read restarts, short reads, write end status and loop latency at slow `adc_clk` (in CI), MBIST tests, and constraints for the three modes.
-- Flow to the GDS with seal ring and fill: an ECO round in all three modes, a laser stage at the fast corner alone, a second round from sign-off's extraction of the first round's layout, a third from the flow's final extraction of the second round's, and a clock round from the flow's final extraction of the third round's.
+- Flow to the GDS with seal ring and fill: an ECO round in all three modes, a laser stage at the fast corner alone, a second round from sign-off's extraction of the first round's layout, a third from the flow's final extraction of the second round's, a clock round from the flow's final extraction of the third round's, and an antenna round after it; a diode beside every SRAM input and every gate that an SRAM output drives.
 - The mends of 42541a1, 4cf882b and 952ba00 (run r67, c12581f's flow, `make signoff` at 7 threads): sign-off reads SIGNOFF OPEN with only the tool row open, setup +0.025 ns, hold +0.059 ns, and every own check passes, the clock tree among them (`core_clk` 2.792 to 3.352 ns, skew 0.560 ns; `adc_clk` 0.449 ns; `host_clk` 0.385 ns), frozen read 72.5%, idle 13.5%, write 17.6% (record of run r67).
 - Release 1.0 (run r37): setup, hold, electrical limits, clock slew and skew in every mode and corner, DRC, LVS, antennas, IR drop, idle power, utilization and the die goal.
 - Release 1.1 (run r64, `make signoff` from an empty build): setup, hold, electrical limits, clock slew, the clock tree's insertion delay and skew at the slow corner with sign-off's capacitance, frozen read at 72.6% of full-load read, idle at 13.7% (3.064 mW, 0.338 mW below run r47's, where 0.10 mW was asked) and write at 17.9%, DRC, LVS, antennas, IR drop, utilization and the die goal; sign-off reads SIGNOFF OPEN with only the tool row open. Its flow builds the reset nets as trees: the worst reset pin reads 0.425 ns of slew, 6 of 3,183 over 0.3 ns (record of runs r63 and r64). Its previous commit, dfba05a (run r56), met the same targets without the trees.
@@ -109,11 +129,15 @@ Closed:
 - The interpolator, the Viterbi detector and the timing loop were looked through for the product register's pattern. Only the detector's branch-metric register has it (0.31 mW in both reads of r37), and it stays: on r56's layout at the slow corner (`scripts/viterbi_paths.tcl`, `runs/r56_viterbi_paths.txt`) its distance logic and the add-compare-select step each take over 4 ns of the 7.30 ns cycle, so they cannot share one (specification, section Equalizer operands).
 
 Open:
+- Run r72, the layout with the SRAM diodes and the antenna round, misses setup by 0.020 ns (`u_equalizer.x_operand[7]` into `z[0]`, func and mbist) and `core_clk`'s skew by 0.010 ns (0.610 ns), and its sign-off's record item fails on excepted endpoints (10,596 against 10,582, not examined); no ECO on its routed database was made, and no release run from an empty build of its commits (record of runs r71 and r72).
+- The strict antenna check reads one gate over 200 on r72's layout: the clock gate `u_rx_fifo.u_host_ptr_gate.u_cell` at 200.3 on Metal4, within the 220 that may stand (`runs/r72_antenna_strict.txt`).
 - The top-layer tool row, which fails the same way with signoff 1.6d in every sign-off from r13 to r64 and in runs of the item alone on r39's, r47's and r56's builds, the last twice (records of runs r37, r57 to r62, and r63 and r64).
-- Instances: 34,150 in r67, 33,226 in r64, 33,087 in r56 and 31,747 in r37, against about 31,000 (records of runs r33, r39 and r67).
+- Instances: 35,634 in r72 (1,646 of them diodes), 34,150 in r67, 33,226 in r64, 33,087 in r56 and 31,747 in r37, against about 31,000 (records of runs r33, r39, r67, r71 and r72).
 - A reset net that a pad drives straight keeps the placement's buffers: `u_rst_host.stages[1]` reads 0.425 ns of reset slew in r64, the worst of 3,183 pins, and 6 read over 0.3 ns (record of runs r63 and r64).
 
 Weaknesses within the limits:
+- The router chooses the metal that joins each diode, and a diode joined only through a higher metal does not protect the wire below it. The antenna round estimates that from the routed wires (`flow/antenna_islands.py`), but the estimate was compared with the GDS at two gates only, reads more than the GDS at some SRAM pins and several times more at standard-cell gates, so it acts on SRAM pins only; the strict check on the GDS runs only in `make signoff` and `make antenna-strict` (record of runs r71 and r72).
+- About 177 SRAM pins in the channels between halos have no free row within reach: their diodes go where the legalizer puts them, and the antenna round cannot buffer them (`u_tx_fifo_ram`'s `B_DIN[30]`, estimated at 201.6 in r72, passes on the GDS).
 - The VDD worst spot of IR drop lay in the core_clk gate field, which got no strap, in r31 (0.74% at 1.25 times full-load read) and for sign-off's IR item in r33 (records of runs r31 and r33).
 - The ECO rounds reroute a clock net where they swap a cell on it, and nothing keeps it short (`host_clk` skew 0.641 ns in a trial on r34's database, record of run r36).
 - An ECO stage's routing can leave a net open (r35). The stage now routes it again, but its check looks at wire points only (record of run r36).
