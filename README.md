@@ -12,7 +12,7 @@ The core runs at 137 MHz with nine 256x32 SRAMs inside a ring of 68 pads, on a 2
 A check that counts a driver or diode only from the metal that joins it, and measures the SRAMs' own metal and gates on the GDS, read three SRAM pins over the ratio of 200 on the layout of ec8b4a0 (run r67's flow): `u_pulse_ram[1]`'s `A_BIST_ADDR[5]` at 246 on Metal3, `u_rx_fifo_ram`'s `A_ADDR[6]` at 225 and its `B_DLY` at 224. `check_antennas` and sign-off's antenna item, which use the kit's deck, pass them.
 The project's strict antenna check (`make antenna-strict`, run by `make signoff` beside sign-off) makes that deck from the kit's `antenna.drc` at run time and fails on any gate over 220, listing those between 200 and 220 (specification, section Antennas; verification document, section Own checks).
 
-The flow now puts an `sg13g2_antennanp` beside every SRAM input and every gate that an SRAM output drives, one for each pin, and removes those whose pin an edit has taken off their net (40e9af8, 890d7a4, 440b305); the second and third ECO rounds size the drivers of slow SRAM inputs and buffer slow register clock nets, which the diodes' first run r71 had taken over their limits (440b305); and an antenna round after the clock round gives an SRAM input whose wire runs without its diode up to some metal a buffer of its own (ccdb668, `flow/7_6_antenna.tcl`).
+The flow now puts an `sg13g2_antennanp` beside every SRAM input and every gate that an SRAM output drives, one for each pin, and removes those whose pin an edit has taken off their net (40e9af8, 890d7a4, 440b305); the second and third ECO rounds size the drivers of slow SRAM inputs and buffer slow register clock nets, which were over their limits in r71, the diodes' first run (440b305); and an antenna round after the clock round gives an SRAM input whose wire runs without its diode up to some metal a buffer of its own (ccdb668, `flow/7_6_antenna.tcl`).
 
 Run r72 (440b305, with ccdb668's antenna round; r70's build through the clock tree stages, global routing onward run again at 12 threads; record of runs r71 and r72):
 
